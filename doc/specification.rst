@@ -1,0 +1,689 @@
+=====================================
+Transmit predistortion array
+=====================================
+
+The array predistorts the eight transmit chains of an 8T8R radio unit. It is
+built in ASAP7 for a 1228.8 MHz core clock as eight identical hardened
+partitions, ``dpd_chain``, and a top level, ``dpd_array``. The partitions
+``u_chain0`` (south) to ``u_chain7`` (north) stand in one column, and the top's
+logic lies in a spine along the west side of that column. Each partition takes
+one complex sample per cycle on its own AXI4-Stream input and writes one
+predistorted sample per cycle to the DAC interface. The top aligns the samples
+of the single observation receiver, trains one chain at a time, and holds the
+AXI4-Lite slave, the TAP and the memory BIST controller. The receive path's
+256-bit bus passes through every partition from south to north with one
+register stage in each.
+
+Every port and register is specified in *Ports and registers*.
+
+Partition data flow
+===================
+
+The predistorter is a memory lookup model with ``NUM_TAPS`` taps::
+
+    y(n) = sum over m = 0 .. NUM_TAPS-1 of  G_m(n-m) * x(n-m)
+
+where ``G_m(n-m)`` is the interpolated complex gain of tap ``m`` at the bin of
+``x(n-m)``. ``NUM_TAPS`` is 2, and with it every partition contains five
+macros (see Memory taps and macro count).
+
+=====================  ===================================================================
+Unit                   Function
+=====================  ===================================================================
+Input stage            Registers ``s_axis_tx_*`` at the west pins and drives the ready
+Magnitude quantizer    Forms the 28-bit squared magnitude in two stages and gives a 6-bit
+                       bin and a 10-bit fraction after the ``MAG_SHIFT`` shift
+Tap delay line         Gives tap ``m`` the sample, bin and fraction of ``m`` cycles earlier
+Live table read        Reads every tap's live table in one cycle, each at its own bin
+Interpolator           Forms gain plus fraction times slope for every tap
+Tap multiply and sum   Multiplies each tap's gain by its sample and sums the taps exactly
+Output stage           Rounds, saturates and registers ``m_axis_dac_*`` at the east pins
+Loop-delay memory      Delays every cycle's input and valid bit by ``LOOP_DELAY`` cycles
+                       to form the reference
+Bin-update engine      Adapts the shadow tables by per-bin LMS, one read-modify-write per
+                       tap and cycle
+Table controller       Holds the table state, the register bank, the commit sequencer and
+                       the tables-valid flag
+Memory BIST engines    Run March C- on each macro, one engine behind every wrapper
+Receive bus stage      Registers the 257 bits of ``rx_in_*`` once onto ``rx_out_*``
+=====================  ===================================================================
+
+Every multiplier has two pipeline stages, and the add that follows a multiply
+sits in its second stage. Every macro input comes straight from a register in
+the memory wrapper through the BIST multiplexer, and the first register after a
+macro output has no logic in front of it. A table read therefore takes two
+cycles, the macro's own clock edge and the read-data register.
+
+Stream pipeline
+---------------
+
+Edges are counted from the edge E0 at which the input register accepts a
+sample.
+
+=======================================================  ========  ======
+Stage                                                    Edges     Cycles
+=======================================================  ========  ======
+Input register                                           E0        1
+Squared magnitude                                        E1, E2    2
+Shift, clamp and bin into the live read port register    E3        1
+Table read, macro clock edge                             E4        1
+Table read, read-data register                           E5        1
+Interpolation (16x10 multiply and add)                   E6, E7    2
+Complex multiply                                         E8, E9    2
+Tap sum                                                  E10       1
+Round, saturate and output register                      E11       1
+Total                                                              12
+=======================================================  ========  ======
+
+The stream latency is therefore 12 cycles against the requirement of at most
+13. The rule by which a testbench measures it is given in *Ports and
+registers* (Stream interfaces).
+
+Other pipelines
+---------------
+
+===========================  ==================================================================
+Path                         Stages
+===========================  ==================================================================
+Bin-update engine            Input registers at edge 0, the bin in the shadow read port
+                             register at 4, macro read at 5, read-data register at 6 (the
+                             update term is ready by then), saturating add with the bypass
+                             between 6 and 7, write port register at 7, macro write at 8
+Loop-delay memory            Two samples with their valid bits per 64-bit word, one write
+                             and one read every two cycles, ``LOOP_DELAY`` cycles from the
+                             input register to the engine's reference input
+Commit sequencer             Shadow reads of bins 0 to 63 in consecutive cycles, each word
+                             presented as the live write of its bin when the read data
+                             arrives, 64 cycles and about four of latency
+Aligner (top)                Input register, interpolation 2, complex multiply 2, output
+                             register with saturation, two spine stages, and the partition's
+                             feedback register as the eighth
+Register bus (top)           Two spine stages for the request and two for the response
+BIST start, status (top)     Two spine stages each way
+Core reset (top)             Two-flop synchronizer, one hub register, two spine stages
+===========================  ==================================================================
+
+Every spine path has the same number of stages to every partition.
+
+Number formats
+==============
+
+The reference model, the RTL and the testbenches use these formats bit for
+bit. ``sat16(v)`` clamps ``v`` to [-32768, 32767], and ``>>>`` is an
+arithmetic right shift (floor).
+
+::
+
+    x      s_axis_tx_tdata   [13:0] I, [27:14] Q, signed 14 bit
+    y      m_axis_dac_tdata  [15:0] I, [31:16] Q, signed 16 bit
+           unity gain gives y = 4x
+    z      fb_data           [15:0] I, [31:16] Q, signed 16 bit,
+           same LSB as x (x sign-extended to 16 bit)
+    obs    s_axis_obs_tdata  [15:0] I, [31:16] Q, signed 16 bit, same LSB as y
+    word   [15:0] gain I, [31:16] gain Q, [47:32] slope I, [63:48] slope Q,
+           signed 16 bit with 14 fraction bits (1.0 = 16384 = 0x4000)
+
+Magnitude quantizer, the same in the predistorter and in the engine::
+
+    p    = I*I + Q*Q                    unsigned 28 bit, 2*(-8192)^2 = 2^27 fits
+    v    = p >> MAG_SHIFT
+    v    = 65535 if v > 65535
+    bin  = v[15:10]                     0 .. 63
+    frac = v[9:0]                       0 .. 1023
+
+Interpolator, tap product, tap sum and output, for each component c in {I, Q}::
+
+    G_c = sat16(gain_c + ((frac * slope_c) >>> 10))    frac unsigned 10 bit
+    P_I = G_I*x_I - G_Q*x_Q
+    P_Q = G_I*x_Q + G_Q*x_I                             exact
+    S_c = sum over taps m of P_m,c                      exact
+    y_c = sat16((S_c + 2048) >>> 12)
+
+Tap ``m`` of output sample ``n`` uses ``x(n-m)``, ``bin(n-m)`` and
+``frac(n-m)``. The taps are indexed in cycles. A cycle without an accepted
+input enters the tap delay line as ``x = 0``, bin 0, fraction 0, not valid.
+
+Aligner in the top, with ``F = ALIGN_FRAC`` (0 to 255) and ``g = ALIGN_GAIN``
+(each part with 14 fraction bits). A cycle without ``s_axis_obs_tvalid``
+enters as 0::
+
+    d_c(n) = ((256 - F) * obs_c(n) + F * obs_c(n-1)) >>> 8
+    z_I    = sat16((g_I*d_I - g_Q*d_Q) >>> 16)
+    z_Q    = sat16((g_I*d_Q + g_Q*d_I) >>> 16)
+
+A gain of 1.0 (0x4000) gives ``z = obs/4``, which is the scale of ``x``.
+
+Bin-update engine, for every cycle in which an update starts (state ADAPT,
+block not finished, reference and feedback both valid at the engine inputs)::
+
+    e_c = sext17(x_ref_c(n)) - sext17(z_c(n))          17 bit
+    for each tap m, with r = x_ref(n-m), b = bin(r), f = frac(r):
+        q_I = e_I*r_I + e_Q*r_Q
+        q_Q = e_Q*r_I - e_I*r_Q                        e * conj(r), exact
+        dg_c = sat16(q_c >>> MU_SHIFT)
+        ds_c = (dg_c * f) >>> 10                       fits in 16 bit
+        shadow_m[b].gain_c  = sat16(shadow_m[b].gain_c  + dg_c)
+        shadow_m[b].slope_c = sat16(shadow_m[b].slope_c + ds_c)
+
+The reference delay line is indexed in cycles like the predistorter's, and an
+invalid cycle enters it as 0. Updates take effect in the order in which they
+start, each seeing every earlier one.
+
+Tables and adaptation
+=====================
+
+Every tap has a live table, which the predistorter reads every cycle, and a
+shadow table, which is adapted or loaded. A chain is in exactly one table
+state, which you read and request in the STATE register.
+
+=====  ======  ==============================  ==================================================
+Value  State   Shadow ports                    Behaviour
+=====  ======  ==============================  ==================================================
+0      IDLE    Not used                        The chain streams through its live tables.
+1      ADAPT   Engine, and the commit          The engine adapts the shadow in blocks and
+               sequencer in a block's commit   commits each block.
+2      LOAD    Register bus                    Software writes and reads the shadow tables.
+3      COMMIT  Commit sequencer                The shadow is copied into the live tables.
+4      DRAIN   Engine, no new updates          ADAPT is being left until the last shadow write.
+5      TEST    BIST engines                    Memory BIST runs on the selected macros.
+=====  ======  ==============================  ==================================================
+
+Values 4 and 5 are status only. A write of STATE requests a state as follows.
+
+=============  ===================================================================
+Current state  Effect of a STATE write of IDLE, ADAPT, LOAD or COMMIT
+=============  ===================================================================
+IDLE, LOAD     The requested state is entered at once.
+ADAPT          A request for another state moves the chain to DRAIN, and the
+               requested state is entered after the last shadow write has landed.
+               A commit already begun inside a block runs to bin 63 first. A
+               request for ADAPT is ignored.
+DRAIN          The request replaces the target.
+COMMIT         The request is recorded and taken when the commit ends. With no
+               request the chain goes to IDLE.
+TEST           The write is accepted and ignored. The chain returns to IDLE when
+               BIST ends.
+=============  ===================================================================
+
+A carrier change is a LOAD followed by a COMMIT while the stream runs.
+
+Commit
+------
+
+The commit sequencer copies the shadow into the live tables from bin 0 to
+bin 63, one bin per cycle, and writes bin ``b`` of every tap's live table in
+the same cycle. Each table word holds a bin's gain and slope, so both change
+in one write. All taps of one output sample are read in one cycle, and a read
+at the edge at which the same address is written returns the old word. For a
+given bin, every tap of a sample therefore sees either the old entries or the
+new ones, never a mixture. Different bins of one sample can come from either
+side of the commit, which is the bin-by-bin takeover that the requirements
+ask for.
+
+Tables-valid flag
+-----------------
+
+After power-up or a core reset the live tables hold whatever the macros
+contain, and after BIST they hold test patterns. The flag ``tables_valid``
+(STATE bit 8) guards the output against both.
+
+* It is cleared by ``rst_n`` and by an accepted BIST start.
+* It is set when a commit completes, whether you requested the commit or it
+  ended an adapt block.
+* ``m_axis_dac_tvalid`` is high only for samples whose live-table reads came
+  after the last write of a completed commit while the flag has stayed set.
+
+A commit that overwrites valid tables does not clear the flag, because every
+bin is valid before and after its own write. Before the first commit after a
+reset or BIST, you must load the shadow tables and commit them. A linear
+predistorter has 0x4000 in gain I of tap 0 and zero in every other field.
+
+Adaptation in blocks
+--------------------
+
+The engine's error compares the reference with feedback that was produced by
+the live tables, never by the shadow that it is adapting. Adaptation is
+therefore made in bounded blocks, each of which closes the loop once.
+
+1. Update. The engine performs ``ADAPT_LEN`` updates.
+2. Drain. No new update starts, and the phase ends when the last shadow write
+   has landed.
+3. Commit. The shadow tables are copied to the live tables, bins 0 to 63.
+4. Wait. The chain waits ``LOOP_DELAY + 16`` cycles, so that every feedback
+   sample of the next block was produced by the new tables.
+5. The next block starts at step 1.
+
+The blocks repeat until you request another state. STATE reads ADAPT
+throughout, bit 9 is set during drain, commit and wait, and BLOCK_COUNT counts
+completed blocks. When every cycle carries a valid reference and feedback, a
+block with the reset values lasts about 256 + 8 + 68 + 80 = 412 cycles
+(0.34 us). This is an estimate from the pipeline above.
+
+Step size and stability
+-----------------------
+
+Within a block the feedback does not change, so every update to a bin adds
+the same correction. Let the aligned loop gain be 1 and the bin's gain be
+``g`` in table units (1.0 = 2^14). The error is then ``e = x (1 - g/2^14)``,
+and each update moves the gain by ``|x|^2 * 2^-MU_SHIFT`` times the relative
+gain error ``(1 - g/2^14)``. Over the ``L_b`` updates that fall in bin ``b``
+during one block, the relative error is multiplied by ``1 - K_b`` with::
+
+    K_b = L_b * |x|^2 * 2^-(MU_SHIFT + 14)
+
+Two effects raise the factor above ``K_b``. The slope term changes the
+interpolated gain by a further ``(frac/1024)^2`` of the step, up to a factor
+of 2 at the top of a bin. Taps whose samples fall in the same bin (a constant
+envelope) add their corrections, up to a factor of ``NUM_TAPS``. The block
+factor ``k`` therefore lies between ``K_b`` and ``2 * NUM_TAPS * K_b``. The
+block iteration converges when ``0 < k < 2`` and approaches without
+overshoot when ``k <= 1``. Set ``MU_SHIFT`` and ``ADAPT_LEN`` so that, for the
+bin with the most updates at its largest magnitude::
+
+    K_b <= 1 / (2 * NUM_TAPS)          (1/4 for two taps)
+
+This keeps every block between a quarter step and a full step. A loop phase
+error ``phi`` left by the aligner scales the factor by ``exp(j*phi)``, and the
+iteration converges only while ``|phi| < 90`` degrees.
+
+For a sample with ``|x| = 4096`` (bin 8, fraction 0 at ``MAG_SHIFT`` 11) and
+``MU_SHIFT`` = 20, an update with the full gain still to learn (g = 0) adds
+``2^24 >>> 20 = 16`` to the gain, which is 2^-10 of unity. Hence
+``K_b = L_b / 1024``. At fraction 0 the slope term adds nothing, so with two
+taps ``k`` lies between ``K_b`` and ``2 * K_b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 14 42
+
+   * - Setting, every update in bin 8
+     - ``K_b``
+     - ``k``
+     - Outcome
+   * - ADAPT_LEN 1024, MU_SHIFT 20
+     - 1
+     - 1 to 2
+     - A constant tone puts both taps in bin 8, so ``k = 2`` and the error
+       changes sign every block without decaying.
+   * - ADAPT_LEN 256, MU_SHIFT 20
+     - 1/4
+     - 1/4 to 1/2
+     - Converges at this magnitude, but a bin at full scale reaches ``k = 4``.
+   * - ADAPT_LEN 256, MU_SHIFT 23 (reset values)
+     - 1/32
+     - 1/32 to 1/16
+     - Converges at every magnitude. At full scale ``K_b`` is 1/4, which is
+       the limit above.
+
+At full scale (``|x|^2 = 2^27``) the factor is eight times larger, so a bin at
+the top of the range needs ``MU_SHIFT`` three higher for the same block
+length. The reset values are chosen for that case. A lower ``MU_SHIFT`` speeds
+up training when you know that the signal stays well below full scale.
+
+Read-modify-write loop
+----------------------
+
+Each tap performs one read-modify-write per cycle on its shadow table. An
+update's read is presented to the read port register at cycle ``c``, the
+macro reads at ``c+1`` and the read-data register loads at ``c+2``. The
+saturating 16-bit add is made in the following cycle, the write port register
+loads at ``c+3`` and the macro writes at ``c+4``. A later update misses this
+write when it starts 1, 2 or 3 cycles after it, including the one whose read
+falls on the write edge, because that read returns the old word.
+
+The add therefore takes its operand from a bypass multiplexer. It selects the
+newest of the updates started 1, 2 and 3 cycles earlier whose bin matches, or
+the read data when none matches. The bin compares are registered one cycle
+ahead, so only a 4:1 multiplexer stands in front of the add, and the bypass
+forwards the saturated result. The update term is computed ahead of the loop
+and does not depend on the shadow. The engine is equal to the sequential
+formula above for any bin sequence, such as A A A, A B A, A B C A and
+A B C D A.
+
+The loop and a register load cannot meet, because the states are exclusive
+and leaving ADAPT always passes through DRAIN.
+
+Top
+===
+
+The hub in the middle of the spine contains the AXI4-Lite slave and its
+bridge to the register bus, the aligner, the training control, the TAP, the
+BIST controller, the clock divider and the reset synchronizers. The spine
+pipelines run north and south from it.
+
+The aligner applies the fractional delay and the complex gain. The chain's
+loop-delay memory provides the whole-sample delay. The aligned feedback goes
+to every chain, and ``fb_valid`` is high only for the chain selected by
+TRAIN_SEL while TRAIN_EN is set.
+
+Loop delay
+----------
+
+A sample accepted at edge ``t`` is paired by the engine with the feedback that
+the partition registers at edge ``t + LOOP_DELAY``. Let ``D_obs`` be the delay
+outside the block, in cycles, from the edge that loads the output register to
+the edge at which the top samples the matching observation. Then::
+
+    LOOP_DELAY - ALIGN_FRAC/256 = 19 + D_obs
+
+You set ``LOOP_DELAY`` to 19 plus ``D_obs`` rounded up, and ``ALIGN_FRAC`` to
+the remainder times 256. ``D_obs`` is at least 1, so the smallest useful
+setting is 20. The register accepts 6 to 256.
+
+Clocks and modes
+================
+
+=======  =========  ==============================  ==============================  ==================================
+Mode     ``clk``    ``axi_clk``, ``axil_aclk``      ``tck``                         Case analysis
+=======  =========  ==============================  ==============================  ==================================
+func     0.8138 ns  1.6276 ns, divided by two       20 ns, asynchronous             ``test_mode`` 0, ``scan_en`` 0
+mbist    0.8138 ns  1.6276 ns, divided by two       20 ns, asynchronous             As func, macro inputs on BIST
+shift    10 ns      ``clk`` through the test mux    ``clk`` through the test mux    ``test_mode`` 1, ``scan_en`` 1
+capture  10 ns      As shift                        As shift                        ``test_mode`` 1, ``scan_en`` 0
+=======  =========  ==============================  ==============================  ==================================
+
+``axi_clk`` is divided by two from ``clk`` in the hub. It leaves the block as
+``axil_aclk``, a generated clock defined on that port and taken from a clock
+buffer after the divider register, and the ``s_axil_*`` budgets count from
+it. The master outside therefore runs on the block's own phase. ``axi_clk``
+and ``clk`` have a fixed phase, so paths between them are timed as ordinary
+synchronous paths with no multicycle exception. Every path between ``tck``
+and the core clocks passes through a synchronizer or a qualified handshake
+and is bounded by a maximum delay of one ``clk`` period (0.8138 ns). Setup is
+checked at SS, 0.63 V, 100 C, and hold at SS and FF, with an uncertainty of
+25 ps for setup and 10 ps for hold in every mode.
+
+The macro models are typical-only, so every margin on a path to or from a
+macro pin is an estimate until a corner model exists.
+
+Floorplan
+=========
+
+Partition outline
+-----------------
+
+The outline is a 2:1 rectangle, wider than tall, at a utilization of 52%
+that counts the macros with the cells::
+
+    A = (N * a + A_macro) / U        W = sqrt(2 * A)        H = W / 2
+
+With the requirements' estimate of ``N`` = 28,000 cells, an average ASAP7
+cell area ``a`` = 0.123 um^2, ``A_macro`` = 1,217 um^2 and ``U`` = 0.52, the
+area is 8,964 um^2 and the outline is about 134 x 67 um. The average cell area
+assumes about 4,000 scan flip-flops at 0.365 um^2 (SDFHx1) and 24,000 other
+cells at 0.083 um^2. The macro area is four 64x64 tables at 8.36 x 28.0 um and
+one 128x64 delay memory at 8.36 x 33.6 um. The first synthesis figures, and
+the outline that follows from them, are recorded in the run records under
+``runs/``.
+
+Macro row and bus channel
+-------------------------
+
+The five macros stand upright in one row along the south edge. The delay
+memory and the two shadow tables are west of a vertical bus channel, near the
+feedback pins and the bin-update engine. The two live tables are east of it,
+near the interpolators and the output. The predistorter and the engine fill
+the northern half from west to east. A macro's signal pins lie on one long
+edge (M4), and every macro is oriented so that this edge faces the logic that
+it serves.
+
+==========================  ==============================================================
+Item                        Size
+==========================  ==============================================================
+Macro footprint             8.36 um, plus 4 um for pin access in front of the pin edge
+                            and 1 um behind it, 13.4 um in all
+Bus channel                 257 bits on M3 (pitch 0.036 um) and M5 (pitch 0.048 um) at
+                            every second track, 24.3 bits per um, so 10.6 um, drawn 12 um
+Macro row                   5 x 13.4 + 12 = 79 um of the 134 um width, 34.6 um high
+                            (33.6 um and a 1 um halo)
+Receive bus register stage  257 scan flip-flops, about 94 um^2, a strip of about
+                            12 x 13 um at mid-height in the channel
+==========================  ==============================================================
+
+The receive bus has its pins at the same x on the south and north edges,
+inside the channel. The commit wires cross the channel on the horizontal
+layers (M4 and M6). With three taps the row holds seven macros and is
+about 106 um wide, which still fits.
+
+Top column and spine
+--------------------
+
+The partitions are stacked with 5 um channels, every partition flush with the
+east die edge, ``u_chain0`` flush with the south edge and ``u_chain7`` with
+the north edge::
+
+    column height = 8 * 67 + 7 * 5 = 571 um
+
+The spine is sized from its routing demand. Each partition is fed by about
+130 spine wires (register request 44, response 34, feedback 33, BIST 16,
+reset 1, test 2). The busiest cross-section, just beside the hub, carries the
+wires of four partitions, about 520. On M5 (pitch 0.048 um) and M7 (pitch
+0.064 um) at every second track the spine carries 18.2 wires per um, so it
+needs 28.5 um and is drawn 30 um wide. The die is then 164 x 571 um. The top's
+own 14,000 cells (about 1,700 um^2) use less than a tenth of the spine and
+channels, because the spine is set by its wires.
+
+The hub is in the spine at mid-height, beside the channel between
+``u_chain3`` and ``u_chain4``. ``clk`` enters there and reaches the eight
+partition clock pins through a balanced trunk. The trunk balances register to
+register. Each partition clock pin is reached early by that partition's own
+insertion delay, taken from its timing view, so that the partition's
+registers are clocked with the top's (an insertion delay of 150 to 250 ps is
+expected at SS). The top's sign-off sees only its own registers, so the flat
+timing run of the whole hierarchy checks this balance.
+
+Routing and power grid
+----------------------
+
+Partitions route signals on M1 to M6 and bring out their supplies on M6
+straps. The top routes to M7 and builds its grid on M7 to M9. VDD and VSS
+each have their own bump array at 50 um pitch, and the VSS array is offset
+from the VDD array by 25 um in x and in y. Each bump is modelled as feed
+points on the M9 straps under its pad. Over the 164 x 571 um die this gives
+about 33 bumps per rail.
+
+Port timing budgets
+===================
+
+A budget is the delay outside a level, counted from the mean clock arrival at
+that level's registers. The top's trunk balances register to register, so a
+partition's registers are clocked with the top's, and a partition budget is
+the top's budget plus the top's wire and buffer delay to the partition pin.
+The part left inside a level is the period less the uncertainty (25 ps) and
+the budget.
+
+=====================================  =======  ======  ====================================
+Top ports                              Budget   Inside  Reference
+=====================================  =======  ======  ====================================
+``s_axis_tx_*``                        325 ps   464 ps  ``clk``
+``m_axis_dac_*``                       365 ps   424 ps  ``clk``
+``s_axis_obs_*``                       365 ps   424 ps  ``clk``
+``rx_in_*``                            440 ps   349 ps  ``clk``
+``rx_out_*``                           405 ps   384 ps  ``clk``
+``s_axil_*``                           810 ps   793 ps  ``axil_aclk`` at the port
+``tap_*``                              8 ns             ``tck``, TDO launched on the falling edge
+All ports in shift and capture         4 ns             ``clk`` at 100 MHz
+=====================================  =======  ======  ====================================
+
+=====================================  =======  ======  ====================================
+Partition pins                         Budget   Inside  Top's share
+=====================================  =======  ======  ====================================
+``s_axis_tx_*``                        425 ps   364 ps  100 ps across the spine
+``m_axis_dac_*``                       415 ps   374 ps  50 ps to the east edge
+``rx_in_*``                            480 ps   309 ps  40 ps
+``rx_out_*``                           445 ps   344 ps  40 ps
+Spine-fed pins, maximum                400 ps   389 ps  Spine register to the pin
+Spine-fed pins, minimum (hold)         50 ps            Launched and fixed in the top
+Scan and test pins, shift and capture  5 ns             1 ns
+=====================================  =======  ======  ====================================
+
+The spine-fed pins are ``rst_n``, ``fb_*``, ``reg_*`` and ``bist_*``.
+Between two partitions the receive bus leaves one through 344 ps and enters
+the next through 309 ps, which leaves 136 ps of the 789 ps for the 5 um
+channel and OCV. The spine-fed pins also have a minimum (hold) budget. A
+spine-fed input must not change earlier than 50 ps after the clock edge, and
+a spine-fed output must not change earlier than 50 ps after the edge at the
+pin (a minimum output delay of -50 ps). Hold is then fixed in the top, where
+the data is launched.
+
+Power and IR drop
+=================
+
+Peak power is every chain at full scale, one chain adapting and one
+committing a table, at 0.7 V nominal. The figures below are an estimate from
+the stated assumptions. The flip-flop clock energy is taken from the typical
+ASAP7 library (SDFHx1 at 0.7 V), the other energies are assumed, and the
+macro figures rest on the macros' typical-only model. Leakage at the typical
+corner (25 C) is below 0.1 mW per partition with 32% SLVT cells and is left
+out.
+
+===================  ==================================================  ========  =========
+Part                 Assumption                                          Adapting  Streaming
+===================  ==================================================  ========  =========
+Flip-flop clocking   4,000 flip-flops at 1.6 fJ per cycle (1.0 fJ in     7.9 mW    7.9 mW
+                     the flip-flop and its clock pin, 0.6 fJ in the
+                     tree)
+Flip-flop data       0.3 toggles per cycle at 1.5 fJ, 2,500 flip-flops   2.2 mW    1.4 mW
+                     active when not adapting
+Gates                24,000 gates, 0.2 toggles per cycle with glitches   3.5 mW    2.2 mW
+                     at 0.6 fJ, 15,000 active when not adapting
+Receive bus wires    257 wires of 15 fF, 0.5 toggles per cycle           0.6 mW    0.6 mW
+Macros               4 tables at 1.2 mW, 1 delay memory at 0.8 mW        5.6 mW    5.6 mW
+Partition total                                                          19.8 mW   17.6 mW
+===================  ==================================================  ========  =========
+
+The top's own logic is estimated at 9.1 mW. This is 3,000 flip-flops with
+the same clocking energy (5.9 mW), data at 0.15 toggles per flip-flop and
+0.1 per gate on 11,000 gates (1.6 mW), the feedback wires to eight
+partitions (about 8.4 pF at 0.5 toggles, 1.3 mW) and the clock trunk
+(0.3 mW), with wires at 0.2 fF per um. The array's peak is one adapting
+partition, seven streaming ones and the top::
+
+    19.8 + 7 * 17.6 + 9.1 = 152 mW    (217 mA at 0.7 V, 1.6 W/mm^2)
+
+The requirement is a static drop of at most 3% per rail at 1.25 times peak
+power. Drop scales with current, so the limit at peak power is 3% / 1.25 =
+2.4%. Drops of the two levels add, and the limit is split as follows.
+
+=================================================  =======  ========  =======
+Share at peak power                                Percent  At 0.7 V  Current
+=================================================  =======  ========  =======
+Inside a partition, from its M6 pins to its cells  0.4%     2.8 mV    28 mA
+From the bumps to the partition pins               2.0%     14.0 mV   217 mA
+Total                                              2.4%     16.8 mV
+=================================================  =======  ========  =======
+
+The sign-off IR run at both levels, on the peak workload, checks this split.
+
+Memory taps and macro count
+===========================
+
+Cells are counted at the first synthesis with ``NUM_TAPS`` of 2 and of 3, and
+the value whose partition is nearest 28,000 cells is kept. The plan is 2,
+which gives five macros per partition and 40 in the array. The figures of
+that decision will be in the run records. Every width that follows the macro
+count is derived from ``NUM_TAPS`` (``NUM_MACROS = 2 * NUM_TAPS + 1``). This
+covers the BIST start mask, the TAP status register, the partition's
+``bist_*`` pins and the macro row. With three taps the array would hold 56
+macros.
+
+Resets
+======
+
+Each reset is asserted asynchronously at its pin and synchronized in its own
+domain. Every flip-flop has a synchronous reset or none, except the TAP
+flip-flops named below. In test mode the synchronizers are bypassed. At
+power-up all three resets are asserted together.
+
+==============  ====================  ====================================================
+Reset           Minimum length        Covers
+==============  ====================  ====================================================
+``rst_n``       16 ``clk`` cycles     The synchronizer (up to three edges), the hub
+                (13.0 ns)             register and two spine stages, and the register-bus
+                                      domain's synchronizer and ready drop before the
+                                      divider stops (three ``axi_clk`` cycles)
+``axil_rst_n``  32 ``clk`` cycles     The synchronizer on ``axi_clk`` and the longest
+                (16 ``axi_clk``,      register round trip (two request stages, an answer
+                26.0 ns)              within 8 cycles, two response stages, the bridge)
+``trst_n``      20 ns (one ``tck``    The asynchronous reset of the TAP
+                period)
+==============  ====================  ====================================================
+
+Core reset
+----------
+
+``rst_n`` is synchronized on ``clk`` and reaches every partition through the
+hub register and two spine stages. It resets the partitions, the spine
+pipelines, the aligner, the BIST controller and the divider, so ``axi_clk``
+and ``axil_aclk`` stop (low) while the core is in reset. The AXI4-Lite slave's
+ready outputs are driven low before the divider stops. An access that is
+outstanding when ``rst_n`` asserts is kept and is answered with SLVERR once
+``axil_aclk`` runs again. Only ``axil_rst_n`` clears it. After the core reset
+ends, the divider restarts and the register-bus domain stays in reset for 8
+more ``axi_clk`` cycles. No access is accepted before then.
+``s_axis_tx_tready`` and ``s_axis_obs_tready`` are low while the logic behind
+them is in reset. The tables keep their contents, but ``tables_valid`` is
+cleared, so no valid sample leaves a chain until its tables are committed
+again.
+
+Register-bus reset
+------------------
+
+``axil_rst_n`` is synchronized on ``axi_clk`` and is remembered while
+``axi_clk`` is stopped. It resets the AXI4-Lite slave. Afterwards the readies
+stay low until any access still in the spine has returned and been dropped,
+so a late answer is never taken for a new access. The core, the streams and
+the chains are not affected.
+
+TAP reset
+---------
+
+``trst_n`` resets the TAP state, the instruction register, the BIST start
+request and the TDO enable asynchronously, without ``tck``. These flip-flops
+are the only ones in the design with an asynchronous reset. In test mode
+``trst_n`` is forced inactive so that scan controls them, and they are on the
+scan chains through scan multiplexers. The core and the BIST runs are not
+affected.
+
+Memory BIST
+===========
+
+Each macro has its own March C- engine behind its wrapper. It runs at speed on
+``clk``, writes through the write port and reads through the read port, with
+solid and checkerboard backgrounds, so that both ports of every macro are
+tested. The controller in the hub takes a start mask with one bit per macro
+from the TAP across a synchronized handshake, sends one start to the selected
+engines of every chain together, and returns ``done`` and ``fail`` of every
+macro to the TAP status register.
+
+A chain accepts a start only in IDLE. It then enters TEST.
+
+1. ``s_axis_tx_tready`` falls.
+2. The stream pipeline drains until no valid sample is left in it.
+3. The wrappers switch to BIST and the selected engines run together.
+4. When all of them have finished, the chain returns to IDLE with
+   ``tables_valid`` cleared.
+
+After BIST, as after a reset, the loop-delay memory's output counts as not
+valid until it has been refilled for ``LOOP_DELAY`` cycles. A start that reaches a chain outside IDLE is
+refused. The chain pulses ``bist_refused``, the TAP status records it, and
+nothing else changes. The other chains stream on undisturbed in every case.
+The final-netlist BIST simulation starts all 40 engines through the TAP in one
+run and reads them all back as done and passing.
+
+Scan
+====
+
+Full scan uses SDFH flip-flops with a synchronous reset. Each partition has
+eight chains and the top has four. The chains are ordered by placement, and
+their lengths at each level are within 2% of one another. A lockup latch
+(``DLLx1``) is inserted wherever a chain crosses clock-gate branches, clocks
+or partitions. Partition chain ``c`` of partition ``k`` uses
+``scan_in[8k+c]`` and ``scan_out[8k+c]``, and the top's chains use
+``scan_in[67:64]`` and ``scan_out[67:64]``. Clock gates are ``ICGx*`` cells
+behind a wrapper, with SE on ``scan_en``.
+
+With about 4,000 flip-flops per partition and 3,000 in the top, a partition
+chain holds about 500 flip-flops (2% is 10) and a top chain about 750 (2% is
+15). A pattern then shifts in about 750 cycles, 7.5 us at 100 MHz. These are
+estimates until the scan insertion reports the counts.
