@@ -7,7 +7,20 @@ module clock_mux (
   output logic clk_out
 );
 
-  // The select is a mode pin that never changes while either clock runs
-  assign clk_out = select ? clk1 : clk0;
+  logic select_n;
+
+  // Keep named cells so that case analysis and clocks can be set on their pins
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_cell (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
 
 endmodule
