@@ -143,15 +143,13 @@ module tap_controller #(
     end
   end
 
-  // Drive TDO on the falling edge
-  always_ff @(negedge tap_clock) begin
-    tap_tdo <= state == SHIFT_IR ? instruction_shift[0] : data_shift[0];
-  end
-
+  // Drive TDO on the falling edge, low outside the shift states
   always_ff @(negedge tap_clock or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
+      tap_tdo <= 1'b0;
       tap_tdo_en <= 1'b0;
     end else begin
+      tap_tdo <= (state == SHIFT_IR && instruction_shift[0]) || (state == SHIFT_DR && data_shift[0]);
       tap_tdo_en <= state == SHIFT_IR || state == SHIFT_DR;
     end
   end
