@@ -1,0 +1,84 @@
+include = "signoff/dpd_array.limits.toml"
+design = "designs/dpd_array.json"
+
+[files]
+synth = "build/dpd_array/synth.v"
+def = "build/dpd_array/results/asap7/dpd_array/base/6_final.def"
+gds = "build/dpd_array/results/asap7/dpd_array/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_array_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_array_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dpd_array_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dpd_array_mbist.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/mem/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/mem/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "dpd_chain"
+lef = "build/dpd_chain/views/dpd_chain.lef"
+gds = "build/dpd_chain/results/asap7/dpd_chain/base/6_final.gds"
+lib = { slow = "build/dpd_chain/views/dpd_chain_slow.lib", typical = "build/dpd_chain/views/dpd_chain_typical.lib", fast = "build/dpd_chain/views/dpd_chain_fast.lib" }
+
+# Scan pins in the functional modes, idle but timed like the stream pins beside them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.325]
+output_ns = [0.0, 0.325]
+
+# Asynchronous inputs and the crossings between tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func", "mbist"]
+reason = "outside reset pins, each sampled by a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "mbist"]
+reason = "the TAP reset of IEEE 1149.1 clears the TAP flip-flops at once and is released with TMS high, which holds Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_toggle"]
+modes = ["func", "mbist"]
+reason = "BIST start request from the TAP, a toggle into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.start_mask"]
+modes = ["func", "mbist"]
+reason = "start mask, held by the TAP from one toggle to the next and loaded on clk only at the synchronized toggle edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.status_done", "u_bist.status_fail", "u_bist.status_refused"]
+modes = ["func", "mbist"]
+reason = "BIST status levels, one two-flop synchronizer on tck for each bit; done rises only after fail has settled"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
+
+[power]
+workload = "test=workload"

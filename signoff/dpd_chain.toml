@@ -1,0 +1,87 @@
+include = "signoff/dpd_chain.limits.toml"
+design = "designs/dpd_chain.json"
+
+[files]
+synth = "build/dpd_chain/synth.v"
+def = "build/dpd_chain/results/asap7/dpd_chain/base/6_final.def"
+gds = "build/dpd_chain/results/asap7/dpd_chain/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_chain_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_chain_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dpd_chain_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dpd_chain_mbist.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/mem/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/mem/fakeregfile_128x64.sv"]
+
+# Port budgets of the partition: the top's budget plus its own wire and buffers to the pin
+[[timing.port]]
+name = ["s_axis_tx_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["m_axis_dac_*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = ["rx_in_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["rx_out_*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.445]
+
+# Pins fed from the top's spine pipelines: the minimum budgets put the hold repair where the data is launched
+[[timing.port]]
+name = ["rst_n", "fb_*", "reg_*", "bist_*"]
+modes = ["func", "mbist"]
+input_ns = [0.020, 0.400]
+output_ns = [-0.020, 0.400]
+
+# Scan pins in the functional modes, idle but timed like the stream pins beside them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
+
+[power]
+workload = "test=workload"
