@@ -76,7 +76,9 @@
       "+test=axi_resets",
       "+test=tap_bist",
       "+test=train_switch",
-      "+test=slverr"
+      "+test=slverr",
+      "+test=every_chain",
+      "+test=bist_in_reset"
     ]
   },
   "spec": "doc/specification.rst",

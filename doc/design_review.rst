@@ -81,4 +81,9 @@ S4    After power-up, a core reset or BIST, a     High      A tables-valid flag 
       chain transmitted through uninitialized or            reset and by BIST and set by a completed    and ``+test=resets``
       test-pattern tables.                                  commit. The output stays invalid while it
                                                             is clear.
+S5    A BIST start that the TAP hands over        Medium    The start is dropped, and the status shows  ``dpd_array``
+      while the core is in reset had no stated              that nothing ran. You start the BIST again  ``+test=bist_in_reset``
+      outcome. Carried out after the reset, it              once the reset has ended.
+      would overwrite tables that software had
+      just reset.
 ====  ==========================================  ========  ==========================================  ==============================

@@ -362,8 +362,10 @@ The minimum lengths are given in the specification (Resets).
        ``axil_aclk`` restarts, before any new access is taken. A response
        already presented keeps its value. Every ``tready`` is low, and no
        stream sample is taken. A running BIST stops and its status clears. A
-       BIST start handed over by the TAP during the reset is carried out when
-       the reset ends. Chain registers return to their reset values, so after
+       BIST start handed over by the TAP during the reset is dropped, so the
+       chain stays idle and its done bits stay clear. A start that waited
+       through a reset would overwrite tables that software has just
+       reset, so you must start the BIST again after the reset. Chain registers return to their reset values, so after
        SLVERR software must treat them as reset.
      - An AXI4-Lite access offered then waits until the readies rise, at
        least 8 ``axil_aclk`` cycles after the clock restarts, and completes

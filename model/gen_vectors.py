@@ -24,6 +24,14 @@ ALIGN_FRAC = 77
 ALIGN_GAIN = (0x3A00, -0x0900)
 FULL_SCALE_SHIFTS = (11, 10, 15, 0)
 HAZARD_BINS = (9, 20, 33, 47)
+CHAINS = 8
+CHAIN_SEGMENT = 256
+CHAIN_MAG_SHIFTS = (11, 10, 12, 11, 10, 11, 12, 10)
+CHAIN_MU_SHIFTS = (8, 11, 10, 6, 12, 7, 9, 10)
+CHAIN_LOOP_DELAYS = (20, 27, 33, 41, 6, 58, 100, 256)
+CHAIN_FRACS = (0, 77, 128, 0, 255, 13, 200, 0)
+CHAIN_GAINS = ((0x4000, 0), (0x3A00, -0x0900), (0x4400, 0x0300), (0x3C00, 0x0C00),
+               (0x4000, 0), (0x4200, -0x0400), (0x3E00, 0x0600), (0x4000, 0))
 
 
 def write_words(name, words, width_bits):
@@ -256,6 +264,71 @@ def aligner(rng, num_taps, initial):
     print("aligner: {} cycles, {} updates".format(len(stream), len(updates)))
 
 
+# Training of every chain through the top
+
+def chain_stimulus(rng, mag_shift):
+    """Reference bins in read-modify-write patterns, with observations near four times the reference."""
+    top_bin = min(63, ((1 << 27) >> mag_shift) >> 10)
+    letters = dict(zip("ABCD", (int(b) for b in rng.choice(np.arange(1, top_bin), 4, replace=False))))
+    stream = [(1, 0, 0)] * 4
+    observations = [(0, 0, 0)] * 4
+
+    def push(bin_index, obs_valid):
+        i, q = sample_in_bin(rng, bin_index, mag_shift)
+        draw = rng.random()
+        spread = 30000 if draw < 0.1 else 6000 if draw < 0.5 else 300
+        obs_i = dm.sat16(4 * i + int(rng.integers(-spread, spread + 1)))
+        obs_q = dm.sat16(4 * q + int(rng.integers(-spread, spread + 1)))
+        stream.append((1, i, q))
+        observations.append((obs_valid, obs_i, obs_q))
+
+    for pattern in ("AAA", "ABA", "ABCA", "ABCDA", "A.A", "AB.A", "ABBA", "ADCBA"):
+        for symbol in pattern:
+            if symbol == ".":
+                push(int(rng.integers(0, top_bin + 1)), 0)
+            else:
+                push(letters[symbol], 1)
+        for _ in range(4):
+            push(int(rng.integers(0, top_bin + 1)), 0)
+    for _ in range(100):
+        push(letters["ABC"[int(rng.integers(0, 3))]], int(rng.random() < 0.85))
+    for _ in range(8):
+        stream.append((1, 0, 0))
+        observations.append((0, 0, 0))
+    return stream, observations
+
+
+def every_chain(rng, num_taps, initial):
+    words = []
+    shadows = []
+    for chain in range(CHAINS):
+        mag_shift = CHAIN_MAG_SHIFTS[chain]
+        mu_shift = CHAIN_MU_SHIFTS[chain]
+        loop_delay = CHAIN_LOOP_DELAYS[chain]
+        frac = CHAIN_FRACS[chain]
+        gain = CHAIN_GAINS[chain]
+        stream, observations = chain_stimulus(rng, mag_shift)
+        feedback = dm.align(observations, frac, gain)
+        updates = dm.pair_updates(stream, feedback, 0, num_taps)
+        shadow = dm.adapt(dm.copy_tables(initial), updates, mag_shift, mu_shift)
+
+        # The block is longer than the stimulus, with one high bit set
+        adapt_len = (1 << (8 + (chain + 5) % 8)) | 20
+        assert len(updates) < 256 and len(stream) <= CHAIN_SEGMENT - 2
+
+        segment = [(dm.pack_pair16(*gain) << 32) | (mu_shift << 24) | (mag_shift << 16) | (frac << 8),
+                   (len(stream) << 32) | (adapt_len << 16) | loop_delay]
+        for (valid, i, q), (obs_valid, obs_i, obs_q) in zip(stream, observations):
+            word = (int(obs_valid) << 61) | (dm.pack_pair16(obs_i, obs_q) << 29)
+            segment.append(word | (int(valid) << 28) | dm.pack_sample(i, q))
+        segment += [0] * (CHAIN_SEGMENT - len(segment))
+        words += segment
+        shadows += table_words(shadow)
+        print("chain {}: {} cycles, {} updates".format(chain, len(stream), len(updates)))
+    write_words("chain_stim.hex", words, 64)
+    write_words("chain_shadow.hex", shadows, 64)
+
+
 def main():
     num_taps = dm.num_taps_from_package(ROOT)
     CASES.mkdir(parents=True, exist_ok=True)
@@ -276,6 +349,7 @@ def main():
     full_scale(rng, num_taps)
     rmw(rng, num_taps)
     aligner(rng, num_taps, tables_a)
+    every_chain(rng, num_taps, tables_a)
     print("done")
 
 
