@@ -82,3 +82,13 @@ reason = "the layout flow swaps the flops for scan flops after the floorplan and
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain crosses clock-gate branches or clocks"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of every response is 0"

@@ -85,3 +85,8 @@ reason = "the layout flow swaps the flops for scan flops after the floorplan and
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain crosses clock-gate branches or clocks"
