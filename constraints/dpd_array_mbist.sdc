@@ -96,3 +96,14 @@ set_false_path -hold -from [get_clocks tck] -to $tck_to_clk
 set clk_to_tck [get_pins {u_tap.u_status_sync.stage[0]*/D}]
 set_max_delay -ignore_clock_latency 813.8 -from [get_clocks clk] -to $clk_to_tck
 set_false_path -hold -from [get_clocks clk] -to $clk_to_tck
+
+# Scan links between the TAP and the core
+# With scan_en held low no scan input is selected, so the links of the top's chains that cross between tck and the core clocks carry no data here. Bound them like the other crossings, and drop their hold check, since the shift mode times them on clk. Before scan is stitched there are no such pins.
+set tck_scan_inputs [get_pins -quiet -of_objects [all_registers -cells -clock tck] -filter "name == SI"]
+set core_scan_inputs [get_pins -quiet -of_objects [all_registers -cells -clock {clk axi_clk}] -filter "name == SI"]
+if {[llength $tck_scan_inputs] > 0} {
+  set_max_delay -ignore_clock_latency 813.8 -from [get_clocks {clk axi_clk}] -to $tck_scan_inputs
+  set_false_path -hold -from [get_clocks {clk axi_clk}] -to $tck_scan_inputs
+  set_max_delay -ignore_clock_latency 813.8 -from [get_clocks tck] -to $core_scan_inputs
+  set_false_path -hold -from [get_clocks tck] -to $core_scan_inputs
+}
