@@ -99,7 +99,7 @@ define own_check
 endef
 
 # Continuous integration
-test: mutants model eqcheck early
+test: bench model eqcheck early
 	$(call own_check,placed_dpd_chain,chain-placed-check)
 	$(call own_check,floorplan_dpd_chain,chain-check)
 	$(call own_check,xcheck_dpd_array,xcheck)
