@@ -82,7 +82,7 @@ dict for {name pin_names} $macros {
     }
   }
   set master [$leaf_inst getMaster]
-  set driver [odb::dbInst_create $block $master clock_macro_$count]
+  set driver [odb::dbInst_create $block $master clock_macro_buffer_$count]
   set net [odb::dbNet_create $block clock_macro_$count]
   $net setSigType CLOCK
   foreach term [$driver getITerms] {
@@ -121,7 +121,7 @@ if {[info exists ::env(CTS_REPAIR_IN_MODES)]} {
 estimate_parasitics -placement
 
 # Delay the blocks' clock pins alike
-# Add a buffer in the spine beside every block clock pin until the hold slack at the ports that join the blocks at the die's edge is shared between inputs and outputs, since the view's longest clock path, which the tree balances, lies well above its registers' mean.
+# Add a buffer in the spine beside every block clock pin until the hold slack at the ports that join the blocks at the die's edge is split evenly between inputs and outputs, since the view's longest clock path, which the tree balances, lies well above its registers' mean.
 if {[info exists ::env(BLOCK_CLOCK_BUFFER)]} {
   set inputs {}
   set outputs {}

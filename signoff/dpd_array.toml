@@ -3,8 +3,8 @@ design = "designs/dpd_array.json"
 
 [files]
 synth = "build/dpd_array/synth.v"
-def = "build/dpd_array/results/asap7/dpd_array/base/6_final.def"
-gds = "build/dpd_array/results/asap7/dpd_array/base/6_final.gds"
+def = "build/dpd_array/results/asap7/dpd_array/eco/6_final.def"
+gds = "build/dpd_array/results/asap7/dpd_array/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,12 +28,13 @@ model = ["rtl/mem/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/dpd_chain/macros/fakeregfile_128x64.lef"
 model = ["rtl/mem/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "dpd_chain"
 lef = "build/dpd_chain/views/dpd_chain.lef"
-gds = "build/dpd_chain/results/asap7/dpd_chain/base/6_final.gds"
+gds = "build/dpd_chain/results/asap7/dpd_chain/eco/6_final.gds"
 lib = { slow = "build/dpd_chain/views/dpd_chain_slow.lib", typical = "build/dpd_chain/views/dpd_chain_typical.lib", fast = "build/dpd_chain/views/dpd_chain_fast.lib" }
 
 # Scan pins in the functional modes, idle but timed like the stream pins beside them

@@ -3,8 +3,8 @@ design = "designs/dpd_chain.json"
 
 [files]
 synth = "build/dpd_chain/synth.v"
-def = "build/dpd_chain/results/asap7/dpd_chain/base/6_final.def"
-gds = "build/dpd_chain/results/asap7/dpd_chain/base/6_final.gds"
+def = "build/dpd_chain/results/asap7/dpd_chain/eco/6_final.def"
+gds = "build/dpd_chain/results/asap7/dpd_chain/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,6 +28,7 @@ model = ["rtl/mem/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/dpd_chain/macros/fakeregfile_128x64.lef"
 model = ["rtl/mem/fakeregfile_128x64.sv"]
 
 # Port budgets of the partition: the top's budget plus its own wire and buffers to the pin

@@ -5,7 +5,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 
-# Clock the partitions a little later after the tree, by buffers of about one step each, to share the hold slack between the ports into them and out of them at the die's edge
+# Clock the partitions a little later after the tree, by buffers of about one step each, to split the hold slack evenly between the ports into them and out of them at the die's edge
 export BLOCK_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 export BLOCK_CLOCK_STEP = 10
 
