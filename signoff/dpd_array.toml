@@ -65,9 +65,9 @@ reason = "BIST start request from the TAP, a toggle into a two-flop synchronizer
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tap.start_mask"]
+from = ["u_tap.start_mask", "u_tap.start_armed"]
 modes = ["func", "mbist"]
-reason = "start mask, held by the TAP from one toggle to the next and loaded on clk only at the synchronized toggle edge"
+reason = "start mask and its armed flag, held by the TAP from one toggle to the next and loaded on clk only at the synchronized toggle edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -90,6 +90,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latches that the scan stitch puts where a chain crosses clock-gate branches or clocks"
 
 [[allow]]
-what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of every response is 0"
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte-address bits below it are ignored"

@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is in ps, at the slow corner
+for setup and at the worse of the slow and fast corners for hold, over the
+four modes. Area is the standard-cell area without fillers and taps. Figures
+that pass through the register files rest on their typical-only view and are
+estimates. The record of each run is in the file named in its row.
+
+=============================  =================  ========  ======  =======  ========  =====  ==========  =====================
+Run                            Stage reached      WNS       TNS     Hold     Overflow  DRC    Area (um2)  Record
+=============================  =================  ========  ======  =======  ========  =====  ==========  =====================
+Partition, first synthesis     synthesis          0 (est.)  0       n/a      n/a       n/a    3,668       synthesis.rst
+Top, first synthesis           synthesis          -138 *    n/a     n/a      n/a       n/a    1,430       synthesis.rst
+Partition, trial placement     detailed place     -4.1      -11.6   -11.6    n/a       n/a    3,997       placement.rst
+Top, trial placement           detailed place     -427.2 †  -14533  2.2      n/a       n/a    n/a         placement.rst
+Partition, routed              detailed route     16.6      0       -8.6     0         0      4,384       backend.rst
+Partition, ECO                 ECO, GDS           16.1      0       9.7      0         0      4,406       backend.rst
+Top, routed                    detailed route     31.8      0       -25.1    0         0      1,994       backend.rst
+Top, ECO                       ECO, GDS           31.8      0       6.6      0         0      2,000       backend.rst
+Partition, whole sign-off      sign-off           17.9      0       9.4      0         0      4,406       signoff.rst
+Top, whole sign-off            sign-off           37.7      0       9.8      0         0      2,000       signoff.rst
+Partition, denser grid         power and IR only  n/a       n/a     n/a      n/a       n/a    n/a         signoff.rst
+=============================  =================  ========  ======  =======  ========  =====  ==========  =====================
+
+\* The synthesis estimate timed the TAP path at the core period, because it
+does not follow the case analysis at the test clock multiplexers. The tool's
+own timing report gives that path 19.7 ns of slack.
+
+† The misses ended on scan inputs fed across clocks, which the functional
+modes then timed at the nearest edges of unrelated clocks. The constraints now
+bound those links like the other crossings (see signoff.rst).
