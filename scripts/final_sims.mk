@@ -1,0 +1,98 @@
+# Final netlist simulations
+
+FINALSIM := $(BUILD)/finalsim
+FINALSIM_CHAIN_NETLIST := $(BUILD)/dpd_chain/results/asap7/dpd_chain/eco/6_final.v
+FINALSIM_ARRAY_NETLIST := $(BUILD)/dpd_array/results/asap7/dpd_array/eco/6_final.v
+FINALSIM_CHAIN_MAP := $(firstword $(wildcard $(BUILD)/dpd_chain/results/asap7/dpd_chain/*/scan_chains.map))
+FINALSIM_ARRAY_MAP := $(firstword $(wildcard $(BUILD)/dpd_array/results/asap7/dpd_array/*/scan_chains.map))
+FINALSIM_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_2*.lib*)))
+FINALSIM_VERILATOR := verilator --binary --timing --x-initial unique --x-assign unique -j 4 --build-jobs 4 \
+  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-COMBDLY --quiet-exit
+FINALSIM_RUN := +verilator+rand+reset+2 +verilator+seed+7
+
+.PHONY: scan-sim bist-sim
+
+# Cell models from the typical Liberty files
+$(FINALSIM)/cells.v: $(FINALSIM_LIBERTY)
+	mkdir -p $(FINALSIM)
+	yosys -q -p "$(foreach lib,$(FINALSIM_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp"
+	@# The clock gate's state table is not read from Liberty, so its model is written here
+	for vt in R L SL; do \
+	  printf 'module ICGx1_ASAP7_75t_%s(GCLK, ENA, SE, CLK);\n  output GCLK;\n  input ENA, SE, CLK;\n  reg enable;\n  always @* if (!CLK) enable = ENA | SE;\n  assign GCLK = CLK & enable;\nendmodule\n' $$vt >> $@.tmp; \
+	done
+	mv $@.tmp $@
+
+# Keep each partition a module of its own, since eight inlined copies give C++ too large to compile in time
+$(FINALSIM)/partitions.vlt:
+	mkdir -p $(@D)
+	printf '`verilator_config\nno_inline -module "dpd_chain"\nno_inline -module "dpd_chain_faulty"\n' > $@
+
+# Scan shift and capture, the partition alone and then the array
+scan-sim: scan-sim-chain scan-sim-array
+
+$(FINALSIM)/scan_chain/Vscan_shift_tb: $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) tb/scan_shift_tb.sv
+	mkdir -p $(@D)
+	@echo "scan-sim: building the partition ($(FINALSIM_CHAIN_NETLIST))"
+	/usr/bin/time -f "scan-sim: partition build %e s, %M kB" \
+	  $(FINALSIM_VERILATOR) --top-module scan_shift_tb --Mdir $(@D) \
+	  $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) rtl/mem/fakeregfile_64x64.sv rtl/mem/fakeregfile_128x64.sv \
+	  tb/scan_shift_tb.sv > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+	@grep "scan-sim:" $(@D)/build.log || true
+
+$(FINALSIM)/scan_array/Vscan_shift_tb: $(FINALSIM)/cells.v $(FINALSIM)/partitions.vlt $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) tb/scan_shift_tb.sv
+	mkdir -p $(@D)
+	@echo "scan-sim: building the array ($(FINALSIM_ARRAY_NETLIST) with eight partitions)"
+	/usr/bin/time -f "scan-sim: array build %e s, %M kB" \
+	  $(FINALSIM_VERILATOR) --top-module scan_shift_tb --Mdir $(@D) -DARRAY_LEVEL $(FINALSIM)/partitions.vlt \
+	  $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) \
+	  rtl/mem/fakeregfile_64x64.sv rtl/mem/fakeregfile_128x64.sv tb/scan_shift_tb.sv > $(@D)/build.log 2>&1 \
+	  || (tail -30 $(@D)/build.log; exit 1)
+	@grep "scan-sim:" $(@D)/build.log || true
+
+# Run the good case, then show that a flipped shift bit and a map with two receive flops swapped both fail
+scan-sim-%: $(FINALSIM)/scan_%/Vscan_shift_tb
+	$(eval run := $(FINALSIM)/scan_$*)
+	$(eval maps := +chain_map=$(FINALSIM_CHAIN_MAP) +top_map=$(FINALSIM_ARRAY_MAP))
+	/usr/bin/time -f "scan-sim: $* run %e s" $< $(FINALSIM_RUN) $(maps) 2>&1 | tee $(run)/pass.log
+	grep -q "scan: PASSED" $(run)/pass.log
+	! $< $(FINALSIM_RUN) $(maps) +corrupt_port=3 > $(run)/corrupt_shift.log 2>&1
+	grep -m 3 "FAIL" $(run)/corrupt_shift.log
+	awk '/u_rx_stage.rx_out_data\[0\]\$$/ {sub(/\[0\]/, "[1]"); print; next} \
+	     /u_rx_stage.rx_out_data\[1\]\$$/ {sub(/\[1\]/, "[0]"); print; next} {print}' \
+	  $(FINALSIM_CHAIN_MAP) > $(run)/swapped.map
+	! $< $(FINALSIM_RUN) +chain_map=$(run)/swapped.map +top_map=$(FINALSIM_ARRAY_MAP) > $(run)/swapped_map.log 2>&1
+	grep -m 3 "FAIL" $(run)/swapped_map.log
+	@echo "scan-sim: $* passed, and both bad inputs were caught"
+
+# Memory BIST, with the register-file models and then with one of them faulty
+bist-sim: $(FINALSIM)/bist/Vbist_final_tb
+	/usr/bin/time -f "bist-sim: run %e s" $< $(FINALSIM_RUN) 2>&1 | tee $(FINALSIM)/bist/pass.log
+	grep -q "bist: PASSED" $(FINALSIM)/bist/pass.log
+	/usr/bin/time -f "bist-sim: faulty run %e s" $< $(FINALSIM_RUN) +faulty_macro=$(FINALSIM_FAULTY_MACRO) \
+	  +expect_fail=$(FINALSIM_FAULTY_INDEX) 2>&1 | tee $(FINALSIM)/bist/faulty.log
+	grep -q "bist: PASSED" $(FINALSIM)/bist/faulty.log
+	! $< $(FINALSIM_RUN) +faulty_macro=$(FINALSIM_FAULTY_MACRO) > $(FINALSIM)/bist/unexpected.log 2>&1
+	grep "bist: FAIL" $(FINALSIM)/bist/unexpected.log
+	@echo "bist-sim: passed, and the faulty macro $(FINALSIM_FAULTY_INDEX) was reported failing"
+
+# Macro 29 is the live table of tap 1 in chain 5
+FINALSIM_FAULTY_MACRO := u_chain5.gen_tap[1].u_live_memory.gen_table.u_macro
+FINALSIM_FAULTY_INDEX := 29
+
+# Copy the table model with a read data bit that sticks at 1 in the instance named by +faulty_macro, so that one build serves both runs
+$(FINALSIM)/bist/fakeregfile_64x64.sv: rtl/mem/fakeregfile_64x64.sv
+	mkdir -p $(@D)
+	sed -e 's/^  logic \[63:0\] memory \[64\];/&\n  logic [63:0] fault = 64'"'"'h0;\n  initial fault = bist_fault::mask($$sformatf("%m"));/' \
+	    -e 's/rdata_out <= memory\[raddr_in\];/rdata_out <= memory[raddr_in] | fault;/' $< > $@
+	grep -q "memory\[raddr_in\] | fault;" $@
+	grep -q "bist_fault::mask" $@
+
+$(FINALSIM)/bist/Vbist_final_tb: $(FINALSIM)/cells.v $(FINALSIM)/partitions.vlt $(FINALSIM)/bist/fakeregfile_64x64.sv \
+  $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) tb/bist_final_tb.sv
+	@echo "bist-sim: building the array with the register-file models"
+	/usr/bin/time -f "bist-sim: build %e s, %M kB" \
+	  $(FINALSIM_VERILATOR) --top-module bist_final_tb --Mdir $(@D) $(FINALSIM)/partitions.vlt \
+	  tb/bist_final_tb.sv $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) \
+	  $(FINALSIM)/bist/fakeregfile_64x64.sv rtl/mem/fakeregfile_128x64.sv > $(@D)/build.log 2>&1 \
+	  || (tail -30 $(@D)/build.log; exit 1)
