@@ -1,0 +1,42 @@
+# Checks of the final layouts
+
+BUILD ?= build
+CHECKS_DIR := $(BUILD)/checks
+CHECK_MODES := func shift capture mbist
+CHECK_CORNERS := SS FF
+FLAT_SESSIONS ?= 4
+
+CHAIN_FINAL_DIR := $(BUILD)/dpd_chain/results/asap7/dpd_chain/eco
+ARRAY_FINAL_DIR := $(BUILD)/dpd_array/results/asap7/dpd_array/eco
+FLAT_INPUTS := $(CHAIN_FINAL_DIR)/6_final.v $(CHAIN_FINAL_DIR)/6_final.spef $(ARRAY_FINAL_DIR)/6_final.v \
+  $(ARRAY_FINAL_DIR)/6_final.spef
+
+.PHONY: flat-timing measure
+
+# Flat timing of the array, one session for each mode and corner
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_LOGS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log))
+
+$(FLAT_DIR)/%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(foreach mode,$(CHECK_MODES),constraints/dpd_array_$(mode).sdc)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $@
+	@echo "flat timing: $* started"
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_DIR=$(FLAT_DIR) \
+	  FLAT_SDC=constraints/dpd_array_$(word 1,$(subst _, ,$*)).sdc \
+	  FLAT_CHAIN_NETLIST=$(CHAIN_FINAL_DIR)/6_final.v FLAT_CHAIN_SPEF=$(CHAIN_FINAL_DIR)/6_final.spef \
+	  FLAT_ARRAY_NETLIST=$(ARRAY_FINAL_DIR)/6_final.v FLAT_ARRAY_SPEF=$(ARRAY_FINAL_DIR)/6_final.spef \
+	  sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.out 2>&1 \
+	  || { grep '^flat_timing:' $(FLAT_DIR)/$*.out | tail -3; exit 1; }
+	@mv $(FLAT_DIR)/$*.out $@
+	@grep '^flat_timing: $(word 1,$(subst _, ,$*)) ' $@
+
+# Run the sessions side by side, and fail when any of them fails
+flat-timing:
+	@$(MAKE) --no-print-directory -k -j$(FLAT_SESSIONS) -f $(firstword $(MAKEFILE_LIST)) $(FLAT_LOGS) \
+	  || { echo "flat timing: FAILED"; exit 1; }
+	@echo "flat timing: passed in every mode and corner"
+
+# Utilization, threshold voltages, scan chains and clock arrival of both levels
+# The clock arrival comes from the flat timing run, which must be newer than both final netlists.
+measure:
+	python3 scripts/measure_levels.py --build $(BUILD) --flat $(FLAT_DIR)
