@@ -51,6 +51,9 @@ Closed:
 - A whole sign-off run of each level in every mode (see
   [runs/signoff.rst](runs/signoff.rst)). The partition passes every check but
   static IR drop.
+- The project's own measurements of utilization, SLVT share, scan chain
+  lengths and clock skew ([runs/measurements.rst](runs/measurements.rst)),
+  all within their targets.
 
 Open:
 - Static IR drop at both levels. The measured partition power (62 mW) is more
@@ -61,9 +64,14 @@ Open:
   partition pins at the die edge, two crossing findings (the test-mode reset
   bypass and lockup latches after BIST status synchronizers), one random-start
   gate-level failure of the `train_switch` run, and the `levels` check.
-- Flat timing of the hierarchy, the project's own measurements, and the scan
-  and BIST simulations of the final netlists (see [runs/](runs/index.rst) for
-  what was run).
+- Flat timing of the whole array ([runs/flat_timing.rst](runs/flat_timing.rst))
+  misses hold at FF by 3.2 ps on `rx_in_data` into `u_chain0`, and capture
+  mode at SS has not been run to its end.
+- The final-netlist scan simulation
+  ([runs/final_netlist_sims.rst](runs/final_netlist_sims.rst)) passes for the
+  partition alone, but at the array one top chain shifts one cycle short of
+  its map and the receive-bus capture check fails. The BIST simulation of the
+  final array netlist passes: all 40 register files done, none failed.
 - RTL freeze is not declared.
 
 The register-file abstract of the loop-delay memory is used in the flow with
@@ -82,7 +90,11 @@ It runs the testbenches and mutants of both levels, the reference model's
 self-test, the partition's flow through placement with its checks, the
 equivalence proof of that netlist, early sign-off of both levels and the
 floorplan check. `make signoff` rebuilds every level from a clean checkout to
-GDS and runs the whole sign-off of the partition and then of the top.
+GDS and runs the whole sign-off of the partition and then of the top, then
+the project's own checks: the four-state reset simulation, the floorplan
+checks, flat timing, the level measurements and the final-netlist scan and
+BIST simulations. The checks that the sign-off command does not make are
+the project's own scripts, and each was seen to fail on a bad input.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
