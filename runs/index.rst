@@ -20,7 +20,7 @@ Top, routed                    detailed route     31.8      0       -25.1    0  
 Top, ECO                       ECO, GDS           31.8      0       6.6      0         0      2,000       backend.rst
 Partition, whole sign-off      sign-off           17.9      0       9.4      0         0      4,406       signoff.rst
 Top, whole sign-off            sign-off           37.7      0       9.8      0         0      2,000       signoff.rst
-Partition, denser grid         power and IR only  n/a       n/a     n/a      n/a       n/a    n/a         signoff.rst
+Partition, denser grid         sign-off           21.7      0       9.9      0         0      4,397       signoff.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 \* The synthesis estimate timed the TAP path at the core period, because it

@@ -17,15 +17,15 @@ dpd_array,tx_msps,1228.8
 dpd_array,wire_length_um,168526
 dpd_chain,bench_tx_latency_cycles,12
 dpd_chain,bench_tx_samples_per_cycle,1
-dpd_chain,cell_area_um2,4405.92
+dpd_chain,cell_area_um2,4396.58
 dpd_chain,core_area_um2,10176.4
 dpd_chain,die_area_um2,10660.3
 dpd_chain,excepted_endpoints,0
 dpd_chain,exceptions,8
-dpd_chain,hold_slack_ns,0.009363
+dpd_chain,hold_slack_ns,0.009944
 dpd_chain,period_ns,0.8138
-dpd_chain,power_mw,62.1866
-dpd_chain,setup_slack_ns,0.017928
+dpd_chain,power_mw,62.2108
+dpd_chain,setup_slack_ns,0.021677
 dpd_chain,synth_cells,25273
 dpd_chain,timed_endpoints,39124
-dpd_chain,wire_length_um,161866
+dpd_chain,wire_length_um,162062

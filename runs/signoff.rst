@@ -43,7 +43,17 @@ Same, straps over the tables 0.216 um  0.505%      0.446%
 
 The wider straps moved the placement, and the peak moved to a clock buffer
 just above a table, so they were not kept. The flow now builds the second
-grid. Its timing, routing and DRC have not been through a whole run yet.
+grid, and a second whole run of the partition on it (``--record``, the
+layout rebuilt by ``make routed`` at commit a51c9c9) ended SIGNOFF OPEN::
+
+  PASS  slack        72 of 72 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  ir           1 of 2 items passed
+          fail drop/VDD: 0.415 % (at most 0.4), 2.9 mV at gen_tap[1].u_live_memory.gen_table.u_macro (105.268, 15.072)
+  figures: ... power_mw=62.211 setup_slack_ns=0.021677 hold_slack_ns=0.009944
+
+Every other check passed, so static drop on VDD is the partition's only open
+item.
 
 Top
 ---
@@ -82,6 +92,6 @@ hierarchy is recorded in ``flat_timing.rst`` where it was run.
 What was not run
 ----------------
 
-The partition's new grid has had only the power and IR checks. The top has not
-been rerun on it, so the top's ``levels`` check still refers to the old
-partition layout.
+The top has not been rerun on the partition's new grid, so its figures and
+its ``levels`` check refer to the old partition layout. The flat timing run
+and the final-netlist simulations also used the old partition layout.

@@ -11,17 +11,17 @@ path's 256-bit bus passes through every partition from south to north.
 ![dpd_array](runs/dpd_array_routed.png)
 
 The figures below come from the whole sign-off runs and run records in
-[runs/](runs/index.rst), made on 2026-12-23 from the layouts built at commit
-e5ed60d. Figures that pass through the register files rest on their
+[runs/](runs/index.rst), made on 2026-12-23: the partition's from the layout
+built at commit a51c9c9, the top's from the layouts built at commit e5ed60d. Figures that pass through the register files rest on their
 typical-only view and are estimates.
 
 | Target | Limit | `dpd_chain` | `dpd_array` |
 |---|---|---|---|
-| Core clock, setup at SS in every mode | 813.8 ps, slack >= 0 | +17.9 ps | +37.7 ps (partitions by their views) |
-| Hold at SS and FF in every mode | slack >= 0 | +9.4 ps | +9.8 ps |
+| Core clock, setup at SS in every mode | 813.8 ps, slack >= 0 | +21.7 ps | +37.7 ps (partitions by their views) |
+| Hold at SS and FF in every mode | slack >= 0 | +9.9 ps | +9.8 ps |
 | Throughput, testbench workload | 1 sample per cycle | 1.0 | 1.0 per chain (1228.8 MS/s) |
 | Stream latency | at most 13 cycles | 12 | 12 |
-| Static IR drop at 1.25 x peak share | 0.4% / 2.0% | 1.74% (fails; 0.415% with the new grid) | 3.21% (fails) |
+| Static IR drop at 1.25 x peak share | 0.4% / 2.0% | 0.415% VDD (fails), VSS passes | 3.21% (fails) |
 | SLVT share | at most 32% | 10.1% | 15.7% |
 | Utilization | 52% | 53.3% placed, 55.8% routed | n/a |
 | Cells (estimate 28,000 / 14,000) | 56,000 / 28,000 ceiling | 25,278 synthesized | 9,170 synthesized |
@@ -50,16 +50,17 @@ Closed:
   both levels, with early sign-off clean in every mode.
 - A whole sign-off run of each level in every mode (see
   [runs/signoff.rst](runs/signoff.rst)). The partition passes every check but
-  static IR drop.
+  static drop on VDD (SIGNOFF OPEN).
 - The project's own measurements of utilization, SLVT share, scan chain
   lengths and clock skew ([runs/measurements.rst](runs/measurements.rst)),
   all within their targets.
 
 Open:
-- Static IR drop at both levels. The measured partition power (62 mW) is more
-  than three times the specification's estimate, on which the 0.4% and 2.0%
-  shares rest. The partition grid has been made denser and reads 0.415% in a
-  power and IR run of its own, but it has not been through a whole run.
+- Static IR drop at both levels: 0.415% on VDD in the partition, the only
+  check it fails, and 3.21% at the top. The measured partition power (62 mW)
+  is more than three times the specification's estimate, on which the 0.4%
+  and 2.0% shares were derived. The top has not been rerun on the
+  partition's denser grid.
 - At the top: the port buffers and parasitics of the ports that lie on
   partition pins at the die edge, two crossing findings (the test-mode reset
   bypass and lockup latches after BIST status synchronizers), one random-start
