@@ -6,6 +6,7 @@
     "rtl/common/clock_buffer.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
+    "rtl/common/test_mux.sv",
     "rtl/chain/dpd_bin_update.sv",
     "rtl/chain/dpd_chain.sv",
     "rtl/chain/dpd_chain_input.sv",

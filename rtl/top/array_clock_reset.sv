@@ -39,7 +39,12 @@ module array_clock_reset (
   );
 
   // Bypass the synchronizer in scan so that the pin controls the reset
-  assign core_sync_n = test_mode ? rst_n : core_pin_sync_n;
+  test_mux u_core_reset_bypass (
+    .in0    (core_pin_sync_n),
+    .in1    (rst_n),
+    .select (test_mode),
+    .out    (core_sync_n)
+  );
 
   // Hub register and first spine stage
   always_ff @(posedge clk) begin
@@ -118,7 +123,12 @@ module array_clock_reset (
     .q   (axil_pin_sync_n)
   );
 
-  assign axil_sync_n = test_mode ? axil_rst_n : axil_pin_sync_n;
+  test_mux u_axil_reset_bypass (
+    .in0    (axil_pin_sync_n),
+    .in1    (axil_rst_n),
+    .select (test_mode),
+    .out    (axil_sync_n)
+  );
 
   // Remember the register-bus reset while axi_clk is stopped
   // It is released only once the slave has been in reset on an edge outside the core hold, because axi_clk may not have run since.
