@@ -30,8 +30,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Keep the test clock muxes whole, since gatesyn cuts a case analysis at its own pin and carries no constant through logic
+# Keep the test clock and reset muxes whole, since gatesyn cuts a case analysis at its own pin and carries no constant through logic
 set_keep_hierarchy clock_mux*
+set_keep_hierarchy test_mux*
 
 # Read the sources
 set sources [split [string trim [read [open $file_list]]] "\n"]
