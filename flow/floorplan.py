@@ -32,6 +32,9 @@ MIN_EAST_GAP = 14.04
 MIN_PARTITION_CHANNEL = 5.0
 PARTITION_COUNT = 8
 
+# Rows between the column and the east, south and north edges, for the top's port buffers
+PORT_MARGIN = 5.184
+
 # Share of the M5 and M7 tracks that the spine's signals may take
 SPINE_TRACK_SHARE = 0.5
 
@@ -266,23 +269,26 @@ def array(arguments):
     routing_width = crossing / tracks_per_um
     # Take the narrowest channel of 5 um or more that keeps each partition on the M4 tracks
     channel = snap_up(MIN_PARTITION_CHANNEL, M4_PITCH)
-    height = round(PARTITION_COUNT * partition_height + (PARTITION_COUNT - 1) * channel, 4)
+    column = PARTITION_COUNT * partition_height + (PARTITION_COUNT - 1) * channel
+    height = round(column + 2 * PORT_MARGIN, 4)
     core_height = round(math.floor(height / ROW_HEIGHT + 1e-6) * ROW_HEIGHT, 4)
-    area_width = after_scan / TARGET_UTILIZATION / height
+    area_width = after_scan / TARGET_UTILIZATION / column
     spine = snap_up(max(routing_width, area_width) + MACRO_HALO, WIDTH_STEP)
     print("floorplan: %d spine-fed pins a partition, %d wires at the hub, %.1f um for routing, %.1f um for cells"
           % (len(spine_fed), crossing, routing_width, area_width))
 
-    width = round(spine + partition_width, 4)
-    hub = (round(3 * (partition_height + channel) + partition_height, 4), round(4 * (partition_height + channel), 4))
-    print("floorplan: die %.2f x %.2f um, spine %.2f um, channels %.3f um, hub between y %.2f and %.2f"
-          % (width, height, spine, channel, hub[0], hub[1]))
+    width = round(spine + partition_width + PORT_MARGIN, 4)
+    hub = (round(PORT_MARGIN + 3 * (partition_height + channel) + partition_height, 4),
+           round(PORT_MARGIN + 4 * (partition_height + channel), 4))
+    print("floorplan: die %.2f x %.2f um, spine %.2f um, channels %.3f um, port margin %.3f um, hub between y %.2f and %.2f"
+          % (width, height, spine, channel, PORT_MARGIN, hub[0], hub[1]))
 
     write_outline(arguments.out, [
         ("DIE_AREA", "0 0 %.3f %.3f" % (width, height)),
         ("CORE_AREA", "0 0 %.3f %.3f" % (width, core_height)),
         ("FLOORPLAN_SPINE", "%.3f" % spine),
         ("FLOORPLAN_CHANNEL_Y", "%.3f" % channel),
+        ("FLOORPLAN_PORT_MARGIN", "%.3f" % PORT_MARGIN),
         ("FLOORPLAN_HUB", "%.3f %.3f" % hub),
     ])
     summary = {
@@ -290,7 +296,7 @@ def array(arguments):
         "standard_area_um2": round(standard, 2), "scan_area_um2": round(after_scan, 2),
         "partition_um": [partition_width, partition_height], "spine_fed_pins": len(spine_fed),
         "routing_width_um": round(routing_width, 2), "area_width_um": round(area_width, 2),
-        "spine_um": spine, "channel_um": channel, "die_um": [width, height], "hub_um": list(hub),
+        "spine_um": spine, "channel_um": channel, "port_margin_um": PORT_MARGIN, "die_um": [width, height], "hub_um": list(hub),
     }
     with open(os.path.splitext(arguments.out)[0] + ".json", "w") as out:
         json.dump(summary, out, indent=1)

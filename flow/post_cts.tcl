@@ -121,14 +121,15 @@ if {[info exists ::env(CTS_REPAIR_IN_MODES)]} {
 estimate_parasitics -placement
 
 # Delay the blocks' clock pins alike
-# Add a buffer in the spine beside every block clock pin until the hold slack at the ports that join the blocks at the die's edge is split evenly between inputs and outputs, since the view's longest clock path, which the tree balances, lies well above its registers' mean.
+# Add a buffer in the spine beside every block clock pin until the hold slack at the ports that face the blocks on the east, south and north edges is split evenly between inputs and outputs, since the view's longest clock path, which the tree balances, lies well above its registers' mean.
 if {[info exists ::env(BLOCK_CLOCK_BUFFER)]} {
   set inputs {}
   set outputs {}
   set pins {}
+  set die [$block getDieArea]
   foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {$net == "NULL" || ![$net isDoNotTouch]} {
+    set box [$term getBBox]
+    if {[$term getSigType] != "SIGNAL" || ([$box xMax] < [$die xMax] && [$box yMin] > [$die yMin] && [$box yMax] < [$die yMax])} {
       continue
     }
     if {[$term getIoType] == "INPUT"} {
@@ -141,6 +142,9 @@ if {[info exists ::env(BLOCK_CLOCK_BUFFER)]} {
     if {[[$inst getMaster] isBlock]} {
       lappend pins [get_pins [$inst getName]/clk]
     }
+  }
+  if {$inputs == {} || $outputs == {}} {
+    error "clock tree: no input or no output port faces the blocks"
   }
   for {set i 0} {$i < 6} {incr i} {
     set into [get_property [lindex [find_timing_paths -path_delay min -from $inputs] 0] slack]

@@ -19,21 +19,3 @@ if {[info exists ::env(MACRO_CLOCK_MASTERS)]} {
   }
 }
 puts "clock tree: [llength $::detached_clock_pins] macro clock pins detached"
-
-# Keep repairs off nets that join a port straight to a block pin at the die's edge, where no rows stand near them
-set kept 0
-foreach term [$block getBTerms] {
-  set net [$term getNet]
-  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set inst [[lindex [$net getITerms] 0] getInst]
-  set port [$term getBBox]
-  set outline [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$port xMax] >= [$outline xMin] && [$port xMin] <= [$outline xMax] \
-      && [$port yMax] >= [$outline yMin] && [$port yMin] <= [$outline yMax]} {
-    set_dont_touch [get_nets [$net getName]]
-    incr kept
-  }
-}
-puts "clock tree: $kept nets from ports to block pins at the edge kept as they are"

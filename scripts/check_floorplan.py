@@ -225,20 +225,21 @@ def check_array_floorplan(design, sizes, settings, summary):
             partitions[int(found.group(1))] = name
     check(sorted(partitions) == list(range(8)), "partitions found: %s" % sorted(partitions))
     boxes = {index: macro_box(design, sizes, name) for index, name in partitions.items()}
+    margin = float(settings["FLOORPLAN_PORT_MARGIN"])
     for index, name in partitions.items():
         box = boxes[index]
         check(design["components"][name][3] == "N", "%s is not in R0" % name)
-        check(abs(box[2] - die[2]) < 0.001, "%s is not flush with the east edge" % name)
+        check(abs(box[2] - (die[2] - margin)) < 0.001, "%s is not %.3f um in from the east edge" % (name, margin))
     if 0 in boxes:
-        check(abs(boxes[0][1] - die[1]) < 0.001, "u_chain0 is not flush with the south edge")
+        check(abs(boxes[0][1] - (die[1] + margin)) < 0.001, "u_chain0 is not %.3f um in from the south edge" % margin)
     if 7 in boxes:
-        check(abs(boxes[7][3] - die[3]) < 0.001, "u_chain7 is not flush with the north edge")
+        check(abs(boxes[7][3] - (die[3] - margin)) < 0.001, "u_chain7 is not %.3f um in from the north edge" % margin)
     channels = [boxes[k + 1][1] - boxes[k][3] for k in range(7) if k in boxes and k + 1 in boxes]
     for k, channel in enumerate(channels):
         check(0 < channel <= MAX_CHANNEL, "the channel above u_chain%d is %.3f um" % (k, channel))
     spine = min(box[0] for box in boxes.values()) - die[0] if boxes else 0
-    summary.append("partitions: 8 in one column, flush east, channels %s um, spine %.3f um"
-                   % (" ".join("%.2f" % channel for channel in channels), spine))
+    summary.append("partitions: 8 in one column, %.3f um port margin, channels %s um, spine %.3f um"
+                   % (margin, " ".join("%.2f" % channel for channel in channels), spine))
 
     # Hold stream pins beside their partition, and the hub's ports between u_chain3 and u_chain4
     widths = {"s_axis_tx_tdata": 28, "m_axis_dac_tdata": 32, "s_axis_tx_tvalid": 1, "s_axis_tx_tready": 1,

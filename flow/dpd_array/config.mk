@@ -44,9 +44,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_PORT_OFFSET = 64
 
-# Give no port a buffer, because the buffer of a port that meets a partition pin could only stand in the spine
-export DONT_BUFFER_PORTS = 1
-
 # Routing layers, with M8 and M9 left to the grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -10,17 +10,17 @@ set height [expr {[$die yMax] / double($dbu)}]
 set master [[ord::get_db] findMaster dpd_chain]
 set partition_height [expr {[$master getHeight] / double($dbu)}]
 set pitch [expr {$partition_height + $::env(FLOORPLAN_CHANNEL_Y)}]
-set frame [list $::env(FLOORPLAN_SPINE) $pitch $width $height]
+set frame [list $::env(FLOORPLAN_SPINE) $::env(FLOORPLAN_PORT_MARGIN) $pitch $width $height]
 
-# Place a top pin where partition k's pin meets the die edge, on the same layer and track
+# Place a top pin on the die edge in line with partition k's pin, on the same layer and track
 proc place_beside_partition {port k pin side frame} {
-  lassign $frame spine pitch width height
+  lassign $frame spine margin pitch width height
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set mterm [[[ord::get_db] findMaster dpd_chain] findMTerm $pin]
   set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
   set layer [[$shape getTechLayer] getName]
   set x [expr {$spine + ([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
-  set y [expr {$k * $pitch + ([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
+  set y [expr {$margin + $k * $pitch + ([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
   switch $side {
     west {set x 0}
     east {set x $width}
