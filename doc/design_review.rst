@@ -86,4 +86,22 @@ S5    A BIST start that the TAP hands over        Medium    The start is dropped
       outcome. Carried out after the reset, it              once the reset has ended.
       would overwrite tables that software had
       just reset.
+S6    With the partitions flush with the east,    Medium    The column stands 5.184 um in from the      Sign-off ``electrical`` and
+      south and north die edges, 778 ports lie              east, south and north edges, and rows in    ``parasitics`` of the top
+      on partition pins. They get no wire and               that margin hold a buffer for every port.
+      no buffer of the top's own, so the top's              The 50 ps and 40 ps shares of the
+      port timing and load are those of the                 partition budgets cover it.
+      partition's internal buffer alone.
+S7    The scan bypass of the reset synchronizer   Medium    The bypass is a test multiplexer of two     Sign-off ``crossings`` of the
+      was written as a plain multiplexer.                   named cells, which synthesis keeps          top in every mode
+      Synthesis merged it into one OA222 gate               whole, so that ``test_mode`` low cuts the
+      with a consensus term, so ``rst_n``                   raw pin off.
+      reached the hub reset register with
+      ``test_mode`` held low.
+S8    The peak-power estimate (19.8 mW a          High      The grids are sized for the measured        Sign-off IR run at both levels
+      partition) rests on 1.2 mW a table. The               power. The partition has M6 straps every
+      tables' Liberty gives 7.9 mW each at the              2.7 um, and the top draws M8 and M9 at
+      workload, and a partition draws 62 mW, so             their 2 um maximum width every 6 um. The
+      both grids failed the drop split by up to             0.4% and 2.0% split stands.
+      60%.
 ====  ==========================================  ========  ==========================================  ==============================

@@ -448,18 +448,21 @@ about 106 um wide, which still fits.
 Top column and spine
 --------------------
 
-The partitions are stacked with 5 um channels, every partition flush with the
-east die edge, ``u_chain0`` flush with the south edge and ``u_chain7`` with
-the north edge::
+The partitions are stacked with 5 um channels. The column stands 5.184 um in
+from the east, south and north die edges, and the rows in that margin hold the
+top's port buffers for the stream outputs and both ends of the receive bus.
+The margin is a whole number of M4 and M5 tracks, so the partition pins stay
+on the top's tracks::
 
     column height = 8 * 67 + 7 * 5 = 571 um
+    die height    = 571 + 2 * 5.2 = 581 um
 
 The spine is sized from its routing demand. Each partition is fed by about
 130 spine wires (register request 44, response 34, feedback 33, BIST 16,
 reset 1, test 2). The busiest cross-section, just beside the hub, carries the
 wires of four partitions, about 520. On M5 (pitch 0.048 um) and M7 (pitch
 0.064 um) at every second track the spine carries 18.2 wires per um, so it
-needs 28.5 um and is drawn 30 um wide. The die is then 164 x 571 um. The top's
+needs 28.5 um and is drawn 30 um wide. The die is then 169 x 581 um. The top's
 own 14,000 cells (about 1,700 um^2) use less than a tenth of the spine and
 channels, because the spine is set by its wires.
 
@@ -479,8 +482,11 @@ Partitions route signals on M1 to M6 and bring out their supplies on M6
 straps. The top routes to M7 and builds its grid on M7 to M9. VDD and VSS
 each have their own bump array at 50 um pitch, and the VSS array is offset
 from the VDD array by 25 um in x and in y. Each bump is modelled as feed
-points on the M9 straps under its pad. Over the 164 x 571 um die this gives
-about 33 bumps per rail.
+points on the M9 straps under its pad, one strap width apart. Over the
+169 x 581 um die this gives about 33 bumps per rail. The partition's M6 straps
+are 2.7 um apart, and the top's M8 and M9 straps are drawn at their maximum
+width of 2 um every 6 um, because the measured power (see Power and IR drop)
+is about three times the estimate.
 
 Port timing budgets
 ===================
