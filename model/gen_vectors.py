@@ -257,8 +257,10 @@ def aligner(rng, num_taps, initial):
     for (valid, i, q), (obs_valid, obs_i, obs_q) in zip(stream, observations):
         word = (int(obs_valid) << 61) | (dm.pack_pair16(obs_i, obs_q) << 29)
         words.append(word | (int(valid) << 28) | dm.pack_sample(i, q))
+    # Put the length in the header, because a two-state simulator cannot find the end of the file by X
+    assert len(stream) < 256
     gain_word = dm.pack_pair16(*ALIGN_GAIN)
-    header = (gain_word << 32) | (ALIGN_MU_SHIFT << 24) | (ALIGN_MAG_SHIFT << 16) | (ALIGN_FRAC << 8)
+    header = (gain_word << 32) | (ALIGN_MU_SHIFT << 24) | (ALIGN_MAG_SHIFT << 16) | (ALIGN_FRAC << 8) | len(stream)
     write_words("align_stim.hex", [header] + words, 64)
     write_words("align_shadow.hex", table_words(shadow), 64)
     print("aligner: {} cycles, {} updates".format(len(stream), len(updates)))
