@@ -63,8 +63,8 @@ Open:
   partition's denser grid.
 - At the top: the port buffers and parasitics of the ports that lie on
   partition pins at the die edge, two crossing findings (the test-mode reset
-  bypass and lockup latches after BIST status synchronizers), one random-start
-  gate-level failure of the `train_switch` run, and the `levels` check.
+  bypass and lockup latches after BIST status synchronizers), and the `levels`
+  check.
 - Flat timing of the whole array ([runs/flat_timing.rst](runs/flat_timing.rst))
   misses hold at FF by 3.2 ps on `rx_in_data` into `u_chain0`, and capture
   mode at SS has not been run to its end.
