@@ -7,6 +7,7 @@ FINALSIM_CHAIN_MAP := $(firstword $(wildcard $(BUILD)/dpd_chain/results/asap7/dp
 FINALSIM_ARRAY_MAP := $(firstword $(wildcard $(BUILD)/dpd_array/results/asap7/dpd_array/*/scan_chains.map))
 FINALSIM_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_2*.lib*)))
+FINALSIM_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FINALSIM_VERILATOR := verilator --binary --timing --x-initial unique --x-assign unique -j 4 --build-jobs 4 \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-COMBDLY --quiet-exit
 FINALSIM_RUN := +verilator+rand+reset+2 +verilator+seed+7
@@ -14,13 +15,15 @@ FINALSIM_RUN := +verilator+rand+reset+2 +verilator+seed+7
 .PHONY: scan-sim bist-sim
 
 # Cell models from the typical Liberty files
-$(FINALSIM)/cells.v: $(FINALSIM_LIBERTY)
+$(FINALSIM)/cells.v: $(FINALSIM_LIBERTY) $(FINALSIM_LEF)
 	mkdir -p $(FINALSIM)
 	yosys -q -p "$(foreach lib,$(FINALSIM_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp"
 	@# The clock gate's state table is not read from Liberty, so its model is written here
 	for vt in R L SL; do \
 	  printf 'module ICGx1_ASAP7_75t_%s(GCLK, ENA, SE, CLK);\n  output GCLK;\n  input ENA, SE, CLK;\n  reg enable;\n  always @* if (!CLK) enable = ENA | SE;\n  assign GCLK = CLK & enable;\nendmodule\n' $$vt >> $@.tmp; \
 	done
+	@# Netlists written straight from a layout hold fillers, decaps and taps, which have no Liberty, so they get empty modules
+	awk '/^MACRO/ {name = $$2} /CLASS CORE (SPACER|WELLTAP)/ {printf "module %s();\nendmodule\n", name}' $(FINALSIM_LEF) >> $@.tmp
 	mv $@.tmp $@
 
 # Keep each partition a module of its own, since eight inlined copies give C++ too large to compile in time
