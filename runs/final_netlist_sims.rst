@@ -8,12 +8,18 @@ netlist linked in as ``dpd_chain`` eight times. Verilator runs them without
 delays. The cell models are written from the kit's typical Liberty files for
 RVT, LVT and SLVT (Yosys ``read_liberty``), because Verilator can't read the
 kit's UDP-based Verilog models of the flip-flops. Liberty has no function for
-the clock gate, so ``ICGx1`` gets a small latch model of its own. The register
+the clock gate, so ``ICGx1`` gets a small latch model of its own, and the
+fillers, decaps and taps (LEF class spacer or well tap) get empty modules,
+because a netlist written again from its database holds them. The register
 files are the models in ``rtl/mem``.
 
 You run them with ``make scan-sim`` and ``make bist-sim``, which are defined in
 ``scripts/final_sims.mk`` and write everything under ``build/finalsim``. Each
 target exits non-zero on any miss.
+
+The results below come from layouts that ``make routed`` built from commit
+0a800c1 on 23 December 2026, and from simulations of those layouts with the
+testbench of the same commit.
 
 Scan shift and capture
 ----------------------
@@ -21,89 +27,159 @@ Scan shift and capture
 The testbench (``tb/scan_shift_tb.sv``) holds ``test_mode`` high and every
 reset inactive, runs ``clk`` at 10 ns and reads the chain maps that scan
 insertion writes. A chain's length is its count of flip-flops (lockup
-latches add no cycle). Every scan flip-flop feeds the next one from ``QN`` and
-the lockup latches and port buffers do not invert, so a chain inverts exactly
-when it holds an odd number of flip-flops. The testbench takes this from the
-map's ``inverts`` column.
+latches add no cycle). Inputs are driven and outputs sampled in the middle of
+the low phase, a quarter period after the falling edge, as a tester does with
+a return-to-zero clock. The falling-edge cells at the head of a chain then
+take the new bit on the falling edge after the rising one, and every
+flip-flop adds exactly one shift cycle. Every scan flip-flop feeds the next
+one from ``QN``, and the lockup latches and port buffers do not invert. The
+testbench takes each cell's inversion from the map's ``inverts`` column.
 
 A random pattern is shifted into all chains at once for twice the longest
 chain plus 40 cycles, and every ``scan_out`` bit is compared with the bit that
-entered its chain exactly one chain length earlier. One capture cycle follows
-with ``scan_en`` low and a random word on ``rx_in_data``, and then every chain
-is unloaded. The 256 receive-bus flip-flops of each partition are found by
-name in the map. Each of them must have captured its input, with one polarity
-for all of a partition's bits. The input is the ``rx_in_data`` port for the
-partition alone and for ``u_chain0``. For the other partitions it is the state
-that the shift loaded into the same bit of the partition before.
+entered its chain exactly one chain length earlier. The bits that the shift
+leaves in the 256 receive-bus flip-flops of each partition (found by name in
+the map) are chosen so that each of them holds the opposite of its input at
+the capture edge. One capture cycle follows with ``scan_en`` low and a random
+word on ``rx_in_data``, and then every chain is unloaded. Each receive
+flip-flop must then hold exactly its input: the ``rx_in_data`` bit for the
+partition alone and for ``u_chain0``, and for the other partitions the bit
+that the shift loaded into the same flip-flop of the partition before. So
+every one of the 256 bits of every partition must change at the capture edge.
 
-Results of ``make scan-sim`` on 23 December 2026. The partition build took
-104 to 116 s (0.75 GB) and its run 0.1 s. The array build took 629 to 651 s
-(3.2 GB) and its run 2 to 2.5 s. ``make scan-sim`` exits with an error at the
-array. The array build keeps ``dpd_chain`` as one module of its own (a
-Verilator configuration file with ``no_inline``), because eight inlined
-copies gave 456 MB of C++, of which only five files had compiled after five
-minutes.
+=================  ======  ===================  =================  ======  =======
+Level              Chains  Lengths (flops)      Inverting          Shift   Capture
+=================  ======  ===================  =================  ======  =======
+dpd_chain alone    8       564 (6), 565 (2)     the 565s           pass    pass
+dpd_array, parts   64      564 (48), 565 (16)   the 565s           pass    pass
+dpd_array, top     4       641 (3), 642 (1)     the 641s           pass    unchecked
+=================  ======  ===================  =================  ======  =======
 
-==================  ======  ===================  =========  ======  =======
-Level               Chains  Lengths (flops)      Inverting  Shift   Capture
-==================  ======  ===================  =========  ======  =======
-dpd_chain alone     8       564 (6), 565 (2)     the 565s   pass    pass
-dpd_array, parts    64      564 (48), 565 (16)   the 565s   pass    miss
-dpd_array, top      4       641 (3), 642 (1)     the 642    3 of 4  unchecked
-==================  ======  ===================  =========  ======  =======
+Both levels pass. The array's run ends with::
 
-The partition alone passes. Its 256 receive-bus flip-flops captured the
-random ``rx_in_data`` word, all inverted, which is the polarity of ``QN``.
+    scan: shift done, 0 failures
+    scan: partition 0 captured all 256 receive bits, every one of them changed
+    scan: partition 7 captured all 256 receive bits, every one of them changed
+    scan: PASSED, 68 chains
 
-Top chain 2 misses
-~~~~~~~~~~~~~~~~~~
+The partition build took 106 s (0.75 GB) and its run 0.1 s. The array build
+took 615 s (3.2 GB) and its run 1.9 s. The array build keeps ``dpd_chain`` as
+one module of its own (a Verilator configuration file with ``no_inline``),
+because eight inlined copies gave 456 MB of C++, of which only five files had
+compiled after five minutes.
 
-``scan_out[66]`` (top chain 2, 641 flip-flops in the map) shifts in 640
-cycles. The run reports about half of its bits wrong from cycle 641 on::
+==========================  ======================  ======================
+Check                       Before                  After
+==========================  ======================  ======================
+Partition alone             pass                    pass
+Array, shift                351 misses on chain 2   pass, 68 chains
+Array, capture              fail in 8 partitions    pass, 2,048 bits
+==========================  ======================  ======================
+
+Top chain 2 shifted one cycle short
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the fix ``scan_out[66]`` (top chain 2, 641 flip-flops in its map)
+shifted in 640 cycles, and about half of its bits were wrong from cycle 641
+on::
 
     scan: FAIL scan_out[66] shift cycle 641 is 1, expected 0
-    scan: FAIL scan_out[66] shift cycle 643 is 0, expected 1
     scan: shift done, 351 failures
 
-With a map copy in which one flip-flop of that chain was replaced by an
-inverting row that is not counted, so that the chain has 640 flip-flops and
-the same polarity, the chain passes. The cause is in the map at positions 81
-and 82::
+The TAP's ``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of
+``tck``. Synthesis built them from the rising-edge ``DFFASRHQNx1`` on the
+inverted clock (net ``_12111_``), and the stitch took every such cell for a
+rising-edge one. The two sat at positions 81 and 82 of the chain, between a
+lockup latch on ``clk`` that opens on the falling edge on which they load and
+a latch on their own clock that opens on the rising edge on which the next
+cell loads, so together they gave one cycle, not two::
 
-    2 81 u_tap.tap_tdo_en$_DFF_NP0_ DFFASRHQNx1_ASAP7_75t_SL _12111_ 1
-    2 82 u_tap.tap_tdo$_DFF_NP0_ DFFASRHQNx1_ASAP7_75t_SL _12111_ 1
+    2 80 scan_lockup_2_2 DLLx1_ASAP7_75t_R clk 0
+    2 81 u_tap.tap_tdo$_DFF_NP0_ DFFASRHQNx1_ASAP7_75t_SL _12111_ 1
+    2 82 u_tap.tap_tdo_en$_DFF_NP0_ DFFASRHQNx1_ASAP7_75t_SL _12111_ 1
+    2 83 scan_lockup_2_3 DLLx1_ASAP7_75t_R _12111_ 0
 
-These two registers change on the falling edge of ``tck`` (``tap_tdo`` and
-``tap_tdo_en``). Synthesis built them from a rising-edge cell on an inverted
-clock, and the stitching takes every ``DFFASRHQN`` cell as rising-edge, so
-they were not moved to the head of the chain as ``SDFL`` cells would be. In
-shift they take the previous cell's new value half a cycle after it changes,
-so together they give one cycle, not two. ATPG that takes the chain length
-from the map will be off by one on this chain. The fix belongs in the
-stitching, which must treat a cell on an inverted clock as falling-edge.
+The stitch (``flow/scan_stitch.tcl``) now takes each scan cell's edge from the
+clock-to-output arc of its Liberty cell and counts the inverters (Liberty
+``is_inverter``) on its clock net back to the clock's root. A cell that loads
+on the falling edge of the shift clock goes to the head of its chain::
 
-Array capture misses
-~~~~~~~~~~~~~~~~~~~~
+    2 0 u_tap.tap_tdo$_DFF_NP0_ DFFASRHQNx1_ASAP7_75t_SL _12111_ 1
+    2 1 u_tap.tap_tdo_en$_DFF_NP0_ DFFASRHQNx1_ASAP7_75t_SL _12111_ 1
+    2 2 u_aligner.current_q[13]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R clk 1
 
-In the array every partition misses the capture check, although the same
-check passes on the partition alone. About half of the receive bits disagree
-with the captured input, and the testbench's report shows that the unload
-matches neither an extra shift nor a hold at the capture edge::
+A lockup latch goes where the clock net changes between cells of the same
+edge. From a falling-edge cell to a rising-edge one the data already has half
+a period before the capture, which is what a latch would give, so none goes
+there. The map's lengths now equal the shift cycles of every chain. Chain 2's
+lockup latches fell from 6 to 4.
 
-    scan: FAIL partition 0: 138 of 256 receive flops disagree with their captured input
-    scan: partition 0 unload matches a shift in 127 and a hold in 129 of 256 receive flops
-    scan: partition 7 unload matches a shift in 127 and a hold in 129 of 256 receive flops
+The testbench used to drive the scan inputs on the falling edge. With
+falling-edge cells at the head of a chain that is a race in a simulation
+without delays, so it now drives them a quarter period later.
 
-All eight partitions give the same counts, although each was loaded with
-its own random bits. The top drives ``scan_en``, ``test_mode`` and ``clk`` to
-every partition through buffers only, with an even number of inversions in
-the clock path. The cause was not found in the time available. The array
-build differs from the partition build in keeping ``dpd_chain`` as a
-separate module, so the simulation of that module, or the testbench's
-mapping of the unload at the array level, should be ruled out before the
-netlist is suspected. The next step is to dump the receive flip-flops of
-``u_chain0`` directly around the capture edge.
+Receive-bus capture missed at the array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Before the fix every partition missed the capture check in the array with the
+same counts, although each partition had been loaded through its own chains::
+
+    scan: partition 0 unload matches a shift in 136 and a hold in 139 of 256 receive flops
+    scan: partition 7 unload matches a shift in 136 and a hold in 139 of 256 receive flops
+
+A build with the flip-flops of ``u_chain0`` and ``u_chain1`` read directly
+around the capture edge showed that the netlist captured correctly: bit 0 of
+``u_chain0`` took ``rx_in_data[0]``, and bit 0 of ``u_chain1`` took the bit
+that ``u_chain0`` had held. The cause was in the simulator. The testbench kept
+the patterns, the unload and the per-flop inversions in arrays of queues, one
+queue for each of the 68 chains, and Verilator 5.046 gave all elements of such
+an array one shared queue. A test of its own showed this for arrays of 33, 65
+and 68 queues, but not for 8, 16, 32 or 64. At the array level every chain was
+therefore fed the same bits, and the unload was read from an interleaved list.
+The partition alone, with 8 chains, was not affected.
+
+The testbench now keeps fixed arrays. Because all chains had been fed the
+same bits, each receive flip-flop of a partition had held the same bit as the
+one of the partition before it, so the old check could not tell a capture
+from a hold at the array level. It also allowed either polarity for the bits
+of a partition. The check therefore now loads every receive flip-flop with
+the opposite of its input and requires the exact input afterwards.
+
+Synchronizer first stages on the scan path
+------------------------------------------
+
+The top's crossings check in the last whole sign-off failed because the
+stitch put the first stage of a synchronizer ahead of whatever came next in
+placement order::
+
+    fail synchroniser/u_bist.status_done: u_bist.status_done[36] to u_tap.u_status_sync.stage[0][36]:
+      stage 1 of 2 (u_tap.u_status_sync.stage[0][36]) must feed one flip-flop of its own clock and
+      nothing else, and feeds scan_lockup_3_1, u_tap.u_status_sync.stage[1][36]
+
+The stitch now finds each first stage of a ``cdc_sync`` wrapper, follows its
+output through buffers and inverters to the one flip-flop that it loads,
+which must be its own next stage, and stitches the stages as one unit. Of the
+top's 91 first stages (88 of the BIST status in the TAP, the BIST start
+toggle, and the core and register-bus reset synchronizers), the scan
+successor was as follows, before in a rebuild of the previous commit:
+
+=======================  ======  =====
+Scan successor           Before  After
+=======================  ======  =====
+Own second stage         8       91
+Another first stage      53      0
+Another flip-flop        29      0
+Lockup latch             1       0
+=======================  ======  =====
+
+``signoff run build/dpd_array/dpd_array.toml --only crossings`` on the new
+layout passes ``synchroniser/u_bist.status_done``, which covers the done,
+fail and refused bits. It still fails ``synchroniser/rst_n`` (the test-mode
+reset bypass), which is a separate open item, and it fails the pending row
+for the BIST status synchronizers because nothing fails under it any more.
+The partition has no synchronizer, and its crossings check passes. Its
+chains came out exactly as before, since every partition cell loads on the
+rising edge.
 
 Memory BIST
 -----------
@@ -123,10 +199,7 @@ one build serves both runs. The faulty instance is
 ``u_chain5.gen_tap[1].u_live_memory.gen_table.u_macro``, the live table of
 tap 1 in chain 5, which is macro 29.
 
-Results of ``make bist-sim``, run on 23 December 2026 (build 705 s and
-3.2 GB, each run under 1.5 s):
-
-::
+Results of ``make bist-sim`` (build 705 s and 3.2 GB, each run under 1.6 s)::
 
     bist: IDCODE 0d9da001
     bist: started all 40 macros at 2370000
@@ -148,22 +221,24 @@ start. The faulty run was checked twice, once told to expect macro 29 to fail
 Checks seen to fail
 -------------------
 
-Every check was run once on a bad input, on 23 December 2026, with the
-builds above. The flipped bit, the swapped map and the faulty macro are also
-part of the make targets, so they run again each time.
+Every check was run on a bad input with the builds above. The flipped bit,
+the swapped map and the faulty macro are part of the make targets, so they
+run again each time.
 
 ==============================  ==============================================  =====================================================
 Check                           Bad input                                       Report
 ==============================  ==============================================  =====================================================
 Shift, every chain              One bit of ``scan_in[3]`` flipped               ``scan_out[3] shift cycle 847 is 1, expected 0``
-                                (``+corrupt_port=3``)
-Chain length                    Map copy with one flip-flop of chain 2 removed  ``chain 2 lists 564 flops but holds 563``, then
-                                                                                ``scan_out[2]`` shift misses
-Polarity                        Map copy with one ``inverts`` entry of chain 4  ``scan_out[4] shift cycle 564 is 1, expected 0``
-                                set to 0
-Capture, named flip-flops       Map copy with ``rx_out_data[0]`` and ``[1]``    ``partition 0: 254 of 256 receive flops disagree``
-                                swapped (input bits 0 and 1 are made to
+                                (``+corrupt_port=3``)                           (partition), ``cycle 886`` (array)
+Chain length                    Top map copy with one flip-flop of chain 2      ``chain 2 lists 641 flops but holds 640``, then
+                                removed                                         ``scan_out[66]`` shift misses
+Polarity                        Top map copy with the ``inverts`` entry of      ``scan_out[66] shift cycle 641 is 1, expected 0``
+                                ``tap_tdo`` set to 0
+Capture, named flip-flops       Map copy with ``rx_out_data[0]`` and ``[1]``    ``partition 0: 2 of 256 receive flops disagree``,
+                                swapped (input bits 0 and 1 are made to         at both levels
                                 differ)
+Capture edge                    Testbench copy that keeps ``scan_en`` high      ``partition 0: 111 of 256 receive flops disagree``,
+                                in the capture cycle (partition, not kept)      ``matches a shift in 256``
 BIST fail mask                  Macro 29 faulty, no failure expected            ``fail 0020000000, expected 0000000000``
 ==============================  ==============================================  =====================================================
 
@@ -176,6 +251,7 @@ What was not covered
   done was never seen to fail. Only the fail bits were.
 * The register files are behavioural models, not the macros' netlists.
 * Only the receive-bus flip-flops are checked after capture. The rest of the
-  unload is only taken, not compared.
-* The checks at the array level on bad inputs were not run, because the
-  array's good run already fails.
+  unload, the top's chains included, is only taken, not compared.
+* The map swap of two receive flip-flops is caught only in ``u_chain0``,
+  because the same swap in the partition before leaves the later partitions
+  consistent.
