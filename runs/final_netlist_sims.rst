@@ -181,6 +181,33 @@ The partition has no synchronizer, and its crossings check passes. Its
 chains came out exactly as before, since every partition cell loads on the
 rising edge.
 
+Effect on the top's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new chains change the top's placement, clock tree and ECO. The top's
+timing and electrical checks were run with ``--only slack,electrical`` on the
+new layout and on a rebuild of the previous commit (521ec40, in
+``build/base521``), and the level measurements (``make measure``) and flat
+timing (``make flat-timing``) on the new layouts:
+
+=========================================  ==========================  ==========================
+Figure                                     Previous commit, rebuilt    This commit
+=========================================  ==========================  ==========================
+Top setup slack, worst mode at SS          29.4 ps                     34.2 ps
+Top hold slack, worst mode at FF           -8.0 ps, 109 endpoints      -1.1 ps, 1 endpoint
+Top ports with no buffer (open item)       946                         1,175
+Flat hold at FF, func and mbist            not run                     -1.2 ps, 5 endpoints
+Flat hold at FF, shift and capture         not run                     -0.0 ps and -9.3 ps
+``make measure``                           not run                     25 figures, none failed
+=========================================  ==========================  ==========================
+
+The top's one hold miss is ``tap_tms`` into ``u_tap.state[3]`` in capture
+mode, an input path that the flow's ECO had at +3.6 ps. The rebuilt previous
+commit missed hold at FF in every mode on ``rx_in_data`` into ``u_chain0``.
+The ports without a buffer differ mostly in which stream and scan inputs of
+the partitions the ECO's hold repair buffered. The flat run's capture mode at
+SS, which had not been run to its end before, passes.
+
 Memory BIST
 -----------
 
