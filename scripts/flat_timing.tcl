@@ -145,10 +145,22 @@ set hold_failing [sta::endpoint_violation_count min]
 puts $summary_file [format "total endpoints %d setup_worst %.1f setup_tns %.1f setup_failing %d hold_worst %.1f hold_tns %.1f hold_failing %d" \
   $endpoints $setup_worst $setup_tns $setup_failing $hold_worst $hold_tns $hold_failing]
 
+# Name the ends of a group, or none for the whole array
+proc ends_of {from to} {
+  set ends {}
+  if {$from != "all"} {
+    lappend ends -from $from
+  }
+  if {$to != "all"} {
+    lappend ends -to $to
+  }
+  return $ends
+}
+
 # Report the worst path of a group, as a summary line and in full
 set paths_file [open $out_dir/${mode}_${corner}_paths.rpt w]
 proc report_group {label from to side} {
-  set ends [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths {*}[ends_of $from $to] -path_delay $side -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     puts $::summary_file "path $label $side none"
     return
@@ -157,7 +169,7 @@ proc report_group {label from to side} {
   set start [get_full_name [[[$end path] start_path] pin]]
   set finish [get_full_name [[$end vertex] pin]]
   puts $::summary_file [format "path %s %s %.1f %s %s" $label $side [sta::time_sta_ui [$end slack]] $start $finish]
-  with_output_to_variable text [list report_checks -from $from -to $to -path_delay $side -group_path_count 1 \
+  with_output_to_variable text [list report_checks {*}[ends_of $from $to] -path_delay $side -group_path_count 1 \
     -fields {slew cap fanout} -digits 1]
   puts $::paths_file "# $label, $side"
   puts $::paths_file $text
@@ -169,8 +181,9 @@ if {$corner eq "SS"} {
   set sides {max min}
 }
 
-# Report the paths between the top and the partitions
+# Report the paths between the top and the partitions, after the worst path of all
 foreach side $sides {
+  report_group worst all all $side
   report_group top_to_partition $registers(top) $partition_registers $side
   report_group partition_to_top $partition_registers $registers(top) $side
   report_group input_to_partition [all_inputs -no_clocks] $partition_registers $side
