@@ -30,11 +30,11 @@ repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -e
   -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 report_scenes after
 
-# Pad each hold miss that repair leaves with buffers in front of its register pin, which covers drivers on a clock's source path
+# Pad each end that repair leaves below the hold margin with buffers in front of its register pin, which covers drivers on a clock's source path
 # An output port that repair cannot reach, such as the forwarded clock in the scan modes, gets its buffers in front of the port.
 set block [ord::get_db_block]
 set misses [dict create]
-foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
   set pin [get_property $end endpoint]
   set name [get_full_name $pin]
   set port [$block findBTerm $name]

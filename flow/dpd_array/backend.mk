@@ -40,7 +40,7 @@ routed_timing:
 	TIMING_ODB=$(TIMING_ODB) $(OPENROAD_CMD) $(FLOW_DIR)/report_layout.tcl | grep '^layout:'
 
 # Timing ECO on the routed database, in every mode, written as the variant eco
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_DELAY = 10
 .PHONY: eco
