@@ -284,10 +284,24 @@ for {set k 0} {$k < $chain_count} {incr k} {
   # Stitch from the scan input port, with a lockup latch wherever the clock net changes between cells of one edge
   # From a falling-edge cell to a rising-edge one the data already has half a period of hold, so no latch goes there.
   set in_port [$block findBTerm scan_in\[[expr {$k + $port_offset}]\]]
-  set previous_net [$in_port getNet]
-  if {$previous_net == "NULL"} {
+  set in_net [$in_port getNet]
+  if {$in_net == "NULL"} {
+    set in_net [odb::dbNet_create $block scan_in_${k}_port]
+    $in_port connect $in_net
+  }
+
+  # Feed the chain through a port buffer of its own, since the port had no load when the flow buffered the ports
+  set loads [$in_net getITerms]
+  if {[llength $loads] == 1 && [inst_kind [[lindex $loads 0] getInst]] == "buffer"} {
+    set previous_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  } elseif {[llength $loads] == 0} {
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$k]
+    [$buffer findITerm A] connect $in_net
     set previous_net [odb::dbNet_create $block scan_in_$k]
-    $in_port connect $previous_net
+    [$buffer findITerm Y] connect $previous_net
+    place_beside $buffer [lindex [lindex $chain 0] 0]
+  } else {
+    error "scan: [$in_port getName] already has loads"
   }
   set previous ""
   set position 0
