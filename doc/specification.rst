@@ -581,6 +581,18 @@ Total                                              2.4%     16.8 mV
 
 The sign-off IR run at both levels, on the peak workload, checks this split.
 
+Measured power
+--------------
+
+The sign-off power run on the partition's final layout, on the peak
+workload, gives 62.2 mW, which is 3.1 times the estimate above. Most of the
+difference is in the register files, whose typical-only Liberty gives each
+table 7.9 mW and the delay memory 7.6 mW at the workload, against the 1.2 and
+0.8 mW assumed. The array then draws about 500 mW (0.72 A at 0.7 V), or
+about 5.8 W/mm^2 over a partition. The grids of both levels are sized for
+this measured power, and the 0.4% and 2.0% shares are kept. The macro figures
+are estimates, because the register files have no power view of their own.
+
 Memory taps and macro count
 ===========================
 
