@@ -6,12 +6,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 straps and the M6 straps that carry the supply pins to the edges
-# Space the M6 straps 2.7 um apart, because each register file draws about 8 mW through the M5 to M6 vias above it.
+# Space the M5 straps 1.35 um and the M6 straps 1.8 um apart, because each register file draws about 8 mW, and the clock buffers beside them add to it.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 1.8 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
