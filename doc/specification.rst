@@ -483,8 +483,9 @@ straps. The top routes to M7 and builds its grid on M7 to M9. VDD and VSS
 each have their own bump array at 50 um pitch, and the VSS array is offset
 from the VDD array by 25 um in x and in y. Each bump is modelled as feed
 points on the M9 straps under its pad, one strap width apart. Over the
-169 x 581 um die this gives about 33 bumps per rail. The partition's M6 straps
-are 2.7 um apart, and the top's M8 and M9 straps are drawn at their maximum
+169 x 581 um die this gives about 33 bumps per rail. The partition's M5 straps
+are 1.35 um and its M6 straps 1.8 um apart, and the top's M8 and M9 straps are
+drawn at their maximum
 width of 2 um every 6 um, because the measured power (see Power and IR drop)
 is about three times the estimate.
 
