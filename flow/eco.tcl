@@ -54,9 +54,28 @@ foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN
     dict set misses $name [list $loads $needed]
   }
 }
+# Give a buffer back to each input port that repair left driving logic straight, as a scan input can be
+set unbuffered {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net == "NULL" || [$port getIoType] != "INPUT" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  lappend unbuffered [$port getName]
+}
+
 set padded 0
-if {[dict size $misses] > 0} {
+if {[dict size $misses] > 0 || [llength $unbuffered] > 0} {
   global_route -start_incremental
+  foreach name $unbuffered {
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects [get_ports $name]] -buffer_name eco_port \
+      -net_name eco_port
+    puts "eco: port buffer on $name"
+  }
   dict for {name miss} $misses {
     lassign $miss loads needed
     for {set i 0} {$i < 4 && $needed > 0} {incr i} {
@@ -69,7 +88,7 @@ if {[dict size $misses] > 0} {
   # Legalize the new buffers alone, since a routed cell that moves leaves its wires open
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] == "PLACED" && ![string match eco_hold* [$inst getName]]} {
+    if {[$inst getPlacementStatus] == "PLACED" && ![string match eco_hold* [$inst getName]] && ![string match eco_port* [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
