@@ -282,3 +282,29 @@ What was not covered
 * The map swap of two receive flip-flops is caught only in ``u_chain0``,
   because the same swap in the partition before leaves the later partitions
   consistent.
+
+Runs on the signed-off layouts
+------------------------------
+
+Both targets were run again on the final netlists that ``make routed`` built
+at commit ae097f9, the layouts of the final whole sign-off runs (see
+``signoff.rst``). They were started as ``make -f scripts/final_sims.mk
+BUILD=build scan-sim`` and ``bist-sim``, so that make did not look at the
+layout stamps.
+
+=====================================  ======================================
+Run                                    Result
+=====================================  ======================================
+Partition, scan shift and capture      pass, 8 chains, 256 receive bits
+Array, scan shift and capture          pass, 68 chains, 256 receive bits in
+                                       each of the 8 partitions
+Array, BIST of all 40 register files   pass, 40 done, fail mask 0
+Array, BIST with macro 29 faulty       pass, fail mask 0020000000
+=====================================  ======================================
+
+The array's scan run shifted 1,324 cycles through the 68 chains (top chains
+of 641 and 642 flops) and ended with ``scan: PASSED, 68 chains``. The
+partition build took 151 s and the array build 996 s (3.2 GB), longer than
+before because flat timing and the top's sign-off ran beside them. Both
+bad-input runs of each target were caught again. The top chains are checked
+for shifting only, not for capture.

@@ -35,10 +35,8 @@ after a SPEF is timed wrongly until the SPEF is read again. The clock tree is
 marked as built, so the port budgets count from the register nearest the mean
 clock arrival. In the flat run that mean covers the partitions' registers as
 well as the top's, whereas the top's own sign-off counts its own registers
-only. At FF the flat mean is 204.3 ps against 211.9 ps for the top's
-registers alone, so every port budget starts about 7.6 ps earlier than at
-sign-off. This makes the flat run's hold at the input ports about 7.6 ps
-harder and its hold at the outputs as much easier.
+only. The two means differ by the partitions' offsets in
+the clock arrival table below, a few picoseconds in this run.
 
 The linked design holds 252,262 instances with 38,907 registers (2,579 in
 the top, 4,519 in each partition). Every driver with a load is annotated, and
@@ -48,56 +46,41 @@ on one thread.
 Results
 -------
 
-Slack in ps, from ``make -f scripts/checks.mk flat-timing`` on 2026-12-23
-between 08:16 and 09:01 UTC, with single sessions run again by their own
-target (such as ``make -f scripts/checks.mk build/checks/flat/func_SS.log``).
-The sessions are named MODE_CORNER in ``build/checks/flat``. Endpoints counts
-every timing check.
+Slack in ps, from ``make -f scripts/checks.mk BUILD=build flat-timing`` on
+2026-12-23 between 13:37 and 14:16 UTC, on the layouts that ``make routed``
+built at commit ae097f9 (the layouts of the final whole sign-off runs). The
+sessions are named MODE_CORNER in ``build/checks/flat``. Every session
+passed.
 
-=======  ======  =========  =========  ==========  ========  =========  =======
-Mode     Corner  Setup      Setup TNS  Hold worst  Hold TNS  Endpoints  Failing
-=======  ======  =========  =========  ==========  ========  =========  =======
-func     SS      16.6       0          26.9        0         81,356     0
-func     FF      (not       (not       -3.2        -111.8    81,356     94 hold
-                 checked)   checked)
-shift    SS      872.3      0          26.9        0         81,345     0
-shift    FF      (not       (not       3.0         0         81,345     0
-                 checked)   checked)
-capture  SS      not run    not run    not run     not run   not run    
-capture  FF      (not       (not       3.0         0         81,345     0
-                 checked)   checked)
-mbist    SS      16.6       0          26.9        0         81,356     0
-mbist    FF      (not       (not       -3.2        -111.8    81,356     94 hold
-                 checked)   checked)
-=======  ======  =========  =========  ==========  ========  =========  =======
+=======  ======  =========  ==========  =========  =======
+Mode     Corner  Setup      Hold worst  Endpoints  Failing
+=======  ======  =========  ==========  =========  =======
+func     SS      3.3        27.1        81,379     0
+func     FF      192.8      4.7         81,379     0
+shift    SS      790.0      27.1        81,367     0
+shift    FF      884.2      10.1        81,367     0
+capture  SS      834.4      27.1        81,367     0
+capture  FF      899.2      10.1        81,367     0
+mbist    SS      3.3        27.1        81,379     0
+mbist    FF      192.8      4.7         81,379     0
+=======  ======  =========  ==========  =========  =======
 
-The functional and BIST modes are read from constraints that differ only in
-their comments, and their figures agree to the picosecond.
+Setup is judged at SS and hold at both corners. The functional and BIST
+modes are read from constraints that differ only in their comments, and
+their figures agree to the picosecond.
 
 Worst paths
 -----------
 
-The worst hold path of the whole array is at FF, from the ``rx_in_data``
-ports into the receive bus stage of ``u_chain0``, in the functional and BIST
-modes (from ``func_FF_paths.rpt``)::
-
-  Startpoint: rx_in_data[12] (input port clocked by clk)
-  Endpoint: u_chain0/u_rx_stage.rx_out_data[12]$_DFF_P_
-                        184.9  184.9   clock network delay (propagated)
-                          0.0  184.9 v input external delay
-       1    7.2   23.6   19.0  205.2 v u_chain0/input147/Y (BUFx2_ASAP7_75t_R)
-       1    0.5    5.4   21.4  226.6 v u_chain0/hold4510/Y (BUFx2_ASAP7_75t_R)
-       1    0.6    5.0   11.7  238.3 v u_chain0/hold4511/Y (BUFx2_ASAP7_75t_R)
-                        225.0  225.0   clock network delay (propagated)
-                               -3.2   slack (VIOLATED)
-
-All 94 failing endpoints are ``rx_in_data`` bits into ``u_chain0``. The top's
-sign-off gave this port 6.6 ps through the partition's fast view. The flat run
-counts the port's minimum delay of 0 from a register 7.6 ps earlier (see
-above), which accounts for most of the difference. The input has only its
-hold margin on either side, because the port lies on the partition pin at
-the die's south edge and the receive bus register stands right behind it.
-In shift and capture mode the same path has 3.0 ps.
+The worst setup path of the array runs from the ``rx_in_data`` ports into
+the receive bus stage of ``u_chain0`` (``rx_in_data[79]``, 3.3 ps at SS). It
+carries the top's port buffer and the hold buffers that repair put in front
+of it, within the 440 ps input budget. The top's own sign-off gives this path
+7.3 ps through the partition's view. The worst hold path is an observation
+input into the aligner (``s_axis_obs_tdata[27]`` to
+``u_aligner.current_q[11]``, 4.7 ps at FF). Both are port paths, whose
+budgets count from the register nearest the mean clock arrival, and the
+flat mean includes the partitions' registers.
 
 Worst path of each group, slack in ps (setup and hold at SS from
 ``func_SS``, hold at FF from ``func_FF``):
@@ -105,24 +88,18 @@ Worst path of each group, slack in ps (setup and hold at SS from
 ======================================  ==========  ==========  ==========
 Group                                   Setup SS    Hold SS     Hold FF
 ======================================  ==========  ==========  ==========
-Top register to partition register      123.3       142.5       61.9
-Partition register to top register      168.4       174.6       60.0
-Top port to partition register          120.6       31.4        -3.2
-Partition register to top port          120.2       114.9       50.3
-Spine, top register to top register     32.5        28.5        9.8
-Receive bus, u_chainK to K+1            376.6       173.2       67.4
-Inside a partition                      16.6        26.9        9.8
+Top register to partition register      101.8       123.8       51.2
+Partition register to top register      176.2       115.4       43.2
+Top port to partition register          3.3         59.7        8.3
+Partition register to top port          103.3       135.4       68.5
+Spine, top register to top register     36.4        29.3        10.3
+Receive bus, u_chainK to K+1            355.6       171.8       75.4
+Inside a partition                      14.2        27.1        10.1
 ======================================  ==========  ==========  ==========
 
-The worst setup path is inside every partition alike, from
-``u_bin_update.reference_tap[1][14]`` to
-``u_bin_update.g_tap[1].u_term.iq_low[23]``, with the same 16.6 ps that the
-partition has on its own at sign-off. The receive bus between neighbours has
-at least 376.6 ps of setup (``u_chain3`` to ``u_chain4``) and 67.4 ps of hold
-at FF. The worst spine path is in the aligner (``u_aligner.ii_low[1]`` to
-``u_aligner.rotated_i[16]``, 32.5 ps), and the worst hold inside the top and
-inside a partition is 9.8 ps at FF on a scan input
-(``u_predistorter.g_tap[0].u_interpolator.gain[8]/SI``).
+The worst setup path inside every partition alike runs from
+``u_input.x_data[3]`` to ``u_predistorter.u_quantizer.square_i_low[18]``
+(14.2 ps), close to the partition's own 17.9 ps at sign-off.
 
 Clock arrival and trunk balance
 -------------------------------
@@ -135,44 +112,35 @@ between early and late, in ps (from ``func_SS`` and ``func_FF``):
 ========  =========  ==============  =======  =========  ==============  =======  =========
 Level     Registers  SS range        SS mean  SS offset  FF range        FF mean  FF offset
 ========  =========  ==============  =======  =========  ==============  =======  =========
-Top       2,152      329.2 to 337.6  332.6               205.6 to 217.2  211.9
-u_chain0  4,519      339.1 to 373.2  343.5    +10.9      201.1 to 221.4  208.1    -3.8
-u_chain1  4,519      336.8 to 370.9  341.2    +8.6       198.8 to 219.1  205.8    -6.1
-u_chain2  4,519      331.8 to 365.9  336.1    +3.5       190.8 to 211.1  197.8    -14.1
-u_chain3  4,519      333.6 to 367.7  338.0    +5.3       192.6 to 212.9  199.6    -12.3
-u_chain4  4,519      335.4 to 369.4  339.7    +7.1       197.8 to 218.1  204.8    -7.1
-u_chain5  4,519      335.7 to 369.8  340.0    +7.4       198.2 to 218.5  205.2    -6.7
-u_chain6  4,519      333.8 to 367.9  338.2    +5.6       196.9 to 217.2  203.9    -8.0
-u_chain7  4,519      336.1 to 370.1  340.4    +7.8       199.1 to 219.4  206.0    -5.8
+Top       2,152      317.8 to 326.5  321.4               190.6 to 205.9  196.2
+u_chain0  4,519      314.1 to 338.2  320.4    -1.0       188.9 to 205.5  196.5    +0.3
+u_chain1  4,519      315.8 to 339.8  322.0    +0.6       187.2 to 203.9  194.8    -1.4
+u_chain2  4,519      314.3 to 338.4  320.6    -0.8       189.1 to 205.7  196.7    +0.5
+u_chain3  4,519      311.4 to 335.4  317.7    -3.7       181.8 to 198.4  189.4    -6.8
+u_chain4  4,519      311.9 to 335.9  318.1    -3.3       185.2 to 201.9  192.8    -3.4
+u_chain5  4,519      311.2 to 335.2  317.4    -4.0       183.4 to 200.0  191.0    -5.2
+u_chain6  4,519      309.5 to 333.5  315.8    -5.6       185.8 to 202.4  193.4    -2.8
+u_chain7  4,519      311.7 to 335.8  318.0    -3.4       188.1 to 204.8  195.7    -0.5
 ========  =========  ==============  =======  =========  ==============  =======  =========
 
 The offset is a level's mean less the top's mean. The balance holds. The
-partitions' registers are 3.5 to 10.9 ps later than the top's at SS and 3.8 to 14.1 ps earlier at FF, well inside the 40.7 ps (5% of
-the period) that the sign-off allows for registers on port paths. The
-partitions' own insertion delay, from the clock root buffer to the mean
-register, is 173.3 to 173.7 ps at SS, which lies in the expected 150 to
-250 ps. All flip-flops of the array lie between 329.2 and 373.2 ps at SS and
-between 190.8 and 221.4 ps at FF. The top's clock divider register
-(258.1 ps at SS, 166.7 ps at FF) is left out, because its output is the source of
-``axi_clk``.
+partitions' registers lie -5.6 to +0.6 ps from the top's at SS and -6.8 to
++0.5 ps at FF, well inside the 40.7 ps (5% of the period) that the sign-off
+allows for registers on port paths. The partitions' own insertion delay, from
+the clock root buffer to the mean register, is 168.6 to 172.2 ps at SS, which
+lies in the expected 150 to 250 ps. All flip-flops of the array lie between
+309.5 and 339.8 ps at SS and between 181.8 and 205.9 ps at FF. The figures come
+from ``make measure``, which reads the arrival files of this run.
 
 What failed or was not checked
 ------------------------------
 
-* Hold at FF fails in the functional and BIST modes by up to 3.2 ps on
-  ``rx_in_data`` into ``u_chain0`` (94 endpoints). The part of it that comes
-  from the mean clock arrival of the flat run is explained above. The figure
-  stands until the top's sign-off or a hold buffer on those bits settles it.
-* Capture at SS was not run to the end. Its session was stopped because
-  OpenSTA reads the script as it runs and the script was changed under it.
-  Shift at SS first stopped on the registers without a clock edge (below),
-  and passed in its second session. Setup and hold of capture at SS rest on
-  the levels' own sign-off.
-* In shift and capture mode 1,336 registers see no clock edge in OpenSTA, because their
-  clock gates have an enable held at 1 by case analysis. Their paths are not timed here. They are
-  timed by the partition's own sign-off.
-* Both levels use the flow's SPEF of the ECO layouts. The partition's own
-  sign-off extraction was still being written when these sessions ran.
+* Nothing failed in this run.
+* In shift and capture mode 1,336 registers see no clock edge in OpenSTA,
+  because their clock gates have an enable held at 1 by case analysis. Their
+  paths are not timed here. They are timed by the partition's own sign-off.
+* Both levels use the flow's SPEF of the ECO layouts, not the sign-off
+  command's own extraction.
 * The register files have a typical view only, so every margin at a macro pin
   is an estimate.
 

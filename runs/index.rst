@@ -21,6 +21,11 @@ Top, ECO                       ECO, GDS           31.8      0       6.6      0  
 Partition, whole sign-off      sign-off           17.9      0       9.4      0         0      4,406       signoff.rst
 Top, whole sign-off            sign-off           37.7      0       9.8      0         0      2,000       signoff.rst
 Partition, denser grid         sign-off           21.7      0       9.9      0         0      4,397       signoff.rst
+Partition, M6 every 2.7 um     sign-off           22.4      0       9.9      0         0      4,395       signoff.rst
+Top, port margin, M8/M9 2 um   sign-off           29.8      0       12.1     0         0      2,119       signoff.rst
+Partition, final grid          sign-off           17.9      0       9.8      0         0      4,383       signoff.rst
+Top, final with port ECO       sign-off           7.3       0       10.2     0         0      2,122       signoff.rst
+Array, flat timing             flat STA           3.3       0       4.7      n/a       n/a    n/a         flat_timing.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 \* The synthesis estimate timed the TAP path at the core period, because it

@@ -45,28 +45,28 @@ fan-out of a scan flop's output is never taken for the next link.
 Results
 -------
 
-The figures below come from ``make measure`` (``python3
-scripts/measure_levels.py --build build``) on 2026-12-23, on the final layouts
-written at 07:45 (partition) and 07:52 (top) that day, and from the flat
-timing sessions ``func_SS`` and ``func_FF`` of the same day.
+The figures below come from ``make -f scripts/checks.mk BUILD=build measure``
+on 2026-12-23 at 14:17 UTC, on the final layouts that ``make routed`` built at
+commit ae097f9, and from the flat timing sessions ``func_SS`` and ``func_FF``
+of the same layouts. All 25 figures passed.
 
 =========  ============================================  ===========================  =====================  ======
 Level      Figure                                        Measured                     Limit                  Result
 =========  ============================================  ===========================  =====================  ======
 dpd_chain  Utilization as placed                         53.3%                        52% +- 3               PASS
-dpd_chain  Utilization after routing                     55.8% of 10,176 um2          reported
-dpd_chain  SLVT share of cells                           10.1% (3,024 of 29,837)      at most 32%            PASS
+dpd_chain  Utilization after routing                     55.6% of 10,176 um2          reported
+dpd_chain  SLVT share of cells                           10.0% (2,970 of 29,590)      at most 32%            PASS
 dpd_chain  Scan chains                                   8                            8                      PASS
 dpd_chain  Chain lengths                                 564 to 565 flops (0.18%)     within 2%              PASS
 dpd_chain  Chain map against the layout                  same flops in all 8          same                   PASS
-dpd_array  Utilization after routing                     80.1% of 109,122 um2         reported
-dpd_array  SLVT share of cells                           15.7% (2,125 of 13,518)      at most 32%            PASS
+dpd_array  Utilization after routing                     76.8% of 114,242 um2         reported
+dpd_array  SLVT share of cells                           12.8% (1,934 of 15,095)      at most 32%            PASS
 dpd_array  Scan chains                                   4                            4                      PASS
 dpd_array  Chain lengths                                 641 to 642 flops (0.16%)     within 2%              PASS
 dpd_array  Chain map against the layout                  same flops in all 4          same                   PASS
 =========  ============================================  ===========================  =====================  ======
 
-The partition's chains carry 0 to 9 lockup latches each and the top's 2 to 6.
+The partition's chains carry 0 to 10 lockup latches each and the top's 2 to 4.
 
 Clock arrival of ``clk`` in the functional mode, in ps, from the flat timing
 sessions:
@@ -74,14 +74,14 @@ sessions:
 ============================================  ======================  ======================  ==============  ======
 Figure                                        SS                      FF                      Limit           Result
 ============================================  ======================  ======================  ==============  ======
-Insertion delay, all flip-flops               339.3 mean              204.3 mean              reported
-Skew, all flip-flops                          44.1 (34.0 off mean)    30.6 (17.1 off mean)    40.7 off mean   PASS
-Partition mean less top mean                  +3.5 to +10.9           -14.1 to -3.8           40.7            PASS
-Partition insertion (root buffer to mean)     173.3 to 173.7          not checked             150 to 250      PASS
+Insertion delay, all flip-flops               318.9 mean              193.9 mean              reported
+Skew, all flip-flops                          30.3 (20.9 off mean)    24.1 (12.1 off mean)    40.7 off mean   PASS
+Partition mean less top mean                  -5.7 to +0.6            -6.8 to +0.5            40.7            PASS
+Partition insertion (root buffer to mean)     168.6 to 172.2          not checked             150 to 250      PASS
 ============================================  ======================  ======================  ==============  ======
 
 The top's clock divider register is left out of the skew, because its output
-is the source of ``axi_clk`` (it is clocked at 258.1 ps at SS and 166.7 ps at FF).
+is the source of ``axi_clk``.
 
 What failed or was not checked
 ------------------------------

@@ -89,9 +89,141 @@ crossing. The others stand in ``signoff/pending`` with their reasons. The
 top's slack rests on the partition's timing views, and flat timing of the
 hierarchy is recorded in ``flat_timing.rst`` where it was run.
 
+Port margin, stronger grids and test fixes
+------------------------------------------
+
+The failures above were mended at their causes (see the review rows S6 to S8
+in ``doc/design_review.rst``):
+
+- The partition's M6 straps are 2.7 um apart (were 5.4 um).
+- The column stands 5.184 um in from the east, south and north edges, and
+  the flow buffers every top port in the rows of that margin.
+- The top's M8 and M9 straps are 2 um wide every 6 um (were 1.6 um every
+  10 um), and each bump feeds the M9 straps under its pad at points one strap
+  width apart.
+- The reset bypass is a two-cell test multiplexer, the scan stitch reads each
+  flop's clock edge from Liberty and keeps synchronizer stages together, and
+  the array testbench takes the aligner stimulus length from its file
+  (``gatesim_train_switch.rst``).
+
+The IR grids were chosen on the routed layouts of the run above. The grid of
+each candidate replaced the routed one, and the sign-off's own IR script ran
+on it with the sign-off's instance powers and sources:
+
+==========================================  ==========  =================
+Grid                                        VDD drop    Limit
+==========================================  ==========  =================
+Partition, M6 every 5.4 um                  0.41%       0.4%
+Partition, M6 every 2.7 um                  0.34%       0.4%
+Top, M8 and M9 1.6 um every 10 um           3.20%       2.0%
+Top, M8 and M9 2 um every 6 um              1.50%       2.0%
+Top, the same and M7 every 2.5 um           1.44%       2.0%
+==========================================  ==========  =================
+
+The denser M7 gained little and would take routing tracks from the spine,
+so it was not kept.
+
+The layouts were rebuilt by ``make routed`` at commit 7348061 and signed off
+whole with ``--record``. The partition gave SIGNOFF PASS with 0.340% on VDD
+and 0.322% on VSS. The top passed every check but one::
+
+  PASS  parasitics   3 of 3 items passed
+  PASS  crossings    11 of 11 items passed
+  PASS  gatesim      14 of 14 items passed
+  PASS  ir           2 of 2 items passed
+          drop/VDD 1.2563 % (at most 2), 8.79 mV at hold6055 (101.655, 629.37)
+          drop/VSS 0.914 % (at most 2), 6.4 mV at u_chain0 (103.248, 41.877)
+  PASS  levels       1 of 1 items passed
+  FAIL  electrical   24 of 25 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[66]
+  figures: ... power_mw=503.87 setup_slack_ns=0.029798 hold_slack_ns=0.012078
+
+The scan input ports had no load when the flow buffered the ports, because
+the chains are stitched after global placement. The other three top chains
+got hold buffers at their inputs from repair, but chain 2 starts with the
+TAP's falling-edge flops and needed none. The stitch was changed to give
+every scan input port a buffer of its own (commit 7bca3b0).
+
+The rebuilt partition then read 0.405% on VSS, at a macro clock buffer
+beside the live table of tap 1 (``clock_macro_buffer_2``). The drop near the
+tables moved with the placement, so the grid got more margin. IR runs of
+candidate grids on that layout, with the sign-off's own IR script, powers and
+sources, gave on VSS:
+
+=====================================  ==========
+Partition grid                         VSS drop
+=====================================  ==========
+M5 every 2.7 um, M6 every 2.7 um       0.41%
+M6 every 1.8 um                        0.38%
+M5 every 1.35 um                       0.37%
+M5 every 1.35 um, M6 every 1.8 um      0.35%
+M6 every 2.7 um, 0.544 um wide         0.41%
+=====================================  ==========
+
+Wider M6 straps changed nothing, so the drop lies below M6. The flow now
+draws M5 every 1.35 um and M6 every 1.8 um (commit 43b1a4d). The routed
+partition showed no router violation, and the whole run gave SIGNOFF PASS
+with 0.318% on VDD and 0.304% on VSS.
+
+In the top, repair after the clock tree took the new buffer on
+``scan_in[66]`` out again. Marking it dont-touch in the stitch did not keep
+it, and the changed placement left ``rx_in_data`` into ``u_chain0`` 76 ps
+short of setup after the tree, because hold repair at the tree put four
+buffers on each of those inputs. That attempt was dropped. The ECO stage now
+buffers every input port that repair leaves driving logic straight
+(commit ae097f9), which gave ``scan_in[66]`` and ``test_mode`` a buffer, and
+nothing in the partition.
+
+Final runs
+~~~~~~~~~~
+
+The layouts were built by ``make routed`` at commit ae097f9, and each level
+was signed off whole with ``--record``, the partition first. Both give
+SIGNOFF PASS::
+
+  signoff run signoff/dpd_chain.toml --record
+  PASS  slack        72 of 72 items passed
+  PASS  ir           2 of 2 items passed
+          drop/VDD 0.31843 % (at most 0.4), 2.23 mV at gen_tap[1].u_live_memory.gen_table.u_macro
+          drop/VSS 0.30429 % (at most 0.4), 2.13 mV at gen_tap[1].u_live_memory.gen_table.u_macro
+  figures: ... power_mw=62.306 setup_slack_ns=0.017934 hold_slack_ns=0.009806
+  SIGNOFF PASS dpd_chain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  signoff run build/dpd_array/dpd_array.toml --record
+  PASS  crossings    11 of 11 items passed
+  PASS  electrical   25 of 25 items passed
+  PASS  slack        78 of 78 items passed
+  PASS  ir           2 of 2 items passed
+          drop/VDD 1.512 % (at most 2), 10.6 mV at hold5937 (99.603, 0.27)
+          drop/VSS 1.0973 % (at most 2), 7.68 mV at hold6012 (99.225, 0)
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  figures: ... power_mw=505.27 setup_slack_ns=0.00728 hold_slack_ns=0.010215
+  SIGNOFF PASS dpd_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack in ps by mode, setup at SS and hold at FF (the worse corner for hold
+in every mode):
+
+=======  ===========  ==========  ===========  ==========
+Mode     Chain setup  Chain hold  Top setup    Top hold
+=======  ===========  ==========  ===========  ==========
+func     17.9         9.8         7.3          10.2
+shift    4,629.5      9.8         787.7        10.2
+capture  4,629.5      9.8         837.7        10.2
+mbist    17.9         9.8         7.3          10.2
+=======  ===========  ==========  ===========  ==========
+
+The top's setup slack fell from 29.8 ps in the run at commit 7348061 to
+7.3 ps. Its worst setup paths now run from ``rx_in_data`` into ``u_chain0``,
+which carry the new port buffers and the hold buffers that repair put in
+front of them, between a 440 ps input budget and a minimum budget of 0. This
+input has the least room of any path in the top. The worst top drop now lies at hold buffers in the port
+margin at the south edge, where the M9 straps end. The top's DRC deck ran on
+240 of the die's 1,197 windows, and the partition's on 36 of 120.
+
 What was not run
 ----------------
 
-The top has not been rerun on the partition's new grid, so its figures and
-its ``levels`` check refer to the old partition layout. The flat timing run
-and the final-netlist simulations also used the old partition layout.
+The register files have a typical view only, so their power, their share of
+the static drop and every margin at a macro pin are estimates. The DRC deck
+ran on a share of each die's windows, as the sign-off command draws them.

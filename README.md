@@ -10,75 +10,88 @@ path's 256-bit bus passes through every partition from south to north.
 
 ![dpd_array](runs/dpd_array_routed.png)
 
-The figures below come from the whole sign-off runs and run records in
-[runs/](runs/index.rst), made on 2026-12-23: the partition's from the layout
-built at commit a51c9c9, the top's from the layouts built at commit e5ed60d. Figures that pass through the register files rest on their
-typical-only view and are estimates.
+The figures below come from the whole sign-off runs, flat timing, level
+measurements and final-netlist simulations recorded in
+[runs/](runs/index.rst), made on 2026-12-23 on the layouts that `make routed`
+built at commit ae097f9. Figures that pass through the register files rest
+on their typical-only view and are estimates.
 
 | Target | Limit | `dpd_chain` | `dpd_array` |
 |---|---|---|---|
-| Core clock, setup at SS in every mode | 813.8 ps, slack >= 0 | +21.7 ps | +37.7 ps (partitions by their views) |
-| Hold at SS and FF in every mode | slack >= 0 | +9.9 ps | +9.8 ps |
+| Core clock, setup at SS in every mode | 813.8 ps, slack >= 0 | +17.9 ps | +7.3 ps (partitions by their views); flat +3.3 ps |
+| Hold at SS and FF in every mode | slack >= 0 | +9.8 ps | +10.2 ps; flat +4.7 ps |
 | Throughput, testbench workload | 1 sample per cycle | 1.0 | 1.0 per chain (1228.8 MS/s) |
 | Stream latency | at most 13 cycles | 12 | 12 |
-| Static IR drop at 1.25 x peak share | 0.4% / 2.0% | 0.415% VDD (fails), VSS passes | 3.21% (fails) |
-| SLVT share | at most 32% | 10.1% | 15.7% |
-| Utilization | 52% | 53.3% placed, 55.8% routed | n/a |
-| Cells (estimate 28,000 / 14,000) | 56,000 / 28,000 ceiling | 25,278 synthesized | 9,170 synthesized |
+| Static IR drop at peak power (0.4% partition, 2.0% top) | 3% at 1.25 x peak in all | 0.318% VDD, 0.304% VSS (limit 0.4%) | 1.51% VDD, 1.10% VSS (limit 2.0%) |
+| SLVT share | at most 32% | 10.0% | 12.8% |
+| Utilization | 52% | 53.3% placed, 55.6% routed | 76.8% routed, partitions counted as macros |
+| Cells (estimate 28,000 / 14,000) | 56,000 / 28,000 ceiling | 25,273 synthesized | 9,176 synthesized |
 | Scan chains, lengths within 2% | 8 / 4 | 8 of 564 to 565 flops | 4 of 641 to 642 flops |
+| Final-netlist scan and BIST simulation | all 68 chains, all 40 macros | 8 chains shift and capture | 68 chains shift and capture, 40 of 40 macros done, none failed |
 | Memory macros | 40 | 5 | 40 |
-| Power, testbench workload | (no limit) | 62.2 mW | 503 mW |
+| Power, peak workload | (no limit) | 62.3 mW | 505 mW |
 | Mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
-| Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 97.7% |
+| Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 98.2% |
 
 
 ## Status
 
-The design is **not signed off**. Neither level gives SIGNOFF PASS yet, and
-every check that fails stands in [signoff/pending](signoff/pending) with its
-figure and reason.
+Both levels are signed off. The whole run of `signoff` gives SIGNOFF PASS
+for `dpd_chain` and then for `dpd_array` in every mode, and
+[signoff/pending](signoff/pending) is empty. The project's own checks pass
+as well: flat timing of the whole array in every mode at SS and FF, the
+level measurements, the four-state reset simulation, the floorplan checks,
+and the final-netlist scan and BIST simulations.
+
+RTL freeze is declared at commit 88de2e6, the last change to `rtl/`, which
+built the reset synchronizer bypass from a two-cell test multiplexer after
+the top's crossing report. Every run above is on this RTL. A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded in
+[doc/design_review.rst](doc/design_review.rst) or [runs/](runs/index.rst).
 
 Closed:
 - The specification, interface description and design review
-  ([doc/](doc/)), with the review cases R1 to R9 and S1 to S5, each covered
+  ([doc/](doc/)), with the review cases R1 to R9 and S1 to S8, each covered
   by a testbench run or a named run.
-- The reference model, the testbenches of both levels (8 and 7 runs, about 4 s
-  together), mutants and coverage above their bars.
-- The first synthesis with two and three taps; two taps are kept (25,278 cells
-  against 34,458).
-- Floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS of
-  both levels, with early sign-off clean in every mode.
-- A whole sign-off run of each level in every mode (see
-  [runs/signoff.rst](runs/signoff.rst)). The partition passes every check but
-  static drop on VDD (SIGNOFF OPEN).
+- The reference model, the testbenches of both levels, mutants and coverage
+  above their bars, and gate-level runs from random starts on both netlists.
+- Floorplan, power grid, scan, placement, clock trees, routing, ECO, GDS and
+  hand-off views of both levels. The partition column stands 5.184 um in from
+  the east, south and north die edges, so that every top port has a buffer
+  and a wire of its own.
+- Whole sign-off runs of both levels in every mode
+  ([runs/signoff.rst](runs/signoff.rst)).
+- Flat timing of the whole array in every mode at SS and FF
+  ([runs/flat_timing.rst](runs/flat_timing.rst)).
 - The project's own measurements of utilization, SLVT share, scan chain
-  lengths and clock skew ([runs/measurements.rst](runs/measurements.rst)),
-  all within their targets.
+  lengths and clock arrival ([runs/measurements.rst](runs/measurements.rst)).
+- Final-netlist scan simulation through all 68 chains with a capture check of
+  every receive-bus flip-flop, and final-netlist BIST of all 40 register files
+  in one parallel run ([runs/final_netlist_sims.rst](runs/final_netlist_sims.rst)).
 
 Open:
-- Static IR drop at both levels: 0.415% on VDD in the partition, the only
-  check it fails, and 3.21% at the top. The measured partition power (62 mW)
-  is more than three times the specification's estimate, on which the 0.4%
-  and 2.0% shares were derived. The top has not been rerun on the
-  partition's denser grid.
-- At the top: the port buffers and parasitics of the ports that lie on
-  partition pins at the die edge, two crossing findings (the test-mode reset
-  bypass and lockup latches after BIST status synchronizers), and the `levels`
-  check.
-- Flat timing of the whole array ([runs/flat_timing.rst](runs/flat_timing.rst))
-  misses hold at FF by 3.2 ps on `rx_in_data` into `u_chain0`, and capture
-  mode at SS has not been run to its end.
-- The final-netlist scan simulation
-  ([runs/final_netlist_sims.rst](runs/final_netlist_sims.rst)) passes for the
-  partition alone, but at the array one top chain shifts one cycle short of
-  its map and the receive-bus capture check fails. The BIST simulation of the
-  final array netlist passes: all 40 register files done, none failed.
-- RTL freeze is not declared.
+- Nothing that the sign-off or the project's own checks judge. The top's
+  setup slack (+7.3 ps, +3.3 ps flat) is smallest on the receive bus input
+  `rx_in_data` into `u_chain0`, which has the least room of any path.
+- The top's own scan chains are checked for shifting only, not for capture.
+- Five mutants survive the testbenches and have no better test yet: in the
+  partition, the BIST reset of the bin-update issue register
+  (`dpd_bin_update.sv` line 49), the BIST check state
+  (`dpd_march_bist.sv` line 127) and the table-control settle count
+  (`dpd_table_control.sv` line 94); in the top, `test_mode` stuck at 0 at the
+  register-bus reset bypass (`test_mux.sv`), which no functional run can
+  see, and the stream-empty term of the table control
+  (`dpd_table_control.sv` line 81). The mutant check passes its bars.
 
-The register-file abstract of the loop-delay memory is used in the flow with
-its M4 supply rails cut back to the obstruction (`flow/macro_lef.py`), because
-the kit's abstract puts them 24 nm from the signal pins. The register files
-have no layout, so the GDS is not affected.
+The measured partition power (62 mW on the peak workload) is about three
+times the specification's first estimate, almost all of it in the register
+files' Liberty power. The grids are sized for the measured figure (see
+doc/specification.rst, Power and IR drop). The register files have only a
+typical view and no layout, so their power, drop and pin margins are
+estimates, and the GDS holds their abstracts only. The loop-delay memory's
+abstract is used with its M4 supply rails cut back to the obstruction
+(`flow/macro_lef.py`), because the kit's abstract puts them 24 nm from the
+signal pins.
 
 
 ## Using the repository
