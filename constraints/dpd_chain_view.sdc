@@ -33,8 +33,9 @@ set_output_delay {*}$outside -max 415 [get_ports {m_axis_dac_tdata[*] m_axis_dac
 set_output_delay {*}$outside -min 0 [get_ports {m_axis_dac_tdata[*] m_axis_dac_tvalid}]
 
 # Receive bus
+# The bus may change 20 ps ahead of the mean clock edge, so that its hold padding lies here, behind the pin, and not in the top's 40 ps share.
 set_input_delay {*}$outside -max 480 [get_ports {rx_in_data[*] rx_in_valid}]
-set_input_delay {*}$outside -min 0 [get_ports {rx_in_data[*] rx_in_valid}]
+set_input_delay {*}$outside -min -20 [get_ports {rx_in_data[*] rx_in_valid}]
 set_output_delay {*}$outside -max 445 [get_ports {rx_out_data[*] rx_out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {rx_out_data[*] rx_out_valid}]
 

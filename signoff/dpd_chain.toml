@@ -46,7 +46,7 @@ output_ns = [0.0, 0.415]
 [[timing.port]]
 name = ["rx_in_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.480]
+input_ns = [-0.020, 0.480]
 
 [[timing.port]]
 name = ["rx_out_*"]

@@ -13,7 +13,8 @@ export BLOCK_CLOCK_STEP = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export REPAIR_SDC_DIR = $(PROJECT_DIR)/constraints
-export HOLD_SLACK_MARGIN = 10
+# Flat timing reads hold on the top's port paths up to 9 ps worse than the top alone, so the top repairs to 20 ps
+export HOLD_SLACK_MARGIN = 20
 
 # Repair the top in its four sign-off modes, because the flow's constraints leave scan_en free and time it into the TAP and register-bus registers, which no mode does
 export CTS_REPAIR_IN_MODES = 1
@@ -40,7 +41,7 @@ routed_timing:
 	TIMING_ODB=$(TIMING_ODB) $(OPENROAD_CMD) $(FLOW_DIR)/report_layout.tcl | grep '^layout:'
 
 # Timing ECO on the routed database, in every mode, written as the variant eco
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 15
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_DELAY = 10
 .PHONY: eco
