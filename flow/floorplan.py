@@ -1,42 +1,41 @@
 #!/usr/bin/env python3
-# Outlines of the partition and the top
+# Frozen outlines of the partition and the top
 
 import argparse
 import glob
 import json
-import math
 import os
 import re
 import sys
 
-TARGET_UTILIZATION = 0.52
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.03
 
-# Placement grid of the kit (um)
-SITE_WIDTH = 0.054
-ROW_HEIGHT = 0.27
-M4_PITCH = 0.048
-M5_PITCH = 0.048
-M7_PITCH = 0.064
-
-# Die heights step by 0.432 um so that twice the height falls on sites and on the M3 and M5 tracks
-HEIGHT_STEP = 0.432
-WIDTH_STEP = 0.432
-
-CORE_MARGIN = 1.08
+# Partition outline, macro row and bus channel (um)
+CHAIN_DIE = (146.016, 73.008)
+CHAIN_CORE = (1.080, 1.080, 144.936, 71.820)
 MACRO_HALO = 1.08
 MACRO_Y = 1.152
-PIN_GAP = 14.04
-CHANNEL_WIDTH = 14.04
-MIN_EAST_GAP = 14.04
+MACRO_SLOTS = [
+    ("delay", "R0", 16.416),
+    ("shadow0", "MY", 27.216),
+    ("shadow1", "R0", 51.840),
+    ("live0", "MY", 76.464),
+    ("live1", "R0", 101.088),
+]
+BUS_CHANNEL = (61.344, 75.384)
+CHAIN_MACROS = {"fakeregfile_128x64": 1, "fakeregfile_64x64": 4}
 
-MIN_PARTITION_CHANNEL = 5.0
+# Top column and spine (um)
+ARRAY_DIE = (181.440, 629.712)
+ARRAY_CORE = (0.0, 0.0, 181.440, 629.640)
+SPINE = 30.240
+PARTITION_CHANNEL = 5.040
+PORT_MARGIN = 5.184
+HUB = (312.336, 317.376)
 PARTITION_COUNT = 8
 
-# Rows between the column and the east, south and north edges, for the top's port buffers
-PORT_MARGIN = 5.184
-
-# Share of the M5 and M7 tracks that the spine's signals may take
-SPINE_TRACK_SHARE = 0.5
+ROW_HEIGHT = 0.27
 
 SCAN_EQUIVALENT = {
     "DFFHQNx1": "SDFHx1",
@@ -50,14 +49,6 @@ SCAN_EQUIVALENT = {
 # Scan multiplexer of a flop with an asynchronous reset
 ASYNC_FLOP = "DFFASRHQNx1"
 SCAN_MUX_CELLS = ["AO22x1", "INVx1"]
-
-
-def snap(value, step):
-    return round(round(value / step) * step, 4)
-
-
-def snap_up(value, step):
-    return round(math.ceil(value / step - 1e-9) * step, 4)
 
 
 def read_lef_sizes(paths):
@@ -134,65 +125,15 @@ def cell_areas(masters, sizes):
 
 def tap_area(core_width, core_height, sizes):
     width, height = sizes["TAPCELL_ASAP7_75t_R"]
-    rows = int(core_height / ROW_HEIGHT)
-    per_row = 2 + int(core_width / 25.0)
+    rows = int(core_height / ROW_HEIGHT + 1e-6)
+    per_row = 2 + int(core_width / 25.0 + 1e-6)
     return rows * per_row * width * height
 
 
-def partition_outline(cell_area, macro_area, sizes):
-    margin = CORE_MARGIN
-    taps = 0.0
-    for _ in range(3):
-        core_area = (cell_area + macro_area + taps) / TARGET_UTILIZATION
-        # (2h - 2m)(h - 2m) = core area, for a die of 2h by h
-        estimate = (6 * margin + math.sqrt(36 * margin**2 - 8 * (4 * margin**2 - core_area))) / 4
-        taps = tap_area(2 * estimate - 2 * margin, estimate - 2 * margin, sizes)
-
-    # Take the grid height whose utilization lies nearest the target
-    best = None
-    for step in range(-3, 4):
-        height = snap(estimate, HEIGHT_STEP) + step * HEIGHT_STEP
-        width = 2 * height
-        core_width = math.floor((width - 2 * margin) / SITE_WIDTH + 1e-6) * SITE_WIDTH
-        core_height = math.floor((height - 2 * margin) / ROW_HEIGHT + 1e-6) * ROW_HEIGHT
-        taps = tap_area(core_width, core_height, sizes)
-        utilization = (cell_area + macro_area + taps) / (core_width * core_height)
-        if best is None or abs(utilization - TARGET_UTILIZATION) < abs(best[4] - TARGET_UTILIZATION):
-            best = (round(width, 4), round(height, 4), round(core_width, 4), round(core_height, 4), utilization, taps)
-    return best
-
-
-def macro_row(width, memories):
-    delay_width = memories["delay"][0]
-    table_width = memories["table"][0]
-    taps = memories["taps"]
-
-    # Put the delay memory with its pins to the west edge, then the shadow tables in facing pairs
-    slots = []
-    x = CORE_MARGIN + PIN_GAP + MACRO_HALO
-    x = snap_up(x, WIDTH_STEP)
-    slots.append(("delay", "R0", x))
-    x += delay_width + 2 * MACRO_HALO
-    shadows = [("shadow%d" % tap) for tap in range(taps)]
-    lives = [("live%d" % tap) for tap in range(taps)]
-    for group in (shadows, lives):
-        for index, role in enumerate(group):
-            # The first of a pair faces east and the second west, across one gap for both
-            facing_east = index % 2 == 0
-            x = snap_up(x, WIDTH_STEP)
-            slots.append((role, "MY" if facing_east else "R0", x))
-            if facing_east and index + 1 < len(group):
-                x += table_width + 2 * MACRO_HALO + PIN_GAP
-            else:
-                x += table_width + 2 * MACRO_HALO
-        if group is shadows:
-            channel_start = snap_up(x - MACRO_HALO, WIDTH_STEP)
-            channel_end = channel_start + CHANNEL_WIDTH
-            x = channel_end + MACRO_HALO
-    east_gap = width - CORE_MARGIN - (x - MACRO_HALO)
-    if east_gap < MIN_EAST_GAP:
-        sys.exit("floorplan: the macro row leaves %.2f um at the east edge, under %.2f" % (east_gap, MIN_EAST_GAP))
-    return slots, (channel_start, channel_end), east_gap
+def kit_lefs(platform):
+    lefs = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+    lefs += [os.path.join(platform, "lef", "fakeregfile_64x64.lef"), os.path.join(platform, "lef", "fakeregfile_128x64.lef")]
+    return lefs
 
 
 def write_outline(path, lines):
@@ -202,10 +143,9 @@ def write_outline(path, lines):
             out.write("export %s = %s\n" % (key, value))
 
 
-def kit_lefs(platform):
-    lefs = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs += [os.path.join(platform, "lef", "fakeregfile_64x64.lef"), os.path.join(platform, "lef", "fakeregfile_128x64.lef")]
-    return lefs
+def write_summary(path, summary):
+    with open(os.path.splitext(path)[0] + ".json", "w") as out:
+        json.dump(summary, out, indent=1)
 
 
 def chain(arguments):
@@ -217,93 +157,107 @@ def chain(arguments):
     print("floorplan: %d cells, %d flops, %.1f um2 standard cells (%.1f after scan), %d macros of %.1f um2"
           % (len(masters), flops, standard, after_scan, sum(macros.values()), macro_area))
 
-    width, height, core_width, core_height, utilization, taps = partition_outline(after_scan, macro_area, sizes)
-    core = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + core_width, 4), round(CORE_MARGIN + core_height, 4))
-    print("floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% utilization with %.1f um2 of taps"
-          % (width, height, core[2] - core[0], core[3] - core[1], 100 * utilization, taps))
+    # Stop when the register files no longer match the row's slots
+    if macros != CHAIN_MACROS:
+        sys.exit("floorplan: the netlist has register files %s, but the macro row holds %s"
+                 % (json.dumps(macros, sort_keys=True), json.dumps(CHAIN_MACROS, sort_keys=True)))
 
-    memories = {
-        "delay": sizes["fakeregfile_128x64"],
-        "table": sizes["fakeregfile_64x64"],
-        "taps": macros.get("fakeregfile_64x64", 0) // 2,
-    }
-    slots, channel, east_gap = macro_row(width, memories)
-    for role, orientation, x in slots:
+    # Hold the netlist to the target utilization in the frozen core
+    core_width = CHAIN_CORE[2] - CHAIN_CORE[0]
+    core_height = CHAIN_CORE[3] - CHAIN_CORE[1]
+    taps = tap_area(core_width, core_height, sizes)
+    utilization = (after_scan + macro_area + taps) / (core_width * core_height)
+    print("floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% utilization with %.1f um2 of taps"
+          % (CHAIN_DIE[0], CHAIN_DIE[1], core_width, core_height, 100 * utilization, taps))
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        sys.exit("floorplan: utilization %.1f%% is outside %.0f%% +- %.0f points, so the netlist does not fit the frozen outline"
+                 % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+
+    for role, orientation, x in MACRO_SLOTS:
         print("floorplan: %-8s %-2s at x %.3f" % (role, orientation, x))
-    print("floorplan: bus channel %.3f to %.3f um, %.2f um left east of the row" % (channel[0], channel[1], east_gap))
+    print("floorplan: bus channel %.3f to %.3f um" % BUS_CHANNEL)
 
     write_outline(arguments.out, [
-        ("DIE_AREA", "0 0 %.3f %.3f" % (width, height)),
-        ("CORE_AREA", "%.3f %.3f %.3f %.3f" % core),
+        ("DIE_AREA", "0 0 %.3f %.3f" % CHAIN_DIE),
+        ("CORE_AREA", "%.3f %.3f %.3f %.3f" % CHAIN_CORE),
         ("MACRO_ROWS_HALO_X", "%.2f" % MACRO_HALO),
         ("MACRO_ROWS_HALO_Y", "%.2f" % MACRO_HALO),
-        ("FLOORPLAN_MACROS", " ".join("%s:%s:%.3f" % slot for slot in slots)),
+        ("FLOORPLAN_MACROS", " ".join("%s:%s:%.3f" % slot for slot in MACRO_SLOTS)),
         ("FLOORPLAN_MACRO_Y", "%.3f" % MACRO_Y),
-        ("FLOORPLAN_CHANNEL", "%.3f %.3f" % channel),
+        ("FLOORPLAN_CHANNEL", "%.3f %.3f" % BUS_CHANNEL),
     ])
-    summary = {
+    write_summary(arguments.out, {
         "level": "dpd_chain", "netlist": arguments.netlist, "cells": len(masters), "flops": flops,
         "standard_area_um2": round(standard, 2), "scan_area_um2": round(after_scan, 2),
         "tap_area_um2": round(taps, 2), "macro_area_um2": round(macro_area, 2),
-        "die_um": [width, height], "core_um": list(core), "utilization": round(utilization, 4),
-        "macros": [list(slot) for slot in slots], "channel_um": list(channel),
-    }
-    with open(os.path.splitext(arguments.out)[0] + ".json", "w") as out:
-        json.dump(summary, out, indent=1)
+        "die_um": list(CHAIN_DIE), "core_um": list(CHAIN_CORE), "utilization": round(utilization, 4),
+        "macros": [list(slot) for slot in MACRO_SLOTS], "channel_um": list(BUS_CHANNEL),
+    })
+    print("floorplan: wrote %s" % arguments.out)
 
 
 def array(arguments):
-    sizes, pins = read_lef_sizes(kit_lefs(arguments.platform) + [arguments.partition_lef])
-    partition_width, partition_height = sizes["dpd_chain"]
+    sizes, _ = read_lef_sizes(kit_lefs(arguments.platform) + [arguments.partition_lef])
+    print("floorplan: reading %s" % arguments.partition_lef)
+    if "dpd_chain" not in sizes:
+        sys.exit("floorplan: %s has no dpd_chain abstract" % arguments.partition_lef)
+
+    # Stop when the partition abstract has left the frozen partition outline, because every origin below rests on it
+    partition = sizes["dpd_chain"]
+    if any(abs(size - frozen) > 0.0005 for size, frozen in zip(partition, CHAIN_DIE)):
+        sys.exit("floorplan: the partition abstract is %.3f x %.3f um, not the frozen %.3f x %.3f um"
+                 % (partition + CHAIN_DIE))
+
     print("floorplan: reading %s" % arguments.netlist)
     masters = read_instances(arguments.netlist)
     standard, after_scan, macros, flops = cell_areas(masters, sizes)
     print("floorplan: %d cells, %d flops, %.1f um2 standard cells (%.1f after scan), %d partitions"
           % (len(masters), flops, standard, after_scan, macros.get("dpd_chain", 0)))
+    if macros != {"dpd_chain": PARTITION_COUNT}:
+        sys.exit("floorplan: the netlist has macros %s, but the column holds %d partitions"
+                 % (json.dumps(macros, sort_keys=True), PARTITION_COUNT))
 
-    # Size the spine for the four partitions' spine-fed pins that pass one cut at the hub
-    local = re.compile(r"^(s_axis_tx_|m_axis_dac_|rx_in_|rx_out_|scan_in|scan_out|VDD|VSS)")
-    spine_fed = [name for name in pins["dpd_chain"] if not local.match(name)]
-    crossing = (PARTITION_COUNT // 2) * len(spine_fed)
-    tracks_per_um = SPINE_TRACK_SHARE * (1 / M5_PITCH + 1 / M7_PITCH)
-    routing_width = crossing / tracks_per_um
-    # Take the narrowest channel of 5 um or more that keeps each partition on the M4 tracks
-    channel = snap_up(MIN_PARTITION_CHANNEL, M4_PITCH)
-    column = PARTITION_COUNT * partition_height + (PARTITION_COUNT - 1) * channel
-    height = round(column + 2 * PORT_MARGIN, 4)
-    core_height = round(math.floor(height / ROW_HEIGHT + 1e-6) * ROW_HEIGHT, 4)
-    area_width = after_scan / TARGET_UTILIZATION / column
-    spine = snap_up(max(routing_width, area_width) + MACRO_HALO, WIDTH_STEP)
-    print("floorplan: %d spine-fed pins a partition, %d wires at the hub, %.1f um for routing, %.1f um for cells"
-          % (len(spine_fed), crossing, routing_width, area_width))
+    # Count the top's own cells against the core left beside and around the partition column
+    column = PARTITION_COUNT * CHAIN_DIE[1] + (PARTITION_COUNT - 1) * PARTITION_CHANNEL
+    core_width = ARRAY_CORE[2] - ARRAY_CORE[0]
+    core_height = ARRAY_CORE[3] - ARRAY_CORE[1]
+    free_area = core_width * core_height - CHAIN_DIE[0] * column
+    taps = tap_area(SPINE, column, sizes) + tap_area(PORT_MARGIN, column, sizes) + tap_area(core_width, core_height - column, sizes)
+    utilization = (after_scan + taps) / free_area
+    print("floorplan: die %.3f x %.3f um, %.1f um2 of core outside the column, %.1f%% utilization with %.1f um2 of taps"
+          % (ARRAY_DIE[0], ARRAY_DIE[1], free_area, 100 * utilization, taps))
 
-    width = round(spine + partition_width + PORT_MARGIN, 4)
-    hub = (round(PORT_MARGIN + 3 * (partition_height + channel) + partition_height, 4),
-           round(PORT_MARGIN + 4 * (partition_height + channel), 4))
-    print("floorplan: die %.2f x %.2f um, spine %.2f um, channels %.3f um, port margin %.3f um, hub between y %.2f and %.2f"
-          % (width, height, spine, channel, PORT_MARGIN, hub[0], hub[1]))
+    # The spine is as wide as its wires need, so only the upper edge of the band applies
+    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
+        sys.exit("floorplan: utilization %.1f%% is above %.0f%%, so the top's cells do not fit the frozen spine"
+                 % (100 * utilization, 100 * (UTILIZATION + UTILIZATION_TOLERANCE)))
+
+    pitch = CHAIN_DIE[1] + PARTITION_CHANNEL
+    origins = [[SPINE, round(PORT_MARGIN + k * pitch, 3)] for k in range(PARTITION_COUNT)]
+    print("floorplan: spine %.3f um, channels %.3f um, port margin %.3f um, hub between y %.3f and %.3f"
+          % (SPINE, PARTITION_CHANNEL, PORT_MARGIN, HUB[0], HUB[1]))
 
     write_outline(arguments.out, [
-        ("DIE_AREA", "0 0 %.3f %.3f" % (width, height)),
-        ("CORE_AREA", "0 0 %.3f %.3f" % (width, core_height)),
-        ("FLOORPLAN_SPINE", "%.3f" % spine),
-        ("FLOORPLAN_CHANNEL_Y", "%.3f" % channel),
+        ("DIE_AREA", "0 0 %.3f %.3f" % ARRAY_DIE),
+        ("CORE_AREA", "0 0 %.3f %.3f" % ARRAY_CORE[2:]),
+        ("FLOORPLAN_SPINE", "%.3f" % SPINE),
+        ("FLOORPLAN_CHANNEL_Y", "%.3f" % PARTITION_CHANNEL),
         ("FLOORPLAN_PORT_MARGIN", "%.3f" % PORT_MARGIN),
-        ("FLOORPLAN_HUB", "%.3f %.3f" % hub),
+        ("FLOORPLAN_HUB", "%.3f %.3f" % HUB),
     ])
-    summary = {
+    write_summary(arguments.out, {
         "level": "dpd_array", "netlist": arguments.netlist, "cells": len(masters), "flops": flops,
         "standard_area_um2": round(standard, 2), "scan_area_um2": round(after_scan, 2),
-        "partition_um": [partition_width, partition_height], "spine_fed_pins": len(spine_fed),
-        "routing_width_um": round(routing_width, 2), "area_width_um": round(area_width, 2),
-        "spine_um": spine, "channel_um": channel, "port_margin_um": PORT_MARGIN, "die_um": [width, height], "hub_um": list(hub),
-    }
-    with open(os.path.splitext(arguments.out)[0] + ".json", "w") as out:
-        json.dump(summary, out, indent=1)
+        "tap_area_um2": round(taps, 2), "free_core_um2": round(free_area, 2), "utilization": round(utilization, 4),
+        "partition_um": list(CHAIN_DIE), "partition_origins_um": origins,
+        "spine_um": SPINE, "channel_um": PARTITION_CHANNEL, "port_margin_um": PORT_MARGIN,
+        "die_um": list(ARRAY_DIE), "hub_um": list(HUB),
+    })
+    print("floorplan: wrote %s" % arguments.out)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a level's outline as a make include")
+    parser = argparse.ArgumentParser(description="Write a level's frozen outline as a make include")
     parser.add_argument("level", choices=["chain", "array"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)

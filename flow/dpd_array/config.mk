@@ -21,7 +21,7 @@ export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/dpd_chain_slow.lib
 # The platform assigns this list, so override it to keep DFFHQx4 out, which has no scan twin
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-# Outline from the partition's size and the spine's demand
+# Frozen outline, checked against the partition's abstract and the top's utilization
 OUTLINE_FILE = $(WORK_HOME)/outline.mk
 $(OUTLINE_FILE): $(SYNTH_NETLIST_FILES) $(PARTITION_VIEWS)/dpd_chain.lef $(FLOW_DIR)/floorplan.py
 	python3 $(FLOW_DIR)/floorplan.py array --netlist $(SYNTH_NETLIST_FILES) \

@@ -27,7 +27,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # The platform assigns this list, so override it to keep DFFHQx4 out, which has no scan twin
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-# Outline from the synthesized area
+# Frozen outline, checked against the netlist's utilization
 OUTLINE_FILE = $(WORK_HOME)/outline.mk
 $(OUTLINE_FILE): $(SYNTH_NETLIST_FILES) $(FLOW_DIR)/floorplan.py
 	python3 $(FLOW_DIR)/floorplan.py chain --netlist $(SYNTH_NETLIST_FILES) --out $@
