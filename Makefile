@@ -44,7 +44,7 @@ EQCHECK_FLAGS_dpd_chain := --scan
 $(BUILD)/stamps/dpd_chain.eqcheck: $(CHAIN_PLACED_V) FORCE
 	@$(STAMP) $@ $(CHAIN_PLACED_V) tools/equivalence.py $(call design_files,dpd_chain)
 
-.PHONY: all synth bench model chain-placed-check eqcheck early views signoff test xcheck tools-check
+.PHONY: all synth bench model chain-placed-check eqcheck early views signoff test xcheck tools-check floorplan-test
 
 all: signoff
 
@@ -61,6 +61,11 @@ bench-%:
 # Reference model self-test
 model:
 	python3 model/test_model.py
+
+# Floorplan step on the synthesized netlists, and on bad copies of them that it must refuse
+floorplan-test: $(BUILD)/dpd_chain/synth.v $(BUILD)/dpd_array/synth.v $(CHAIN_VIEWS)/dpd_chain.lef
+	python3 tests/test_floorplan.py --chain-netlist $(BUILD)/dpd_chain/synth.v --array-netlist $(BUILD)/dpd_array/synth.v \
+	  --partition-lef $(CHAIN_VIEWS)/dpd_chain.lef --work $(BUILD)/floorplan_test
 
 # Placed partition: constraints that match nothing, unconstrained ends, illegal macros and open supplies
 chain-placed-check: $(CHAIN_PLACED_ODB)
@@ -101,7 +106,7 @@ define own_check
 endef
 
 # Continuous integration
-test: bench model eqcheck early
+test: bench model floorplan-test eqcheck early
 	$(call own_check,placed_dpd_chain,chain-placed-check)
 	$(call own_check,floorplan_dpd_chain,chain-check)
 	$(call own_check,xcheck_dpd_array,xcheck)
