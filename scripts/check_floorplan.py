@@ -12,6 +12,7 @@ UTILIZATION_TOLERANCE = 0.03
 CHAIN_SPREAD = 0.02
 MAX_CHANNEL = 10.0
 EDGE = 1.0
+ROW_HEIGHT = 0.27
 
 SIDES = {
     "dpd_chain": [
@@ -160,6 +161,27 @@ def macro_box(design, sizes, name):
     return (x, y, x + width, y + height)
 
 
+def check_outline(design, settings, summary):
+    die = design["die"]
+    frozen = [float(value) for value in settings["DIE_AREA"].split()]
+    check(all(abs(placed - wanted) < 0.0005 for placed, wanted in zip(die, frozen)),
+          "the die %s is not the frozen outline %s" % (" ".join("%.3f" % value for value in die), settings["DIE_AREA"]))
+
+    # Hold every row inside the frozen core
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    outside = 0
+    for words in design["rows"]:
+        x, y = int(words[3]) / design["units"], int(words[4]) / design["units"]
+        width = int(words[7]) * int(words[11]) / design["units"]
+        if x < core[0] - 0.0005 or y < core[1] - 0.0005 or x + width > core[2] + 0.0005 or y + ROW_HEIGHT > core[3] + 0.0005:
+            outside += 1
+            if outside <= 5:
+                failures.append("row %s at %.3f %.3f lies outside the core %s" % (words[1], x, y, settings["CORE_AREA"]))
+    summary.append("outline: die %s um (frozen %s), %d rows, %d outside the core %s"
+                   % (" ".join("%.3f" % value for value in die), settings["DIE_AREA"], len(design["rows"]), outside,
+                      settings["CORE_AREA"]))
+
+
 def check_keepouts(design, sizes, macros, halo_x, halo_y, summary):
     boxes = [macro_box(design, sizes, name) for name in macros]
     intruders = 0
@@ -234,10 +256,14 @@ def check_array_floorplan(design, sizes, settings, summary):
         check(abs(boxes[0][1] - (die[1] + margin)) < 0.001, "u_chain0 is not %.3f um in from the south edge" % margin)
     if 7 in boxes:
         check(abs(boxes[7][3] - (die[3] - margin)) < 0.001, "u_chain7 is not %.3f um in from the north edge" % margin)
+    spine = float(settings["FLOORPLAN_SPINE"])
+    pitch = sizes["dpd_chain"][1] + float(settings["FLOORPLAN_CHANNEL_Y"])
+    for index, box in boxes.items():
+        check(abs(box[0] - spine) < 0.0005 and abs(box[1] - (margin + index * pitch)) < 0.0005,
+              "u_chain%d is at %.3f %.3f, not at its origin %.3f %.3f" % (index, box[0], box[1], spine, margin + index * pitch))
     channels = [boxes[k + 1][1] - boxes[k][3] for k in range(7) if k in boxes and k + 1 in boxes]
     for k, channel in enumerate(channels):
         check(0 < channel <= MAX_CHANNEL, "the channel above u_chain%d is %.3f um" % (k, channel))
-    spine = min(box[0] for box in boxes.values()) - die[0] if boxes else 0
     summary.append("partitions: 8 in one column, %.3f um port margin, channels %s um, spine %.3f um"
                    % (margin, " ".join("%.2f" % channel for channel in channels), spine))
 
@@ -368,6 +394,7 @@ def main():
     design = read_def(arguments.def_file)
 
     summary = []
+    check_outline(design, settings, summary)
     check_pins(arguments.level, design, summary)
     if arguments.level == "dpd_chain":
         check_chain_floorplan(design, sizes, settings, summary)
