@@ -402,19 +402,50 @@ Floorplan
 Partition outline
 -----------------
 
-The outline is a 2:1 rectangle, wider than tall, at a utilization of 52%
-that counts the macros with the cells::
+The partition is a 2:1 rectangle, wider than tall, at a utilization of 52%
+that counts the macros and tap cells with the standard cells. Its outline is
+frozen at the numbers below, which the floorplan step writes for every build.
 
-    A = (N * a + A_macro) / U        W = sqrt(2 * A)        H = W / 2
+==========================  ==============================================
+Item                        Value
+==========================  ==============================================
+Die                         146.016 x 73.008 um (10,660 um^2)
+Core                        x 1.080 to 144.936 um, y 1.080 to 71.820 um
+Macro halo                  1.08 um on every side
+==========================  ==============================================
 
-With the requirements' estimate of ``N`` = 28,000 cells, an average ASAP7
-cell area ``a`` = 0.123 um^2, ``A_macro`` = 1,217 um^2 and ``U`` = 0.52, the
-area is 8,964 um^2 and the outline is about 134 x 67 um. The average cell area
-assumes about 4,000 scan flip-flops at 0.365 um^2 (SDFHx1) and 24,000 other
-cells at 0.083 um^2. The macro area is four 64x64 tables at 8.36 x 28.0 um and
-one 128x64 delay memory at 8.36 x 33.6 um. The first synthesis figures, and
-the outline that follows from them, are recorded in the run records under
-``runs/``.
+The floorplan step stops with an error when the synthesized netlist fills
+the core outside 52% +- 3 points. It counts every standard cell at its size
+after the scan swap, the five register files and the tap cells, and it also
+stops when the netlist holds other register files than the macro row's five.
+A netlist that fails needs a new outline, derived again as below.
+
+The outline was derived from the first synthesis with two taps (see the run
+record *First synthesis*), whose partition has 25,278 cells and 4,514
+flip-flops:
+
+* The standard cells take 3,667.9 um^2, and 3,997.0 um^2 once every
+  flip-flop is counted at the size of its scan equivalent (SDFH or SDFL for
+  DFFHQN and DFFLQN, and an AO22 and an inverter beside each flip-flop with
+  an asynchronous reset).
+* The five register files take 1,217.2 um^2: four 64x64 tables of
+  8.36 x 28.0 um and one 128x64 delay memory of 8.36 x 33.6 um.
+* The core stands 1.08 um in from every edge. Tap cells are estimated at two
+  a row plus one for every 25 um of row.
+* The core area ``(2h - 2 * 1.08) * (h - 2 * 1.08)`` of a die of ``2h`` by
+  ``h`` is set to the cell, macro and tap area over 0.52 and solved for
+  ``h``.
+* The height is taken on a 0.432 um grid, so that the width falls on the
+  placement sites and on the M3 and M5 tracks. Of the seven grid heights
+  nearest the solution, the one whose utilization lies nearest 52% is kept.
+
+This gives a height of 73.008 um and a core of 143.856 x 70.740 um, which
+262 rows of 2,664 sites fill exactly, with 53.5 um^2 of tap cells::
+
+    utilization = (3,997.0 + 1,217.2 + 53.5) / (143.856 * 70.740) = 51.8%
+
+You can repeat the derivation on a netlist with ``flow/derive_outline.py
+chain --netlist NETLIST``. The flow does not run it.
 
 Macro row and bus channel
 -------------------------
@@ -425,55 +456,101 @@ feedback pins and the bin-update engine. The two live tables are east of it,
 near the interpolators and the output. The predistorter and the engine fill
 the northern half from west to east. A macro's signal pins lie on one long
 edge (M4), and every macro is oriented so that this edge faces the logic that
-it serves.
+it serves. The slots are frozen with the outline.
 
-==========================  ==============================================================
-Item                        Size
-==========================  ==============================================================
-Macro footprint             8.36 um, plus 4 um for pin access in front of the pin edge
-                            and 1 um behind it, 13.4 um in all
-Bus channel                 257 bits on M3 (pitch 0.036 um) and M5 (pitch 0.048 um) at
-                            every second track, 24.3 bits per um, so 10.6 um, drawn 12 um
-Macro row                   5 x 13.4 + 12 = 79 um of the 134 um width, 34.6 um high
-                            (33.6 um and a 1 um halo)
-Receive bus register stage  257 scan flip-flops, about 94 um^2, a strip of about
-                            12 x 13 um at mid-height in the channel
-==========================  ==============================================================
+==========  ==================  ===========  ==========  ==========
+Slot        Macro               Orientation  x (um)      Pins face
+==========  ==================  ===========  ==========  ==========
+delay       fakeregfile_128x64  R0           16.416      west
+shadow0     fakeregfile_64x64   MY           27.216      east
+shadow1     fakeregfile_64x64   R0           51.840      west
+live0       fakeregfile_64x64   MY           76.464      east
+live1       fakeregfile_64x64   R0           101.088     west
+==========  ==================  ===========  ==========  ==========
 
-The receive bus has its pins at the same x on the south and north edges,
-inside the channel. The commit wires cross the channel on the horizontal
-layers (M4 and M6). With three taps the row holds seven macros and is
-about 106 um wide, which still fits.
+Every macro stands at y = 1.152 um, which puts its M4 pins on the M4 tracks.
+The receive bus crosses in the channel from x = 61.344 to 75.384 um.
+
+The slots follow from the macro widths and three spacings, with every left
+edge rounded up to the 0.432 um grid:
+
+* The delay memory starts a 14.04 um pin gap and a 1.08 um halo in from the
+  core edge (16.2 um, rounded to 16.416 um).
+* Each macro takes its width of 8.36 um and a halo on either side. The two
+  tables of a pair face each other across one 14.04 um pin gap.
+* The channel starts at the shadow tables' east halo and is 14.04 um wide.
+  The receive bus needs 10.6 um of it, for 257 bits on M3 (pitch 0.036 um)
+  and M5 (pitch 0.048 um) at every second track, 24.3 bits per um.
+
+The row then ends 34.41 um short of the east core edge, and it reaches
+y = 35.832 um at the top of the delay memory's halo. The receive bus
+register stage (257 scan flip-flops, about 94 um^2) is kept over the
+channel at mid-height. The receive bus has its pins at the same x on the
+south and north edges, inside the channel. The commit wires cross the
+channel on the horizontal layers (M4 and M6). Three taps would need seven
+macros and a new outline.
 
 Top column and spine
 --------------------
 
-The partitions are stacked with 5 um channels. The column stands 5.184 um in
-from the east, south and north die edges, and the rows in that margin hold the
-top's port buffers for the stream outputs and both ends of the receive bus.
-The margin is a whole number of M4 and M5 tracks, so the partition pins stay
-on the top's tracks::
+The partitions are stacked in one column with ``u_chain0`` at the south, and
+the top's logic lies in a spine to the west of it. The column stands a port
+margin in from the east, south and north die edges, and the rows in that
+margin hold the top's port buffers for the stream outputs and both ends of
+the receive bus. These numbers are frozen, and the floorplan step writes them
+for every build.
 
-    column height = 8 * 67 + 7 * 5 = 571 um
-    die height    = 571 + 2 * 5.2 = 581 um
+==========================  ==============================================
+Item                        Value
+==========================  ==============================================
+Die                         181.440 x 629.712 um (114,255 um^2)
+Core                        x 0 to 181.440 um, y 0 to 629.640 um
+Spine                       30.240 um
+Channel between partitions  5.040 um
+Port margin                 5.184 um
+Partition origin            x = 30.240 um, y = 5.184 + k * 78.048 um for
+                            ``u_chain<k>``, all in R0
+Hub                         y = 312.336 to 317.376 um
+==========================  ==============================================
 
-The spine is sized from its routing demand. Each partition is fed by about
-130 spine wires (register request 44, response 34, feedback 33, BIST 16,
-reset 1, test 2). The busiest cross-section, just beside the hub, carries the
-wires of four partitions, about 520. On M5 (pitch 0.048 um) and M7 (pitch
-0.064 um) at every second track the spine carries 18.2 wires per um, so it
-needs 28.5 um and is drawn 30 um wide. The die is then 169 x 581 um. The top's
-own 14,000 cells (about 1,700 um^2) use less than a tenth of the spine and
-channels, because the spine is set by its wires.
+The floorplan step stops with an error when the partition abstract is not
+146.016 x 73.008 um, when the netlist holds other than eight partitions, or
+when the top's own cells after the scan swap, with their tap cells, fill more
+than 55% of the core outside the column (23,807.7 um^2). The spine is set by
+its wires and not by its cells, so no lower limit applies.
 
-The hub is in the spine at mid-height, beside the channel between
-``u_chain3`` and ``u_chain4``. ``clk`` enters there and reaches the eight
-partition clock pins through a balanced trunk. The trunk balances register to
-register. Each partition clock pin is reached early by that partition's own
-insertion delay, taken from its timing view, so that the partition's
-registers are clocked with the top's (an insertion delay of 150 to 250 ps is
-expected at SS). The top's sign-off sees only its own registers, so the flat
-timing run of the whole hierarchy checks this balance.
+The numbers were derived from the partition abstract and the top's
+synthesized netlist, which has 9,184 cells of 1,620.1 um^2 after the scan
+swap and fills 8.3% of that area:
+
+* The channel is the narrowest of 5 um or more on the M4 pitch of 0.048 um,
+  so that every partition's pins stay on the top's M4 tracks. The port
+  margin is 108 M4 and M5 tracks for the same reason.
+* The column is ``8 * 73.008 + 7 * 5.040 = 619.344`` um high, and the die
+  ``619.344 + 2 * 5.184 = 629.712`` um. The core holds the 2,332 whole rows
+  from the south edge.
+* The spine is sized from its routing demand. The abstract has 131 pins fed
+  from the spine (register request 44, response 34, feedback 33, BIST 16,
+  clock 1, reset 1, test 2). The busiest cross-section, beside the hub,
+  carries the wires of four partitions, 524 in all. On M5 (pitch 0.048 um)
+  and M7 (pitch 0.064 um) at every second track the spine carries 18.2
+  wires per um, so the wires need 28.75 um. The top's own cells would need a strip only
+  5.03 um wide beside the column at 52%.
+* The spine is the routing width plus a 1.08 um halo, rounded up to the
+  0.432 um grid, 30.240 um. The die is ``30.240 + 146.016 + 5.184 =
+  181.440`` um wide.
+
+You can repeat the derivation with ``flow/derive_outline.py array --netlist
+NETLIST --partition-lef LEF``.
+
+The hub is in the spine beside the channel between ``u_chain3`` and
+``u_chain4``, whose height it takes. ``clk`` enters there and reaches the
+eight partition clock pins through a balanced trunk. The trunk balances
+register to register. Each partition clock pin is reached early by that
+partition's own insertion delay, taken from its timing view, so that the
+partition's registers are clocked with the top's (an insertion delay of 150
+to 250 ps is expected at SS). The top's sign-off sees only its own
+registers, so the flat timing run of the whole hierarchy checks this balance.
 
 Routing and power grid
 ----------------------
@@ -483,11 +560,10 @@ straps. The top routes to M7 and builds its grid on M7 to M9. VDD and VSS
 each have their own bump array at 50 um pitch, and the VSS array is offset
 from the VDD array by 25 um in x and in y. Each bump is modelled as feed
 points on the M9 straps under its pad, one strap width apart. Over the
-169 x 581 um die this gives about 33 bumps per rail. The partition's M5 straps
-are 1.35 um and its M6 straps 1.8 um apart, and the top's M8 and M9 straps are
-drawn at their maximum
-width of 2 um every 6 um, because the measured power (see Power and IR drop)
-is about three times the estimate.
+181.440 x 629.712 um die this gives 36 bumps per rail. The partition's M5
+straps are 1.35 um and its M6 straps 1.8 um apart, and the top's M8 and M9
+straps are drawn at their maximum width of 2 um every 6 um, because the
+measured power (see Power and IR drop) is about three times the estimate.
 
 Port timing budgets
 ===================
