@@ -59,6 +59,8 @@ Closed:
   hand-off views of both levels. The partition column stands 5.184 um in from
   the east, south and north die edges, so that every top port has a buffer
   and a wire of its own.
+- The outlines of both levels, frozen in the floorplan step, which stops when
+  a netlist no longer fits them ([runs/outline.rst](runs/outline.rst)).
 - Whole sign-off runs of both levels in every mode
   ([runs/signoff.rst](runs/signoff.rst)).
 - Flat timing of the whole array in every mode at SS and FF
@@ -101,7 +103,8 @@ The test command, which CI runs on every landing, is
     make test
 
 It runs the testbenches and mutants of both levels, the reference model's
-self-test, the partition's flow through placement with its checks, the
+self-test, the floorplan step on both netlists and on bad copies that it
+must refuse, the partition's flow through placement with its checks, the
 equivalence proof of that netlist, early sign-off of both levels and the
 floorplan check. `make signoff` rebuilds every level from a clean checkout to
 GDS and runs the whole sign-off of the partition and then of the top, then
