@@ -564,9 +564,16 @@ the same clocking energy (5.9 mW), data at 0.15 toggles per flip-flop and
 0.1 per gate on 11,000 gates (1.6 mW), the feedback wires to eight
 partitions (about 8.4 pF at 0.5 toggles, 1.3 mW) and the clock trunk
 (0.3 mW), with wires at 0.2 fF per um. The array's peak is one adapting
-partition, seven streaming ones and the top::
+partition, one committing partition (the carrier change), six streaming ones
+and the top. The committing partition is counted at the streaming figure.
+This estimate gives every macro the same power in every state, and the
+commit sequencer's own logic is not estimated separately::
 
-    19.8 + 7 * 17.6 + 9.1 = 152 mW    (217 mA at 0.7 V, 1.6 W/mm^2)
+    19.8 + 17.6 + 6 * 17.6 + 9.1 = 152 mW    (217 mA at 0.7 V, 1.6 W/mm^2)
+
+The measured figures below come from workloads that commit. The partition's
+workload commits at the end of every adapt block, and the array's workload
+has chain 2 adapting while chain 5 commits again and again.
 
 The requirement is a static drop of at most 3% per rail at 1.25 times peak
 power. Drop scales with current, so the limit at peak power is 3% / 1.25 =
