@@ -592,14 +592,43 @@ The sign-off IR run at both levels, on the peak workload, checks this split.
 Measured power
 --------------
 
-The sign-off power run on the partition's final layout, on the peak
-workload, gives 62.2 mW, which is 3.1 times the estimate above. Most of the
-difference is in the register files, whose typical-only Liberty gives each
-table 7.9 mW and the delay memory 7.6 mW at the workload, against the 1.2 and
-0.8 mW assumed. The array then draws about 500 mW (0.72 A at 0.7 V), or
-about 5.8 W/mm^2 over a partition. The grids of both levels are sized for
-this measured power, and the 0.4% and 2.0% shares are kept. The macro figures
-are estimates, because the register files have no power view of their own.
+The grids of both levels are sized against the power of the whole sign-off
+runs on the layouts built at commit ae097f9 (2026-12-23). The sign-off's power
+run takes the testbench workload on the final netlist at the typical corner
+(0.7 V, 25 C), and its IR run places that power on each instance. The
+register files have only the kit's typical Liberty, and the run adds the
+``macro_mw`` figure of the locked limits (1.2 mW for a table and 0.8 mW for
+the delay memory, the assumptions of the estimate above) to the Liberty
+power of every register file. At the top each partition counts with the
+power of its own run, because its timing view carries no power.
+
+==========================================  ========  =========  =======  ======
+Part, mW                                    Internal  Switching  Leakage  Total
+==========================================  ========  =========  =======  ======
+Partition standard cells                    13.43     9.44       0.04     22.91
+Four tables, Liberty (6.75 each)            26.44     0.06       0.52     27.02
+Delay memory, Liberty                       6.64      0.01       0.13     6.78
+``macro_mw`` added, 4 x 1.2 + 0.8                                         5.60
+Partition, ``dpd_chain`` run                                              62.31
+Top standard cells                          4.79      2.00       0.03     6.82
+Eight partitions at 62.31                                                 498.45
+Array, ``dpd_array`` run                                                  505.27
+==========================================  ========  =========  =======  ======
+
+The partition's IR run therefore takes each table at 7.95 mW and the delay
+memory at 7.58 mW. The partition draws 3.1 times the estimate of 19.8 mW.
+Of the 42.5 mW difference, 33.8 mW is the register files' Liberty power,
+which the run counts on top of the 5.6 mW assumed, and 8.7 mW is in the
+standard cells (22.9 mW against 14.2 mW).
+
+The partition's figure comes from its own workload, which streams every
+cycle and adapts in blocks. The top's figure charges all eight partitions
+with it, so the array's workload (chain 2 adapting, chain 5 committing) sets
+the activity of the top's own cells only. The array draws 0.72 A at 0.7 V,
+and a partition about 5.8 W/mm^2. On these runs the partition's drop is
+0.318% on VDD and 0.304% on VSS against 0.4%, and the top's drop is 1.512%
+and 1.097% against 2.0%. The register-file figures are estimates, because
+the register files have a typical view only and no layout.
 
 Memory taps and macro count
 ===========================
