@@ -15,8 +15,8 @@ Outline and pins
 
 The outline is frozen in the locked limits (``signoff/dpd_array.limits.toml``),
 which bound the die to 114,256 um^2. ``flow/floorplan.py`` derives the rest
-from the partition's size. The spine is 30.24 um wide. Partition
-``k`` measures 146.016 x 73.008 um and has its origin at x = 30.24 um and
+from the partition's size. The spine is 30.24 um wide. Partition ``k``
+measures 146.016 x 73.008 um and has its origin at x = 30.24 um and
 y = 5.184 + 78.048 k um. The channels between the partitions are therefore
 5.04 um, and the column stands 5.184 um in from the east, south and north
 edges, where rows hold the top's port buffers. The block routes its signals on
@@ -148,8 +148,8 @@ Clock           Direction  Frequency    Use
 trunk. The array's flip-flops are clocked 318.9 ps after the ``clk`` pin on
 average at SS and 193.9 ps at FF (``runs/measurements.rst``, Results), and
 all of them within 309.5 to 339.8 ps at SS and 181.8 to 205.9 ps at FF
-(``runs/flat_timing.rst``, Clock arrival and trunk balance). The
-port budgets count from that mean arrival. You should therefore clock the
+(``runs/flat_timing.rst``, Clock arrival and trunk balance). The port
+budgets count from that mean arrival. You should therefore clock the
 registers that face the array at the same time, one insertion delay of the
 array after its ``clk`` pin, because any offset comes out of the budgets. The
 array was signed off with a clock uncertainty of 25 ps for setup and 10 ps
@@ -203,8 +203,8 @@ rises, so that the TAP stays in Test-Logic-Reset with IDCODE selected. After
 the core reset, ``s_axis_tx_tready`` rises once each partition has left reset,
 and no chain sends a valid sample until its tables are loaded and committed.
 In test mode the reset synchronizers are bypassed and ``trst_n`` is forced
-inactive, so the tester drives ``rst_n`` and ``axil_rst_n`` straight through
-to the registers that they reset.
+inactive, so ``rst_n`` and ``axil_rst_n`` act from their pins without the
+synchronizer stages.
 
 Port budgets
 ============
@@ -333,10 +333,10 @@ handed over during a core reset is dropped. The full instruction table is in
 Hand-off views
 ==============
 
-The hand-off views are collected in ``build/handoff/`` by ``make handoff``:
-the GDS, the LEF, Liberty at SS, TT and FF, the netlist, the SPEF, one SDC for
-each mode, the scan chain map, the table of TAP instruction codes, and a
-manifest. No run of this target is recorded in ``runs/``, so this guide gives
+The hand-off views will be in ``build/handoff/``, which ``make handoff``
+builds: the GDS, the LEF, Liberty at SS, TT and FF, the netlist, the SPEF, one
+SDC for each mode, the scan chain map, the table of TAP instruction codes, and
+a manifest. No run of this target is recorded in ``runs/``, so this guide gives
 no figures from it.
 
 Known limits
@@ -348,16 +348,17 @@ Known limits
   the on-chip variation on them to 10%.
 * The register files have no layout. In the array's GDS their two cells are
   empty, and the partition's sign-off took them as black boxes by their LEF
-  pins. The loop-delay memory was placed and routed with a copy of the kit's abstract
-  whose M4 supply rails are cut back to the obstruction
+  pins. The loop-delay memory was placed and routed with a copy of the kit's
+  abstract whose M4 supply rails are cut back to the obstruction
   (``flow/macro_lef.py``), so your checks must use that copy until a real
   layout is merged.
 * The DRC deck ran on the share of windows that the sign-off command draws,
   240 of the 1,197 windows of the array and 36 of the 120 of a partition.
   Markers in rules that stock blocks break too were not judged (533,076 in 17
   rules at the top, 35,963 in 11 rules in a partition, by the sign-off
-  reports of the final runs). ASAP7 has no LVS deck and no antenna rules, so the sign-off
-  traced the metal to the cells' pins without extracting devices.
+  reports of the final runs). ASAP7 has no LVS deck and no antenna rules, so
+  the sign-off traced the metal to the cells' pins without extracting
+  devices.
 * Flat timing of the whole array used the layout flow's parasitics, not the
   sign-off's own extraction. In shift and capture it left 1,336 registers
   behind clock gates unclocked, which the partition's own sign-off times.
