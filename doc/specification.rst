@@ -600,7 +600,8 @@ register files have only the kit's typical Liberty, and the run adds the
 ``macro_mw`` figure of the locked limits (1.2 mW for a table and 0.8 mW for
 the delay memory, the assumptions of the estimate above) to the Liberty
 power of every register file. At the top each partition counts with the
-power of its own run, because its timing view carries no power.
+power of its own run, which is the sign-off's rule for a hardened block (its
+timing view carries no power).
 
 ==========================================  ========  =========  =======  ======
 Part, mW                                    Internal  Switching  Leakage  Total
