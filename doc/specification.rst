@@ -734,7 +734,7 @@ Reset           Minimum length        Covers
                 (13.0 ns)             register and two spine stages, and the register-bus
                                       domain's synchronizer and ready drop before the
                                       divider stops (three ``axi_clk`` cycles)
-``axil_rst_n``  32 ``clk`` cycles     The synchronizer on ``axi_clk`` and the longest
+``axil_rst_n``  32 ``clk`` cycles     The synchronizer on ``clk`` and the longest
                 (16 ``axi_clk``,      register round trip (two request stages, an answer
                 26.0 ns)              within 8 cycles, two response stages, the bridge)
 ``trst_n``      20 ns (one ``tck``    The asynchronous reset of the TAP
@@ -761,8 +761,8 @@ again.
 Register-bus reset
 ------------------
 
-``axil_rst_n`` is synchronized on ``axi_clk`` and is remembered while
-``axi_clk`` is stopped. It resets the AXI4-Lite slave. Afterwards the readies
+``axil_rst_n`` is synchronized on ``clk`` and is remembered, on the
+``axi_clk`` phase, while ``axi_clk`` is stopped. It resets the AXI4-Lite slave. Afterwards the readies
 stay low until any access still in the spine has returned and been dropped,
 so a late answer is never taken for a new access. The core, the streams and
 the chains are not affected.

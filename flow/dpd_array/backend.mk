@@ -18,9 +18,9 @@ export HOLD_SLACK_MARGIN = 20
 
 # Repair the top in its four sign-off modes, because the flow's constraints leave scan_en free and time it into the TAP and register-bus registers, which no mode does
 export CTS_REPAIR_IN_MODES = 1
-# Read the modes in which the TAP runs on tck first, since a budget's mean clock arrival is taken over the scenes
-# defined so far, and the scan modes clock the TAP's flops from clk through its multiplexer
-export REPAIR_MODES = func mbist shift capture
+# Repair the BIST mode through the functional one, whose constraints equal it but for comments
+# Read as a second mode, the BIST constraints count their port budgets from a TAP flop that sees clk at its multiplexer with no latency, which asked for 200 ps of hold buffers on every input.
+export REPAIR_MODES = func shift capture
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dpd_array/global_route.tcl
