@@ -100,7 +100,7 @@ S7    The scan bypass of the reset synchronizer   Medium    The bypass is a test
       ``test_mode`` held low.
 S8    The peak-power estimate (19.8 mW a          High      The grids are sized for the measured        Sign-off IR run at both levels
       partition) rests on 1.2 mW a table. The               power. The partition has M5 straps every
-      tables' Liberty gives 7.9 mW each at the              1.35 um and M6 straps every 1.8 um, and
+      tables' Liberty gives 6.75 mW each at the             1.35 um and M6 straps every 1.8 um, and
       workload, and a partition draws 62 mW, so             the top draws M8 and M9 at their 2 um
       both grids failed the drop split by up to             maximum width every 6 um. The 0.4% and
       60%.                                                  2.0% split stands.
