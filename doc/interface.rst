@@ -69,8 +69,9 @@ Port                   Dir  Width  Side      Clock      Budget  Meaning
 Partition pins
 ==============
 
-The spine-fed pins also have a minimum budget of 50 ps. In shift and capture
-the scan and test pins have a budget of 5 ns.
+The spine-fed inputs also have a minimum budget of 20 ps and the spine-fed
+outputs one of -20 ps, and ``rx_in_*`` has a minimum budget of -20 ps. In
+shift and capture every pin has a budget of 5 ns.
 
 =====================  ===  ==========  =====  ======  =========================================================
 Pin                    Dir  Width       Side   Budget  Meaning

@@ -593,10 +593,12 @@ Partition pins                         Budget   Inside  Top's share
 =====================================  =======  ======  ====================================
 ``s_axis_tx_*``                        425 ps   364 ps  100 ps across the spine
 ``m_axis_dac_*``                       415 ps   374 ps  50 ps to the east edge
-``rx_in_*``                            480 ps   309 ps  40 ps
+``rx_in_*``, maximum                   480 ps   309 ps  40 ps
+``rx_in_*``, minimum (hold)            -20 ps           Hold padding behind the pin
 ``rx_out_*``                           445 ps   344 ps  40 ps
 Spine-fed pins, maximum                400 ps   389 ps  Spine register to the pin
-Spine-fed pins, minimum (hold)         50 ps            Launched and fixed in the top
+Spine-fed inputs, minimum (hold)       20 ps            Launched and fixed in the top
+Spine-fed outputs, minimum (hold)      -20 ps           Held by the top
 Scan and test pins, shift and capture  5 ns             1 ns
 =====================================  =======  ======  ====================================
 
@@ -604,10 +606,31 @@ The spine-fed pins are ``rst_n``, ``fb_*``, ``reg_*`` and ``bist_*``.
 Between two partitions the receive bus leaves one through 344 ps and enters
 the next through 309 ps, which leaves 136 ps of the 789 ps for the 5 um
 channel and OCV. The spine-fed pins also have a minimum (hold) budget. A
-spine-fed input must not change earlier than 50 ps after the clock edge, and
-a spine-fed output must not change earlier than 50 ps after the edge at the
-pin (a minimum output delay of -50 ps). Hold is then fixed in the top, where
-the data is launched.
+spine-fed input must not change earlier than 20 ps after the clock edge, and
+a spine-fed output must be held 20 ps after the edge at the pin (a minimum
+output delay of -20 ps). Hold is then fixed in the top, where the data is
+launched.
+
+Receive bus split
+-----------------
+
+The receive bus enters ``u_chain0`` from the south edge. The top's part of
+the path is the port's wire and buffer, and the partition's part runs from
+its south pin to the receive-bus register at mid-height. The split was first
+set at 40 ps for the top and 309 ps inside. The layouts showed that hold, not
+setup, decides it. With a minimum budget of 0 the partition padded the path
+only to its own hold margin, so the top's hold repair added two to three
+buffers (about 100 ps at SS) in front of every pin, and the top kept 7 ps of
+setup slack while the partition kept 73 ps.
+
+The minimum budget of ``rx_in_*`` is therefore -20 ps. The bus may change
+20 ps ahead of the mean clock edge, so the partition carries the hold padding
+behind its pin, where the path has room, and the top's share holds only the
+port's wire and buffer. The maximum budget stays at 480 ps, because the
+top's port wire and buffer take 27 ps of its 40 ps share at SS. The same
+reading of the other interfaces left their splits unchanged, since each kept
+at least 70 ps of setup slack at both levels. The slacks that result are
+given in the run record of the timing closure (``runs/closure.rst``).
 
 Power and IR drop
 =================
