@@ -198,5 +198,6 @@ pictures: $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF) $(CHAIN_FINAL) $(ARRAY_FINAL)
 	python3 scripts/layout_picture.py $(CHAIN_PLACED_DEF) runs/dpd_chain_placed.png --lef $(CHAIN_MACRO_LEF)
 	python3 scripts/layout_picture.py $(ARRAY_PLACED_DEF) runs/dpd_array_placed.png --lef $(CHAIN_VIEWS)/dpd_chain.lef
 	python3 scripts/layout_picture.py $(CHAIN_FINAL) runs/dpd_chain_routed.png --lef $(CHAIN_MACRO_LEF) --routing --resolution 0.3
+	python3 scripts/layout_picture.py $(CHAIN_FINAL) runs/dpd_chain_routed_large.png --lef $(CHAIN_MACRO_LEF) --resolution 0.1
 	python3 scripts/layout_picture.py $(ARRAY_FINAL) runs/dpd_array_routed.png --lef $(CHAIN_VIEWS)/dpd_chain.lef --routing \
 	  --resolution 0.4
