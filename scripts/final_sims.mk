@@ -11,6 +11,8 @@ FINALSIM_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 FINALSIM_VERILATOR := verilator --binary --timing --x-initial unique --x-assign unique -j 4 --build-jobs 4 \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-COMBDLY --quiet-exit
 FINALSIM_RUN := +verilator+rand+reset+2 +verilator+seed+7
+FINALSIM_OTHER_START := +verilator+rand+reset+2 +verilator+seed+8
+FINALSIM_PATTERN := +pattern_seed=1
 
 .PHONY: scan-sim bist-sim
 
@@ -43,30 +45,71 @@ $(FINALSIM)/scan_chain/Vscan_shift_tb: $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETL
 	  tb/scan_shift_tb.sv > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 	@grep "scan-sim:" $(@D)/build.log || true
 
-$(FINALSIM)/scan_array/Vscan_shift_tb: $(FINALSIM)/cells.v $(FINALSIM)/partitions.vlt $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) tb/scan_shift_tb.sv
+# Probes of every top flop, which the testbench matches to the map by name when it runs
+$(FINALSIM)/scan_array/top_probes.svh: $(FINALSIM_ARRAY_NETLIST) scripts/scan_probes.py
+	mkdir -p $(@D)
+	python3 scripts/scan_probes.py $< $@
+
+$(FINALSIM)/scan_array/Vscan_shift_tb: $(FINALSIM)/cells.v $(FINALSIM)/partitions.vlt $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) \
+  $(FINALSIM)/scan_array/top_probes.svh tb/scan_shift_tb.sv
 	mkdir -p $(@D)
 	@echo "scan-sim: building the array ($(FINALSIM_ARRAY_NETLIST) with eight partitions)"
 	/usr/bin/time -f "scan-sim: array build %e s, %M kB" \
-	  $(FINALSIM_VERILATOR) --top-module scan_shift_tb --Mdir $(@D) -DARRAY_LEVEL $(FINALSIM)/partitions.vlt \
+	  $(FINALSIM_VERILATOR) --top-module scan_shift_tb --Mdir $(@D) -DARRAY_LEVEL +incdir+$(@D) $(FINALSIM)/partitions.vlt \
 	  $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) \
 	  rtl/mem/fakeregfile_64x64.sv rtl/mem/fakeregfile_128x64.sv tb/scan_shift_tb.sv > $(@D)/build.log 2>&1 \
 	  || (tail -30 $(@D)/build.log; exit 1)
 	@grep "scan-sim:" $(@D)/build.log || true
 
+# Run the top from a second start state first, so that the good case can leave out the top flops whose input depends on it
+define scan_top_start_state
+	@echo "scan-sim: array from a second start state, for the top capture"
+	$< $(FINALSIM_OTHER_START) $(maps) +probe_out=$(run)/start_state.txt > $(run)/start_state.log 2>&1 \
+	  || (grep -m 20 "FAIL" $(run)/start_state.log; exit 1)
+	grep "scan: top capture" $(run)/start_state.log
+endef
+top_probe_files = +probe_reference=$(run)/start_state.txt +probe_out=$(run)/probes.txt
+
+# Swap the first two flops of top chain 2 whose inputs differ, then flip the second start state's input of one judged flop
+define scan_top_bad_inputs
+	awk 'FNR == 1 {pass++} \
+	     pass == 1 {input[$$1] = $$2; next} \
+	     pass == 2 {if ($$1 == "2" && ($$3 in input)) {if (first == "") first = $$3; \
+	                else if (second == "" && input[$$3] != input[first]) second = $$3}; next} \
+	     second == "" {exit 1} \
+	     $$3 == first {$$3 = second; print; next} $$3 == second {$$3 = first; print; next} {print}' \
+	  $(run)/probes.txt $(FINALSIM_ARRAY_MAP) $(FINALSIM_ARRAY_MAP) > $(run)/swapped_top.map
+	! $< $(FINALSIM_RUN) +chain_map=$(FINALSIM_CHAIN_MAP) +top_map=$(run)/swapped_top.map $(FINALSIM_PATTERN) \
+	  > $(run)/swapped_top_map.log 2>&1
+	grep -m 3 "FAIL top" $(run)/swapped_top_map.log
+	awk 'FNR == 1 {pass++} pass == 1 {if (chosen == "") chosen = $$1; next} $$1 == chosen {$$2 = 1 - $$2} {print}' \
+	  $(run)/probes.txt $(run)/start_state.txt > $(run)/flipped_start_state.txt
+	$< $(FINALSIM_RUN) $(maps) +probe_reference=$(run)/flipped_start_state.txt > $(run)/flipped_start_state.log 2>&1
+	grep -m 3 "not judged" $(run)/flipped_start_state.log
+	good=$$(grep -o '[0-9]* on the start state' $(run)/pass.log | cut -d' ' -f1); \
+	flipped=$$(grep -o '[0-9]* on the start state' $(run)/flipped_start_state.log | cut -d' ' -f1); \
+	echo "scan-sim: top flops left out on the start state: $$good, with one input flipped $$flipped"; \
+	test "$$flipped" = "$$((good + 1))"
+endef
+
 # Run the good case, then show that a flipped shift bit and a map with two receive flops swapped both fail
 scan-sim-%: $(FINALSIM)/scan_%/Vscan_shift_tb
 	$(eval run := $(FINALSIM)/scan_$*)
-	$(eval maps := +chain_map=$(FINALSIM_CHAIN_MAP) +top_map=$(FINALSIM_ARRAY_MAP))
-	/usr/bin/time -f "scan-sim: $* run %e s" $< $(FINALSIM_RUN) $(maps) 2>&1 | tee $(run)/pass.log
+	$(eval maps := +chain_map=$(FINALSIM_CHAIN_MAP) +top_map=$(FINALSIM_ARRAY_MAP) $(FINALSIM_PATTERN))
+	$(if $(filter array,$*),$(scan_top_start_state))
+	/usr/bin/time -f "scan-sim: $* run %e s" $< $(FINALSIM_RUN) $(maps) $(if $(filter array,$*),$(top_probe_files)) 2>&1 \
+	  | tee $(run)/pass.log
 	grep -q "scan: PASSED" $(run)/pass.log
 	! $< $(FINALSIM_RUN) $(maps) +corrupt_port=3 > $(run)/corrupt_shift.log 2>&1
 	grep -m 3 "FAIL" $(run)/corrupt_shift.log
 	awk '/u_rx_stage.rx_out_data\[0\]\$$/ {sub(/\[0\]/, "[1]"); print; next} \
 	     /u_rx_stage.rx_out_data\[1\]\$$/ {sub(/\[1\]/, "[0]"); print; next} {print}' \
 	  $(FINALSIM_CHAIN_MAP) > $(run)/swapped.map
-	! $< $(FINALSIM_RUN) +chain_map=$(run)/swapped.map +top_map=$(FINALSIM_ARRAY_MAP) > $(run)/swapped_map.log 2>&1
+	! $< $(FINALSIM_RUN) +chain_map=$(run)/swapped.map +top_map=$(FINALSIM_ARRAY_MAP) $(FINALSIM_PATTERN) \
+	  > $(run)/swapped_map.log 2>&1
 	grep -m 3 "FAIL" $(run)/swapped_map.log
-	@echo "scan-sim: $* passed, and both bad inputs were caught"
+	$(if $(filter array,$*),$(scan_top_bad_inputs))
+	@echo "scan-sim: $* passed, and every bad input was caught"
 
 # Memory BIST, with the register-file models and then with one of them faulty
 bist-sim: $(FINALSIM)/bist/Vbist_final_tb
