@@ -71,6 +71,7 @@ endef
 top_probe_files = +probe_reference=$(run)/start_state.txt +probe_out=$(run)/probes.txt
 
 # Swap the first two flops of top chain 2 whose inputs differ, then flip the second start state's input of one judged flop
+# Both must fail, the second with exactly one more flop left unjudged than the good case.
 define scan_top_bad_inputs
 	awk 'FNR == 1 {pass++} \
 	     pass == 1 {input[$$1] = $$2; next} \
@@ -84,7 +85,7 @@ define scan_top_bad_inputs
 	grep -m 3 "FAIL top" $(run)/swapped_top_map.log
 	awk 'FNR == 1 {pass++} pass == 1 {if (chosen == "") chosen = $$1; next} $$1 == chosen {$$2 = 1 - $$2} {print}' \
 	  $(run)/probes.txt $(run)/start_state.txt > $(run)/flipped_start_state.txt
-	$< $(FINALSIM_RUN) $(maps) +probe_reference=$(run)/flipped_start_state.txt > $(run)/flipped_start_state.log 2>&1
+	! $< $(FINALSIM_RUN) $(maps) +probe_reference=$(run)/flipped_start_state.txt > $(run)/flipped_start_state.log 2>&1
 	grep -m 3 "not judged" $(run)/flipped_start_state.log
 	good=$$(grep -o '[0-9]* on the start state' $(run)/pass.log | cut -d' ' -f1); \
 	flipped=$$(grep -o '[0-9]* on the start state' $(run)/flipped_start_state.log | cut -d' ' -f1); \
