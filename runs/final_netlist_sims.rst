@@ -47,6 +47,34 @@ partition alone and for ``u_chain0``, and for the other partitions the bit
 that the shift loaded into the same flip-flop of the partition before. So
 every one of the 256 bits of every partition must change at the capture edge.
 
+At the array level the same capture cycle also checks every flip-flop on the
+top's own four chains. ``scripts/scan_probes.py`` lists the flip-flops of the
+top netlist and writes an include with a hierarchical reference to the
+functional data input and the clock pin of each. The data input is ``D`` of a
+scan flip-flop. For the 12 flip-flops with asynchronous set or reset it is
+``A1`` of the ``_scan_mux`` gate that the scan swap put in front of ``D``, so a
+capture that took the scan input instead would show. The testbench samples
+these pins in the middle of the low phase before the capture edge, 100 ps
+before the rising edge, in the middle of the high phase, 100 ps before the
+falling edge, and in the middle of the next low phase. A clock pin that rises
+with ``clk`` loads its flip-flop on the rising edge. One that rises when
+``clk`` falls, as on the TAP's ``tap_tdo`` and ``tap_tdo_en``, loads it on the
+falling edge, after the rising-edge flip-flops have captured. The testbench
+finds each flip-flop of the top map in the include by name when it runs, and
+its unloaded bit must equal its input sampled just before its own edge. The
+lockup latches are passed over, because they capture nothing.
+
+A top flip-flop is not judged when its clock pin shows no single edge in the
+capture cycle, when its set or reset is asserted at that edge, or when its
+input depends on state that the scan load does not set. The simulation has
+two states, so an unknown input cannot be seen as such. The target therefore
+first runs the array from a second random start state (``+verilator+seed+8``
+instead of 7) with the same patterns (``+pattern_seed=1``), and a flip-flop
+whose input differs between the two runs is not judged. An unjudged
+flip-flop fails the run like a mismatch, because its capture was never
+checked. So does a map entry that names no flip-flop of the netlist, and a
+netlist flip-flop that is on no top chain.
+
 =================  ======  ===================  =================  ======  =======
 Level              Chains  Lengths (flops)      Inverting          Shift   Capture
 =================  ======  ===================  =================  ======  =======
@@ -55,7 +83,9 @@ dpd_array, parts   64      564 (48), 565 (16)   the 565s           pass    pass
 dpd_array, top     4       641 (3), 642 (1)     the 641s           pass    unchecked
 =================  ======  ===================  =================  ======  =======
 
-Both levels pass. The array's run ends with::
+Both levels pass. The top's capture was not checked in these runs. Its
+results are given under the runs on the signed-off layouts below. The array's
+run ends with::
 
     scan: shift done, 0 failures
     scan: partition 0 captured all 256 receive bits, every one of them changed
@@ -266,6 +296,17 @@ Capture, named flip-flops       Map copy with ``rx_out_data[0]`` and ``[1]``    
                                 differ)
 Capture edge                    Testbench copy that keeps ``scan_en`` high      ``partition 0: 111 of 256 receive flops disagree``,
                                 in the capture cycle (partition, not kept)      ``matches a shift in 256``
+Top capture, named flip-flops   Top map copy with the first two flip-flops of   ``top chain 2 flop 0 u_bridge.chain_wdata[20]$_DFFE_PP_
+                                chain 2 whose inputs differ swapped             unloaded 0, its input at the rising edge was 1``
+                                (``tap_tdo`` and ``chain_wdata[20]``)           and the same for ``tap_tdo`` at flop 6
+Top capture, start state        Input of ``u_spine0.fb_data[1]`` flipped in     ``not judged: input 0 here, 1 from the other start
+                                the second start state's file                   state``, 1 unjudged instead of 0
+Top capture, map and netlist    Top map copy with one name changed (not kept)   ``is not a flop of the netlist`` and ``netlist flop
+                                                                                u_spine0.reg_sel$_SDFF_PP0_ is on no top chain``
+Top capture edge                Testbench copy that keeps ``scan_en`` high      ``1367 missed`` of 2,565, and 120 of 256 receive
+                                in the capture cycle (array, not kept)          flip-flops in ``u_chain0``
+Top clock edge                  Testbench copy that drops ``test_mode`` in      ``412 without a single clock edge`` (the TAP, on the
+                                the capture cycle (array, not kept)             idle ``tck``), run failed with 415 failures
 BIST fail mask                  Macro 29 faulty, no failure expected            ``fail 0020000000, expected 0000000000``
 ==============================  ==============================================  =====================================================
 
@@ -273,12 +314,18 @@ What was not covered
 --------------------
 
 * The simulations have no delays and two states. An unknown value shows as a
-  random 0 or 1, so no check looks for X.
+  random 0 or 1, so no check looks for X. The top capture check compares two
+  start states instead, which finds an input that depends on unscanned state
+  only where the two random starts differ in it.
 * The BIST done bits were already all set at the first read, so the check on
   done was never seen to fail. Only the fail bits were.
 * The register files are behavioural models, not the macros' netlists.
-* Only the receive-bus flip-flops are checked after capture. The rest of the
-  unload, the top's chains included, is only taken, not compared.
+* In the partitions only the receive-bus flip-flops are checked after
+  capture. The rest of their unload is only taken, not compared.
+* Of the 2,565 top flip-flops, 1,393 had an input equal to the value that the
+  shift had loaded, so for them the unload alone cannot tell a capture from a
+  hold. That they were clocked rests on the edge seen at their clock pins.
+* The top capture check was run with one pattern and one capture cycle.
 * The map swap of two receive flip-flops is caught only in ``u_chain0``,
   because the same swap in the partition before leaves the later partitions
   consistent.
@@ -306,5 +353,52 @@ The array's scan run shifted 1,324 cycles through the 68 chains (top chains
 of 641 and 642 flops) and ended with ``scan: PASSED, 68 chains``. The
 partition build took 151 s and the array build 996 s (3.2 GB), longer than
 before because flat timing and the top's sign-off ran beside them. Both
-bad-input runs of each target were caught again. The top chains are checked
+bad-input runs of each target were caught again. The top chains were checked
 for shifting only, not for capture.
+
+Top capture
+~~~~~~~~~~~
+
+The capture check of the top flip-flops was run on 23 December 2026 on copies
+of the same final netlists and maps (the layouts of commit ae097f9), with the
+testbench of this change, as::
+
+    make -f scripts/final_sims.mk BUILD=build FLOW_HOME=/opt/orfs/flow scan-sim-array
+    make -f scripts/final_sims.mk BUILD=build FLOW_HOME=/opt/orfs/flow scan-sim-chain
+
+The partition target was run again because it shares the testbench. It
+passes as before (build 110 s). The array build took 716 s (3.3 GB) and each
+array run 2.4 s. The good run ends with::
+
+    scan: 2565 top flop inputs read from build/finalsim/scan_array/start_state.txt
+    scan: top chains hold 2565 flops and 12 lockup latches, the netlist 2565 flops
+    scan: top capture 2565 checked, 2565 matched (1172 of them changed, 2 on the falling edge), 0 unjudged, 0 missed, 0 not in the netlist
+    scan: top unjudged by cause: 0 without a single clock edge, 0 in set or reset, 0 on the start state
+    scan: PASSED, 68 chains
+
+========================================  ======
+Top flip-flops                            Count
+========================================  ======
+On the four top chains, checked           2,565
+Matched their input at the capture edge   2,565
+Changed at the capture                    1,172
+Loaded on the falling edge                2
+Not judged                                0
+Missed                                    0
+Flip-flops of the netlist on no chain     0
+========================================  ======
+
+The two falling-edge flip-flops are ``u_tap.tap_tdo`` and
+``u_tap.tap_tdo_en``, found from their clock pins, and both hold the input
+that they had after the rising-edge flip-flops captured. The run from the
+second start state gave the same input to every top flip-flop, so none was
+left out on that count. The top map comes from the stitch and the netlist
+from the ECO, and their flip-flops agree by name.
+
+The swapped top map and the flipped start-state input are part of the target
+and failed as listed under the checks seen to fail. The one-off copies were
+built once from the testbench of this change with two extra plus arguments
+and are not part of the repository. In the copy that drops ``test_mode``, 3 flip-flops were also
+left out on the start state, because the second start state's file came from
+a run in test mode, so those inputs differed with the mode and not with the
+start.

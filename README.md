@@ -27,7 +27,7 @@ on their typical-only view and are estimates.
 | Utilization | 52% | 53.3% placed, 55.6% routed | 76.8% routed, partitions counted as macros |
 | Cells (estimate 28,000 / 14,000) | 56,000 / 28,000 ceiling | 25,273 synthesized | 9,176 synthesized |
 | Scan chains, lengths within 2% | 8 / 4 | 8 of 564 to 565 flops | 4 of 641 to 642 flops |
-| Final-netlist scan and BIST simulation | all 68 chains, all 40 macros | 8 chains shift and capture | 68 chains shift and capture, 40 of 40 macros done, none failed |
+| Final-netlist scan and BIST simulation | all 68 chains, all 40 macros | 8 chains shift and capture | 68 chains shift and capture, 2,565 of 2,565 top flip-flops capture, 40 of 40 macros done, none failed |
 | Memory macros | 40 | 5 | 40 |
 | Power, peak workload | (no limit) | 62.3 mW | 505 mW |
 | Mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
@@ -66,14 +66,14 @@ Closed:
 - The project's own measurements of utilization, SLVT share, scan chain
   lengths and clock arrival ([runs/measurements.rst](runs/measurements.rst)).
 - Final-netlist scan simulation through all 68 chains with a capture check of
-  every receive-bus flip-flop, and final-netlist BIST of all 40 register files
+  every receive-bus flip-flop and of every flip-flop on the top's own chains,
+  and final-netlist BIST of all 40 register files
   in one parallel run ([runs/final_netlist_sims.rst](runs/final_netlist_sims.rst)).
 
 Open:
 - Nothing that the sign-off or the project's own checks judge. The top's
   setup slack (+7.3 ps, +3.3 ps flat) is smallest on the receive bus input
   `rx_in_data` into `u_chain0`, which has the least room of any path.
-- The top's own scan chains are checked for shifting only, not for capture.
 - Five mutants survive the testbenches and have no better test yet: in the
   partition, the BIST reset of the bin-update issue register
   (`dpd_bin_update.sv` line 49), the BIST check state
