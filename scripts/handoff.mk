@@ -1,0 +1,174 @@
+# Hand-off views of both levels
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SESSIONS ?= 4
+RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# Standard cells and register files of one corner
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(NLDM)/fakeregfile_64x64.lib $(NLDM)/fakeregfile_128x64.lib
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call corner_libs,$(corner))")
+
+# The partition's views are named by the flow's corners
+view_name_SS := slow
+view_name_TT := typical
+view_name_FF := fast
+
+# Final layouts and what the flow wrote beside them
+# A clean tree builds the layouts with the flow first. Where they exist they are handed off as they are, so that this target never starts a flow stage; make routed rebuilds them.
+HANDOFF_LAYOUTS := $(CHAIN_ECO)/6_final.odb $(CHAIN_FINAL) $(CHAIN_GDS) $(CHAIN_ECO)/6_final.v $(CHAIN_VIEWS)/dpd_chain.lef \
+  $(ARRAY_ECO)/6_final.odb $(ARRAY_FINAL) $(ARRAY_ECO)/6_final.gds $(ARRAY_ECO)/6_final.v
+HANDOFF_INPUTS := $(HANDOFF_LAYOUTS) $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN_VIEWS)/dpd_chain_$(view_name_$(corner)).lib) \
+  $(CHAIN_RESULTS)/scan_chains.map $(ARRAY_RESULTS)/scan_chains.map \
+  $(BUILD)/signoff/dpd_chain/report.json $(BUILD)/signoff/dpd_array/report.json
+
+# Views of each level
+handoff_level = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF)/$(1)/signoff/report.json $(HANDOFF)/$(1)/signoff/summary.txt
+HANDOFF_FILES := $(call handoff_level,dpd_chain) $(call handoff_level,dpd_array) $(HANDOFF)/dpd_array/dpd_chain.spef \
+  $(HANDOFF)/scan_chains.txt $(HANDOFF)/tap_codes.rst $(HANDOFF)/README.rst
+
+.PHONY: handoff handoff-views handoff-check
+
+# Time a step of the hand-off
+HANDOFF_TIMED = /usr/bin/time -f 'handoff: $(@F) took %e s'
+
+# Run a timer session with the target's HANDOFF_ENV, its log and time in the work folder, and show the log's end if it fails
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK) $(@D)
+	@echo "handoff: $(2) started"
+	@$(HANDOFF_ENV) /usr/bin/time -f '%e' -o $(HANDOFF_WORK)/$(2).time $(OPENROAD_EXE) -exit -no_splash -threads 1 $(1) \
+	  > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+	@grep -h '^handoff_' $(HANDOFF_WORK)/$(2).log | grep -v 'handoff_session: \(reading\|parasitics read\|constraints read\)'
+	@echo "handoff: $(2) took $$(cat $(HANDOFF_WORK)/$(2).time) s"
+endef
+
+# Inputs, by content
+$(HANDOFF_WORK)/inputs.stamp: $(filter-out $(wildcard $(HANDOFF_LAYOUTS)),$(HANDOFF_LAYOUTS)) FORCE
+	@$(STAMP) $@ $(HANDOFF_INPUTS)
+
+# GDS: the partition's own, and the array's with the partition's layout in it
+$(HANDOFF)/dpd_chain/dpd_chain.gds: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_gds.py
+	@mkdir -p $(@D)
+	$(HANDOFF_TIMED) python3 scripts/handoff_gds.py $(CHAIN_GDS) --top dpd_chain --abstract fakeregfile_64x64 --abstract fakeregfile_128x64 --out $@
+
+$(HANDOFF)/dpd_array/dpd_array.gds: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_gds.py
+	@mkdir -p $(@D)
+	$(HANDOFF_TIMED) python3 scripts/handoff_gds.py $(ARRAY_ECO)/6_final.gds --top dpd_array --block $(CHAIN_GDS) \
+	  --abstract fakeregfile_64x64 --abstract fakeregfile_128x64 --out $@
+
+# Netlists: the partition's, and the top's with the partition's module
+$(HANDOFF)/dpd_chain/dpd_chain.v: $(HANDOFF_WORK)/inputs.stamp
+	@mkdir -p $(@D)
+	cp $(CHAIN_ECO)/6_final.v $@
+
+$(HANDOFF)/dpd_array/dpd_array.v: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_netlist.py
+	@mkdir -p $(@D)
+	$(HANDOFF_TIMED) python3 scripts/handoff_netlist.py --top $(ARRAY_ECO)/6_final.v --partition $(CHAIN_ECO)/6_final.v --out $@
+
+# Parasitics of each level, with the platform's one set of rules for every corner
+$(HANDOFF)/dpd_chain/dpd_chain.spef: HANDOFF_ENV = HANDOFF_ODB=$(CHAIN_ECO)/6_final.odb HANDOFF_RULES=$(RCX_RULES) HANDOFF_OUT=$@
+$(HANDOFF)/dpd_chain/dpd_chain.spef: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_spef.tcl
+	$(call handoff_session,scripts/handoff_spef.tcl,dpd_chain_spef)
+
+$(HANDOFF)/dpd_array/dpd_array.spef: HANDOFF_ENV = HANDOFF_ODB=$(ARRAY_ECO)/6_final.odb HANDOFF_RULES=$(RCX_RULES) HANDOFF_OUT=$@
+$(HANDOFF)/dpd_array/dpd_array.spef: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_spef.tcl
+	$(call handoff_session,scripts/handoff_spef.tcl,dpd_array_spef)
+
+$(HANDOFF)/dpd_array/dpd_chain.spef: $(HANDOFF)/dpd_chain/dpd_chain.spef
+	cp $< $@
+
+# Abstract and timing views: the partition's, which the top was built and signed off with, and the array's, one corner a session
+$(HANDOFF)/dpd_chain/dpd_chain.lef: $(HANDOFF_WORK)/inputs.stamp
+	@mkdir -p $(@D)
+	cp $(CHAIN_VIEWS)/dpd_chain.lef $@
+
+$(HANDOFF)/dpd_chain/dpd_chain_%.lib: $(HANDOFF_WORK)/inputs.stamp
+	@mkdir -p $(@D)
+	cp $(CHAIN_VIEWS)/dpd_chain_$(view_name_$*).lib $@
+
+$(HANDOFF)/dpd_array/dpd_array_%.lib: HANDOFF_ENV = VIEW_DESIGN=dpd_array VIEW_CORNER=$* VIEW_LIBRARY=$(view_name_$*) \
+  VIEW_ODB=$(ARRAY_ECO)/6_final.odb VIEW_SPEF=$(HANDOFF)/dpd_array/dpd_array.spef VIEW_SDC=constraints/dpd_array_func.sdc \
+  VIEW_DIR=$(@D) VIEW_LIBS="$(call corner_libs,$*) $(CHAIN_VIEWS)/dpd_chain_$(view_name_$*).lib" \
+  $(if $(filter SS,$*),VIEW_LEF=$(HANDOFF)/dpd_array/dpd_array.lef)
+$(HANDOFF)/dpd_array/dpd_array_%.lib: $(HANDOFF_WORK)/inputs.stamp $(HANDOFF)/dpd_array/dpd_array.spef scripts/handoff_views.tcl \
+  constraints/dpd_array_func.sdc
+	$(call handoff_session,scripts/handoff_views.tcl,dpd_array_$*_views)
+
+$(HANDOFF)/dpd_array/dpd_array.lef: $(HANDOFF)/dpd_array/dpd_array_SS.lib
+	@test -s $@
+
+# Constraints of each mode, resolved on the hand-off netlist
+HANDOFF_RESOLVE := scripts/handoff_sdc.py scripts/handoff_timer.py scripts/handoff_session.tcl
+
+$(HANDOFF)/dpd_chain/dpd_chain_%.sdc: constraints/dpd_chain_%.sdc $(HANDOFF)/dpd_chain/dpd_chain.v \
+  $(HANDOFF)/dpd_chain/dpd_chain.spef $(HANDOFF_RESOLVE)
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: dpd_chain $* constraints from $<"
+	@$(HANDOFF_LIBS) /usr/bin/time -f 'handoff: dpd_chain $* constraints took %e s' \
+	  python3 scripts/handoff_sdc.py $< --folder $(HANDOFF) --design dpd_chain --mode $* --out $@
+
+$(HANDOFF)/dpd_array/dpd_array_%.sdc: constraints/dpd_array_%.sdc $(HANDOFF)/dpd_array/dpd_array.v \
+  $(HANDOFF)/dpd_array/dpd_array.spef $(HANDOFF)/dpd_array/dpd_chain.spef $(HANDOFF_RESOLVE)
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: dpd_array $* constraints from $<"
+	@$(HANDOFF_LIBS) /usr/bin/time -f 'handoff: dpd_array $* constraints took %e s' \
+	  python3 scripts/handoff_sdc.py $< --folder $(HANDOFF) --design dpd_array --mode $* --out $@
+
+# Scan chains from the final netlists, with each register's edge in the array's scan shift
+$(HANDOFF_WORK)/scan_edges.txt: HANDOFF_ENV = $(HANDOFF_LIBS) HANDOFF_DESIGN=dpd_array HANDOFF_CORNERS=SS HANDOFF_ROLE=edges \
+  HANDOFF_SDC=$< HANDOFF_NETLIST=$(HANDOFF)/dpd_array/dpd_array.v HANDOFF_SPEF=$(HANDOFF)/dpd_array/dpd_array.spef \
+  HANDOFF_PARTITION_SPEF=$(HANDOFF)/dpd_array/dpd_chain.spef HANDOFF_OUT=$@
+$(HANDOFF_WORK)/scan_edges.txt: $(HANDOFF)/dpd_array/dpd_array_shift.sdc
+	$(call handoff_session,scripts/handoff_session.tcl,scan_edges)
+
+# The committed copy of a generated text view must match the one built from the layouts
+define handoff_committed
+	@cmp -s $(1) $(2) || { echo "handoff: $(2) differs from the view built in $(1); check the change and copy it over"; exit 1; }
+	@echo "handoff: $(2) matches the layouts"
+endef
+
+$(HANDOFF)/scan_chains.txt: $(HANDOFF_WORK)/scan_edges.txt $(HANDOFF)/dpd_array/dpd_array.v scripts/handoff_chains.py
+	$(HANDOFF_TIMED) python3 scripts/handoff_chains.py --netlist $(HANDOFF)/dpd_array/dpd_array.v --top dpd_array --partition dpd_chain \
+	  --top-map $(ARRAY_RESULTS)/scan_chains.map --partition-map $(CHAIN_RESULTS)/scan_chains.map --edges $< \
+	  --liberty $(call corner_libs,SS) --out $@
+	$(call handoff_committed,$@,handoff/scan_chains.txt)
+
+# TAP instructions from the RTL, checked against the final netlist's TAP registers
+$(HANDOFF)/tap_codes.rst: $(HANDOFF)/dpd_array/dpd_array.v rtl/top/tap_controller.sv rtl/top/bist_controller.sv \
+  rtl/top/dpd_array.sv rtl/chain/dpd_pkg.sv scripts/handoff_tap.py
+	$(HANDOFF_TIMED) python3 scripts/handoff_tap.py --rtl rtl --netlist $< --out $@
+	$(call handoff_committed,$@,handoff/tap_codes.rst)
+
+# Sign-off reports of the layouts that are handed off
+$(HANDOFF)/dpd_chain/signoff/summary.txt $(HANDOFF)/dpd_chain/signoff/report.json &: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_signoff.py
+	$(HANDOFF_TIMED) python3 scripts/handoff_signoff.py $(BUILD)/signoff/dpd_chain/report.json --layout $(CHAIN_FINAL) --layout $(CHAIN_GDS) \
+	  --out $(HANDOFF)/dpd_chain/signoff
+
+$(HANDOFF)/dpd_array/signoff/summary.txt $(HANDOFF)/dpd_array/signoff/report.json &: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_signoff.py
+	$(HANDOFF_TIMED) python3 scripts/handoff_signoff.py $(BUILD)/signoff/dpd_array/report.json --layout $(ARRAY_FINAL) \
+	  --layout $(ARRAY_ECO)/6_final.gds --out $(HANDOFF)/dpd_array/signoff
+
+$(HANDOFF)/README.rst: handoff/README.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Every view, then the manifest, which fails on a view that is missing or empty
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	$(HANDOFF_TIMED) python3 scripts/handoff_manifest.py $(HANDOFF) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) --out $@
+
+handoff-views:
+	@$(MAKE) --no-print-directory -j$(HANDOFF_SESSIONS) -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF)/MANIFEST.txt
+
+# Read-back: the hand-off's netlist, parasitics and constraints against the project's own constraints, and the abstracts' pins
+handoff-check: handoff-views
+	@echo "handoff: read-back of $(HANDOFF)"
+	@$(HANDOFF_LIBS) /usr/bin/time -f 'handoff: read-back took %e s' python3 scripts/handoff_check.py $(HANDOFF) --def dpd_chain=$(CHAIN_FINAL) --def dpd_array=$(ARRAY_FINAL) \
+	  --sessions $(HANDOFF_SESSIONS) --out $(HANDOFF)/work/readback.txt
+
+handoff: handoff-check
