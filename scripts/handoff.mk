@@ -36,7 +36,7 @@ HANDOFF_FILES := $(call handoff_level,dpd_chain) $(call handoff_level,dpd_array)
 .PHONY: handoff handoff-views handoff-check
 
 # Time a step of the hand-off
-HANDOFF_TIMED = /usr/bin/time -f 'handoff: $(@F) took %e s'
+HANDOFF_TIMED = /usr/bin/time -f 'handoff: $(patsubst $(HANDOFF)/%,%,$@) took %e s'
 
 # Run a timer session with the target's HANDOFF_ENV, its log and time in the work folder, and show the log's end if it fails
 define handoff_session
