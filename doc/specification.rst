@@ -611,8 +611,11 @@ Resets
 
 Each reset is asserted asynchronously at its pin and synchronized in its own
 domain. Every flip-flop has a synchronous reset or none, except the TAP
-flip-flops named below. In test mode the synchronizers are bypassed. At
-power-up all three resets are asserted together.
+flip-flops named below. At power-up all three resets are asserted together.
+In test mode the synchronizers are bypassed and each reset pin acts on its
+domain directly. There ``rst_n`` or ``axil_rst_n`` held low across two rising
+edges of ``clk`` resets its domain, and the minimum lengths below apply to the
+functional modes.
 
 ==============  ====================  ====================================================
 Reset           Minimum length        Covers
@@ -678,8 +681,11 @@ macro to the TAP status register.
 A chain accepts a start only in IDLE. It then enters TEST.
 
 1. ``s_axis_tx_tready`` falls.
-2. The stream pipeline drains until no valid sample is left in it.
+2. The stream pipeline drains until no valid sample is left in it. This
+   includes a sample taken in the last cycle with ``s_axis_tx_tready`` high.
 3. The wrappers switch to BIST and the selected engines run together.
+   Engines of macros of one size take the same number of cycles, so their
+   ``bist_done`` bits rise in the same cycle.
 4. When all of them have finished, the chain returns to IDLE with
    ``tables_valid`` cleared.
 
