@@ -53,7 +53,8 @@
       "+test=adapt_blocks",
       "+test=state_rules",
       "+test=bist",
-      "+test=resets"
+      "+test=resets",
+      "+test=bist_drain"
     ]
   },
   "spec": "doc/specification.rst",
