@@ -79,7 +79,9 @@
       "+test=train_switch",
       "+test=slverr",
       "+test=every_chain",
-      "+test=bist_in_reset"
+      "+test=bist_in_reset",
+      "+test=bist_drain",
+      "+test=test_mode_resets"
     ]
   },
   "spec": "doc/specification.rst",
