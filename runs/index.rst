@@ -26,6 +26,7 @@ Top, port margin, M8/M9 2 um   sign-off           29.8      0       12.1     0  
 Partition, final grid          sign-off           17.9      0       9.8      0         0      4,383       signoff.rst
 Top, final with port ECO       sign-off           7.3       0       10.2     0         0      2,122       signoff.rst
 Array, flat timing             flat STA           3.3       0       4.7      n/a       n/a    n/a         flat_timing.rst
+Both levels, mutant tests      RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         mutants.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 \* The synthesis estimate timed the TAP path at the core period, because it
