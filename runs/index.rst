@@ -28,6 +28,7 @@ Top, final with port ECO       sign-off           7.3       0       10.2     0  
 Array, flat timing             flat STA           3.3       0       4.7      n/a       n/a    n/a         flat_timing.rst
 Both levels, frozen outline    floorplan          n/a       n/a     n/a      n/a       n/a    n/a         outline.rst
 Hand-off views, read-back      hand-off           4.4       0       5.2      n/a       n/a    n/a         handoff.rst
+Both levels, mutant tests      RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         mutants.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 \* The synthesis estimate timed the TAP path at the core period, because it
