@@ -233,15 +233,16 @@ A minimum budget of 0 means that an input must not change before the clock
 edge as the array's registers see it, and that your capture of an output may
 need no hold time after that edge.
 
-Two interfaces have almost no reserve in the signed-off array, so their
-budgets leave you no room to spare.
+The thinnest port paths of the signed-off array are listed below. Each
+keeps some reserve, but the budgets leave you no room to spare on them.
 
 =========================================  ===========  ===================================  ==========================
 Path                                       Check        Slack                                Record
 =========================================  ===========  ===================================  ==========================
-``rx_in_data`` into ``u_chain0``           Setup, SS    +7.3 ps at sign-off, +3.3 ps flat    ``runs/signoff.rst``,
+``rx_in_data`` into ``u_chain0``           Setup, SS    +30.2 ps at sign-off, +26.0 ps flat  ``runs/closure.rst``
+``s_axis_tx_tdata`` into ``u_chain5``      Hold, FF     +18.3 ps at sign-off, +9.8 ps flat   ``runs/closure.rst``,
                                                                                              ``runs/flat_timing.rst``
-``s_axis_obs_tdata`` into the aligner      Hold, FF     +4.7 ps flat                         ``runs/flat_timing.rst``
+``s_axis_obs_tdata`` into the aligner      Hold, FF     +23.7 ps at sign-off                 ``runs/closure.rst``
 =========================================  ===========  ===================================  ==========================
 
 Scan
@@ -258,7 +259,7 @@ from the final layouts (``runs/measurements.rst``, Results, and
 Chains               Ports                Flip-flops       Lockup latches  Inverted from input to output
 ===================  ===================  ===============  ==============  ================================
 64, in partitions    ``[63:0]``           564 or 565       0 to 10 each    The chains of 565
-4, in the top        ``[67:64]``          641 or 642       2 to 4 each     The chains of 641
+4, in the top        ``[67:64]``          640 to 642       2 to 4 each     ``scan_out[66]`` (641)
 ===================  ===================  ===============  ==============  ================================
 
 Drive the test pins as follows.
@@ -333,11 +334,18 @@ handed over during a core reset is dropped. The full instruction table is in
 Hand-off views
 ==============
 
-The hand-off views will be in ``build/handoff/``, which ``make handoff``
-builds: the GDS, the LEF, Liberty at SS, TT and FF, the netlist, the SPEF, one
-SDC for each mode, the scan chain map, the table of TAP instruction codes, and
-a manifest. No run of this target is recorded in ``runs/``, so this guide gives
-no figures from it.
+``make handoff`` builds the hand-off views of both levels in
+``build/handoff/``: the GDS, the LEF, Liberty at SS, TT and FF, the netlist,
+the SPEF, one SDC for each mode, the scan chain map, the table of TAP
+instruction codes, the sign-off reports and a manifest with the size, sha256
+and commit of every file. Its read-back check times the hand-off netlist,
+SPEF and SDC against the project's own constraints. ``handoff/README.rst``
+describes each file, and ``runs/handoff.rst`` records the run. The chain map
+and the TAP code table are also committed in ``handoff/``.
+
+The hand-off SDC counts each port budget from a named register
+(``-reference_pin``), the register nearest the mean clock arrival, because
+that arrival differs from corner to corner.
 
 Known limits
 ============

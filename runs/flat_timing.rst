@@ -47,22 +47,22 @@ Results
 -------
 
 Slack in ps, from ``make -f scripts/checks.mk BUILD=build flat-timing`` on
-2026-12-23 between 13:37 and 14:16 UTC, on the layouts that ``make routed``
-built at commit ae097f9 (the layouts of the final whole sign-off runs). The
-sessions are named MODE_CORNER in ``build/checks/flat``. Every session
+2026-12-23 between 16:48 and 17:35 UTC, on the layouts that ``make routed``
+built at commit 0361841 (the receive-bus rework of ``runs/closure.rst``).
+The sessions are named MODE_CORNER in ``build/checks/flat``. Every session
 passed.
 
 =======  ======  =========  ==========  =========  =======
 Mode     Corner  Setup      Hold worst  Endpoints  Failing
 =======  ======  =========  ==========  =========  =======
-func     SS      3.3        27.1        81,379     0
-func     FF      192.8      4.7         81,379     0
-shift    SS      790.0      27.1        81,367     0
-shift    FF      884.2      10.1        81,367     0
-capture  SS      834.4      27.1        81,367     0
-capture  FF      899.2      10.1        81,367     0
-mbist    SS      3.3        27.1        81,379     0
-mbist    FF      192.8      4.7         81,379     0
+func     SS      14.1       27.1        81,378     0
+func     FF      187.7      10.2        81,378     0
+shift    SS      770.0      27.1        81,366     0
+shift    FF      884.5      9.8         81,366     0
+capture  SS      851.7      27.1        81,366     0
+capture  FF      895.9      9.8         81,366     0
+mbist    SS      14.1       27.1        81,378     0
+mbist    FF      187.7      10.2        81,378     0
 =======  ======  =========  ==========  =========  =======
 
 Setup is judged at SS and hold at both corners. The functional and BIST
@@ -72,15 +72,14 @@ their figures agree to the picosecond.
 Worst paths
 -----------
 
-The worst setup path of the array runs from the ``rx_in_data`` ports into
-the receive bus stage of ``u_chain0`` (``rx_in_data[79]``, 3.3 ps at SS). It
-carries the top's port buffer and the hold buffers that repair put in front
-of it, within the 440 ps input budget. The top's own sign-off gives this path
-7.3 ps through the partition's view. The worst hold path is an observation
-input into the aligner (``s_axis_obs_tdata[27]`` to
-``u_aligner.current_q[11]``, 4.7 ps at FF). Both are port paths, whose
-budgets count from the register nearest the mean clock arrival, and the
-flat mean includes the partitions' registers.
+The worst setup path of the array lies inside every partition alike, from
+``u_input.x_data[2]`` to ``u_predistorter.u_quantizer.square_i_low[19]``
+(14.1 ps at SS), close to the partition's own 17.8 ps at sign-off. The
+receive bus input, which the earlier layouts left at 3.3 ps, now has 26.0 ps.
+The worst hold path is ``s_axis_tx_tdata[149]`` into
+``u_chain5/u_input.x_data[9]`` in the shift and capture modes at FF (9.8 ps),
+a port path whose budget counts from the register nearest the mean clock
+arrival, and the flat mean includes the partitions' registers.
 
 Worst path of each group, slack in ps (setup and hold at SS from
 ``func_SS``, hold at FF from ``func_FF``):
@@ -88,49 +87,50 @@ Worst path of each group, slack in ps (setup and hold at SS from
 ======================================  ==========  ==========  ==========
 Group                                   Setup SS    Hold SS     Hold FF
 ======================================  ==========  ==========  ==========
-Top register to partition register      101.8       123.8       51.2
-Partition register to top register      176.2       115.4       43.2
-Top port to partition register          3.3         59.7        8.3
-Partition register to top port          103.3       135.4       68.5
-Spine, top register to top register     36.4        29.3        10.3
-Receive bus, u_chainK to K+1            355.6       171.8       75.4
-Inside a partition                      14.2        27.1        10.1
+Top register to partition register      166.4       93.3        44.2
+Partition register to top register      142.9       143.1       53.8
+Top port to partition register          26.0        45.0        16.4
+Partition register to top port          95.7        161.7       73.7
+Spine, top register to top register     30.6        46.4        12.5
+Receive bus, u_chainK to K+1            311.1       229.8       105.3
+Inside a partition                      14.1        27.1        10.2
 ======================================  ==========  ==========  ==========
-
-The worst setup path inside every partition alike runs from
-``u_input.x_data[3]`` to ``u_predistorter.u_quantizer.square_i_low[18]``
-(14.2 ps), close to the partition's own 17.9 ps at sign-off.
 
 Clock arrival and trunk balance
 -------------------------------
 
 The trunk reaches each partition's clock pin early by the partition's own
 insertion delay, so that the partitions' registers are clocked with the
-top's. The flat run confirms this. Arrivals of ``clk`` at flip-flops, midway
-between early and late, in ps (from ``func_SS`` and ``func_FF``):
+top's. Arrivals of ``clk`` at flip-flops, midway between early and late, in
+ps, from ``make -f scripts/checks.mk BUILD=build measure``, which reads the
+arrival files of this run:
 
 ========  =========  ==============  =======  =========  ==============  =======  =========
 Level     Registers  SS range        SS mean  SS offset  FF range        FF mean  FF offset
 ========  =========  ==============  =======  =========  ==============  =======  =========
-Top       2,152      317.8 to 326.5  321.4               190.6 to 205.9  196.2
-u_chain0  4,519      314.1 to 338.2  320.4    -1.0       188.9 to 205.5  196.5    +0.3
-u_chain1  4,519      315.8 to 339.8  322.0    +0.6       187.2 to 203.9  194.8    -1.4
-u_chain2  4,519      314.3 to 338.4  320.6    -0.8       189.1 to 205.7  196.7    +0.5
-u_chain3  4,519      311.4 to 335.4  317.7    -3.7       181.8 to 198.4  189.4    -6.8
-u_chain4  4,519      311.9 to 335.9  318.1    -3.3       185.2 to 201.9  192.8    -3.4
-u_chain5  4,519      311.2 to 335.2  317.4    -4.0       183.4 to 200.0  191.0    -5.2
-u_chain6  4,519      309.5 to 333.5  315.8    -5.6       185.8 to 202.4  193.4    -2.8
-u_chain7  4,519      311.7 to 335.8  318.0    -3.4       188.1 to 204.8  195.7    -0.5
+Top       2,152      353.0 to 365.9  358.1               212.1 to 222.8  216.5
+u_chain0  4,519      359.3 to 382.9  365.3    +7.2       208.9 to 225.9  216.8    +0.3
+u_chain1  4,519      355.3 to 378.9  361.3    +3.2       205.2 to 222.2  213.2    -3.3
+u_chain2  4,519      355.2 to 378.8  361.3    +3.2       205.2 to 222.2  213.2    -3.3
+u_chain3  4,519      355.0 to 378.6  361.1    +3.0       202.8 to 219.8  210.8    -5.7
+u_chain4  4,519      365.1 to 388.8  371.2    +13.1      204.9 to 221.9  212.9    -3.6
+u_chain5  4,519      364.7 to 388.3  370.7    +12.6      204.6 to 221.6  212.6    -3.9
+u_chain6  4,519      365.0 to 388.7  371.1    +13.0      211.5 to 228.5  219.5    +3.0
+u_chain7  4,519      365.3 to 388.9  371.3    +13.2      211.7 to 228.7  219.7    +3.2
 ========  =========  ==============  =======  =========  ==============  =======  =========
 
-The offset is a level's mean less the top's mean. The balance holds. The
-partitions' registers lie -5.6 to +0.6 ps from the top's at SS and -6.8 to
-+0.5 ps at FF, well inside the 40.7 ps (5% of the period) that the sign-off
-allows for registers on port paths. The partitions' own insertion delay, from
-the clock root buffer to the mean register, is 168.6 to 172.2 ps at SS, which
-lies in the expected 150 to 250 ps. All flip-flops of the array lie between
-309.5 and 339.8 ps at SS and between 181.8 and 205.9 ps at FF. The figures come
-from ``make measure``, which reads the arrival files of this run.
+The offset is a level's mean less the top's mean. The partitions' registers
+lie +3.0 to +13.2 ps from the top's at SS and -5.7 to +3.2 ps at FF, inside
+the 40.7 ps (5% of the period) that the sign-off allows for registers on port
+paths. The partitions' own insertion delay, from the clock root buffer to the
+mean register, is 170.5 to 170.7 ps at SS, in the expected 150 to 250 ps. The
+mean insertion delay of the array is 366.2 ps at SS and 214.9 ps at FF. It
+is about 37 ps longer at SS than on the earlier layouts (321.4 ps at the
+top's registers then, 358.1 ps now). The tree builder made a different tree
+on the new placement, and the top's tree now puts one buffer in front of each
+partition's clock pin to split the hold slack at the edge ports evenly
+(``flow/post_cts.tcl``). The longer insertion was not traced further, since
+setup and hold are met with it.
 
 What failed or was not checked
 ------------------------------

@@ -46,23 +46,23 @@ Results
 -------
 
 The figures below come from ``make -f scripts/checks.mk BUILD=build measure``
-on 2026-12-23 at 14:17 UTC, on the final layouts that ``make routed`` built at
-commit ae097f9, and from the flat timing sessions ``func_SS`` and ``func_FF``
+on 2026-12-23 at 17:37 UTC, on the final layouts that ``make routed`` built at
+commit 0361841, and from the flat timing sessions ``func_SS`` and ``func_FF``
 of the same layouts. All 25 figures passed.
 
 =========  ============================================  ===========================  =====================  ======
 Level      Figure                                        Measured                     Limit                  Result
 =========  ============================================  ===========================  =====================  ======
 dpd_chain  Utilization as placed                         53.3%                        52% +- 3               PASS
-dpd_chain  Utilization after routing                     55.6% of 10,176 um2          reported
-dpd_chain  SLVT share of cells                           10.0% (2,970 of 29,590)      at most 32%            PASS
+dpd_chain  Utilization after routing                     55.8% of 10,176 um2          reported
+dpd_chain  SLVT share of cells                           12.7% (3,792 of 29,754)      at most 32%            PASS
 dpd_chain  Scan chains                                   8                            8                      PASS
 dpd_chain  Chain lengths                                 564 to 565 flops (0.18%)     within 2%              PASS
 dpd_chain  Chain map against the layout                  same flops in all 8          same                   PASS
 dpd_array  Utilization after routing                     76.8% of 114,242 um2         reported
-dpd_array  SLVT share of cells                           12.8% (1,934 of 15,095)      at most 32%            PASS
+dpd_array  SLVT share of cells                           11.8% (1,864 of 15,736)      at most 32%            PASS
 dpd_array  Scan chains                                   4                            4                      PASS
-dpd_array  Chain lengths                                 641 to 642 flops (0.16%)     within 2%              PASS
+dpd_array  Chain lengths                                 640 to 642 flops (0.31%)     within 2%              PASS
 dpd_array  Chain map against the layout                  same flops in all 4          same                   PASS
 =========  ============================================  ===========================  =====================  ======
 
@@ -74,10 +74,10 @@ sessions:
 ============================================  ======================  ======================  ==============  ======
 Figure                                        SS                      FF                      Limit           Result
 ============================================  ======================  ======================  ==============  ======
-Insertion delay, all flip-flops               318.9 mean              193.9 mean              reported
-Skew, all flip-flops                          30.3 (20.9 off mean)    24.1 (12.1 off mean)    40.7 off mean   PASS
-Partition mean less top mean                  -5.7 to +0.6            -6.8 to +0.5            40.7            PASS
-Partition insertion (root buffer to mean)     168.6 to 172.2          not checked             150 to 250      PASS
+Insertion delay, all flip-flops               366.2 mean              214.9 mean              reported
+Skew, all flip-flops                          35.9 (22.7 off mean)    25.9 (13.8 off mean)    40.7 off mean   PASS
+Partition mean less top mean                  +2.9 to +13.2           -5.7 to +3.2            40.7            PASS
+Partition insertion (root buffer to mean)     170.5 to 170.7          not checked             150 to 250      PASS
 ============================================  ======================  ======================  ==============  ======
 
 The top's clock divider register is left out of the skew, because its output
