@@ -221,6 +221,51 @@ input has the least room of any path in the top. The worst top drop now lies at 
 margin at the south edge, where the M9 straps end. The top's DRC deck ran on
 240 of the die's 1,197 windows, and the partition's on 36 of 120.
 
+Runs on the receive-bus rework
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive bus's hold padding moved into the partition and the top's hold
+margin rose to 20 ps (``runs/closure.rst``). The layouts were built by
+``make routed`` at commit 0361841, and each level was signed off whole with
+``--record`` at commit d0cf1fb, which adds testbench runs and records only.
+Both give SIGNOFF PASS::
+
+  signoff run signoff/dpd_chain.toml --record
+  PASS  slack        72 of 72 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  figures: ... power_mw=62.698 setup_slack_ns=0.017816 hold_slack_ns=0.009799
+  SIGNOFF PASS dpd_chain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  signoff run build/dpd_array/dpd_array.toml --record
+  PASS  slack        78 of 78 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+          drop/VDD 1.1711 % (at most 2), 8.2 mV at output1012 (101.493, 627.75)
+          drop/VSS 0.82014 % (at most 2), 5.74 mV at input89 (101.115, 2.16)
+  figures: ... power_mw=508.17 setup_slack_ns=0.030191 hold_slack_ns=0.013485
+  SIGNOFF PASS dpd_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The goals on the die area hold at both levels (10,660 um2 against 10,661, and
+114,255 um2 against 114,256). Slack in ps by mode, setup at SS and hold at the
+worst corner:
+
+=======  ===========  ==========  ===========  ==========
+Mode     Chain setup  Chain hold  Top setup    Top hold
+=======  ===========  ==========  ===========  ==========
+func     17.8         9.8         30.2         13.5
+shift    4,623.2      9.8         788.4        13.5
+capture  4,623.2      9.8         838.8        13.5
+mbist    17.8         9.8         30.2         13.5
+=======  ===========  ==========  ===========  ==========
+
+The mutant check caught 29 of 30 and 19 of 20 in the partition and 30 of 30
+and 20 of 20 in the top (``runs/mutants.rst``). The top's drop fell from
+1.51% to 1.17% on VDD, since the receive bus's hold buffers in the south port margin,
+where the old peak lay, are gone. The new peak lies at a port buffer on the
+north edge. The DRC deck again ran on 240 of the top's 1,197 windows and
+36 of the partition's 120.
+
 What was not run
 ----------------
 

@@ -10,38 +10,44 @@ path's 256-bit bus passes through every partition from south to north.
 
 ![dpd_array](runs/dpd_array_routed.png)
 
-The figures below come from the whole sign-off runs, flat timing, level
-measurements and final-netlist simulations recorded in
-[runs/](runs/index.rst), made on 2026-12-23 on the layouts that `make routed`
-built at commit ae097f9. Figures that pass through the register files rest
+The figures below come from the whole sign-off runs (with `--record`) at
+commit d0cf1fb, on the layouts that `make routed` built at commit 0361841,
+and from flat timing, the level measurements and the final-netlist
+simulations of the same layouts, all on 2026-12-23 and recorded in
+[runs/](runs/index.rst). Figures that pass through the register files rest
 on their typical-only view and are estimates.
 
 | Target | Limit | `dpd_chain` | `dpd_array` |
 |---|---|---|---|
-| Core clock, setup at SS in every mode | 813.8 ps, slack >= 0 | +17.9 ps | +7.3 ps (partitions by their views); flat +3.3 ps |
-| Hold at SS and FF in every mode | slack >= 0 | +9.8 ps | +10.2 ps; flat +4.7 ps |
+| Core clock, setup at SS in every mode | 813.8 ps, slack >= 0 | +17.8 ps | +30.2 ps (partitions by their views); flat +14.1 ps |
+| Hold at SS and FF in every mode | slack >= 0 | +9.8 ps | +13.5 ps; flat +9.8 ps |
 | Throughput, testbench workload | 1 sample per cycle | 1.0 | 1.0 per chain (1228.8 MS/s) |
 | Stream latency | at most 13 cycles | 12 | 12 |
-| Static IR drop at peak power (0.4% partition, 2.0% top) | 3% at 1.25 x peak in all | 0.318% VDD, 0.304% VSS (limit 0.4%) | 1.51% VDD, 1.10% VSS (limit 2.0%) |
-| SLVT share | at most 32% | 10.0% | 12.8% |
-| Utilization | 52% | 53.3% placed, 55.6% routed | 76.8% routed, partitions counted as macros |
+| Static IR drop at peak power (0.4% partition, 2.0% top) | 3% at 1.25 x peak in all | 0.318% VDD, 0.304% VSS | 1.17% VDD, 0.82% VSS |
+| Die area (frozen outline) | 10,661 / 114,256 um2 | 10,660 um2 (146.016 x 73.008 um) | 114,255 um2 (181.44 x 629.712 um) |
+| Utilization | 52% | 53.3% placed, 55.8% routed | 76.8% routed, partitions counted as macros |
+| SLVT share | at most 32% | 12.7% | 11.8% |
 | Cells (estimate 28,000 / 14,000) | 56,000 / 28,000 ceiling | 25,273 synthesized | 9,176 synthesized |
-| Scan chains, lengths within 2% | 8 / 4 | 8 of 564 to 565 flops | 4 of 641 to 642 flops |
-| Final-netlist scan and BIST simulation | all 68 chains, all 40 macros | 8 chains shift and capture | 68 chains shift and capture, 2,565 of 2,565 top flip-flops capture, 40 of 40 macros done, none failed |
+| Scan chains, lengths within 2% | 8 / 4 | 8 of 564 to 565 flops | 4 of 640 to 642 flops |
+| Final-netlist scan and BIST simulation | all 68 chains, all 40 macros | 8 chains shift and capture | 68 chains shift, 2,048 receive and 2,565 top flops capture; 40 of 40 macros done, none failed |
 | Memory macros | 40 | 5 | 40 |
-| Power, peak workload | (no limit) | 62.3 mW | 505 mW |
-| Mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
-| Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 98.2% |
-
+| Power, peak workload | (no limit) | 62.7 mW | 508 mW |
+| Mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | 30 of 30, 20 of 20 |
+| Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 98.7% |
 
 ## Status
 
 Both levels are signed off. The whole run of `signoff` gives SIGNOFF PASS
-for `dpd_chain` and then for `dpd_array` in every mode, and
+for `dpd_chain` and then for `dpd_array` in every mode
+([runs/signoff.rst](runs/signoff.rst)), and
 [signoff/pending](signoff/pending) is empty. The project's own checks pass
-as well: flat timing of the whole array in every mode at SS and FF, the
+as well: flat timing of the whole array in every mode at SS and FF, the 25
 level measurements, the four-state reset simulation, the floorplan checks,
 and the final-netlist scan and BIST simulations.
+
+Release 1.0 is not yet declared. It needs `make signoff`, `make handoff` and
+the release runs of the sign-off (`--release`) to pass on a fresh clone with
+an empty `build/`.
 
 RTL freeze is declared at commit 88de2e6, the last change to `rtl/`, which
 built the reset synchronizer bypass from a two-cell test multiplexer after
@@ -50,47 +56,60 @@ needs a reason from a report, a review or a failing test, and is recorded in
 [doc/design_review.rst](doc/design_review.rst) or [runs/](runs/index.rst).
 
 Closed:
-- The specification, interface description and design review
-  ([doc/](doc/)), with the review cases R1 to R9 and S1 to S8, each covered
-  by a testbench run or a named run.
+- The specification, interface description, design review and integration
+  notes for the chip team ([doc/](doc/)), with the review cases R1 to R9 and
+  S1 to S8, each covered by a testbench run or a named run.
 - The reference model, the testbenches of both levels, mutants and coverage
   above their bars, and gate-level runs from random starts on both netlists.
-- Floorplan, power grid, scan, placement, clock trees, routing, ECO, GDS and
-  hand-off views of both levels. The partition column stands 5.184 um in from
-  the east, south and north die edges, so that every top port has a buffer
-  and a wire of its own.
-- The outlines of both levels, frozen in the floorplan step, which stops when
-  a netlist no longer fits them ([runs/outline.rst](runs/outline.rst)).
-- Whole sign-off runs of both levels in every mode
-  ([runs/signoff.rst](runs/signoff.rst)).
+  Three runs were added for mutants that had survived
+  ([runs/mutants.rst](runs/mutants.rst)).
+- Floorplan, power grid, scan, placement, clock trees, routing, ECO and GDS
+  of both levels. The outlines of both levels are frozen in the floorplan
+  step, which stops when a netlist no longer fits them
+  ([runs/outline.rst](runs/outline.rst)).
+- Timing with margin: at least 10 ps of setup slack at each level and in
+  flat timing. The receive bus's hold padding now lies behind the partition
+  pin, which took the top's setup slack from 7.3 to 30.2 ps
+  ([runs/closure.rst](runs/closure.rst)).
 - Flat timing of the whole array in every mode at SS and FF
-  ([runs/flat_timing.rst](runs/flat_timing.rst)).
-- The project's own measurements of utilization, SLVT share, scan chain
-  lengths and clock arrival ([runs/measurements.rst](runs/measurements.rst)).
+  ([runs/flat_timing.rst](runs/flat_timing.rst)), and the project's own
+  measurements of utilization, SLVT share, scan chain lengths and clock
+  arrival ([runs/measurements.rst](runs/measurements.rst)).
 - Final-netlist scan simulation through all 68 chains with a capture check of
   every receive-bus flip-flop and of every flip-flop on the top's own chains,
-  and final-netlist BIST of all 40 register files
-  in one parallel run ([runs/final_netlist_sims.rst](runs/final_netlist_sims.rst)).
+  and final-netlist BIST of all 40 register files in one parallel run
+  ([runs/final_netlist_sims.rst](runs/final_netlist_sims.rst)).
+- Hand-off views of both levels, built by `make handoff` and read back
+  against the project's constraints ([runs/handoff.rst](runs/handoff.rst)).
+  The chain map and the TAP code table are committed in [handoff/](handoff/).
 
 Open:
-- Nothing that the sign-off or the project's own checks judge. The top's
-  setup slack (+7.3 ps, +3.3 ps flat) is smallest on the receive bus input
-  `rx_in_data` into `u_chain0`, which has the least room of any path.
-- Five mutants survive the testbenches and have no better test yet: in the
-  partition, the BIST reset of the bin-update issue register
-  (`dpd_bin_update.sv` line 49), the BIST check state
-  (`dpd_march_bist.sv` line 127) and the table-control settle count
-  (`dpd_table_control.sv` line 94); in the top, `test_mode` stuck at 0 at the
-  register-bus reset bypass (`test_mux.sv`), which no functional run can
-  see, and the stream-empty term of the table control
-  (`dpd_table_control.sv` line 81). The mutant check passes its bars.
+- Two partition mutants survive the testbenches: the BIST reset of the
+  bin-update issue register (`dpd_bin_update.sv` line 49), whose effect
+  disappears within the specified minimum reset of 16 cycles, and the
+  table-control settle count (`dpd_table_control.sv` line 94), which changes
+  only a state that the specification allows either way
+  ([runs/mutants.rst](runs/mutants.rst)). The mutant check passes its bars.
+- The flow repairs every mode in one session, in which the BIST mode's
+  constraints, read after the functional ones, count their port budgets from
+  a TAP flip-flop with no clock latency. The top therefore repairs the BIST
+  mode through the functional one, whose constraints equal it but for
+  comments. The ECO's own report still reads the functional mode wrongly in
+  that shared session; the sign-off times each mode alone and passes
+  ([runs/closure.rst](runs/closure.rst)).
+- The hand-off SDC counts port budgets from a named register
+  (`-reference_pin`), not from a number, the hand-off SPEF comes from the
+  flow's extraction and differs from the sign-off's, and the Liberty models
+  cover the functional mode only ([runs/handoff.rst](runs/handoff.rst)).
+- The register files have only a typical view and no layout, so their
+  power, drop and pin margins are estimates, and the GDS holds empty cells of
+  their names. The DRC deck ran on the share of windows that the sign-off
+  command draws (240 of 1,197 at the top, 36 of 120 in a partition).
 
-The measured partition power (62 mW on the peak workload) is about three
-times the specification's first estimate, almost all of it in the register
-files' Liberty power. The grids are sized for the measured figure (see
-doc/specification.rst, Power and IR drop). The register files have only a
-typical view and no layout, so their power, drop and pin margins are
-estimates, and the GDS holds their abstracts only. The loop-delay memory's
+The measured partition power (62.7 mW on the peak workload) is about three
+times the specification's first estimate, 39.4 mW of it in the register
+files as the sign-off counts them (see doc/specification.rst, Measured
+power). The grids are sized for the measured figure. The loop-delay memory's
 abstract is used with its M4 supply rails cut back to the obstruction
 (`flow/macro_lef.py`), because the kit's abstract puts them 24 nm from the
 signal pins.
@@ -113,6 +132,17 @@ checks, flat timing, the level measurements and the final-netlist scan and
 BIST simulations. The checks that the sign-off command does not make are
 the project's own scripts, and each was seen to fail on a bad input.
 
+`make handoff`, run after `make signoff`, builds the hand-off views of both
+levels in `build/handoff/`: the GDS, the LEF, Liberty at SS, TT and FF, the
+netlist, the SPEF, one self-contained SDC for each mode, the map of all 68
+scan chains, the TAP code table, the sign-off reports and a manifest with the
+size, sha256 and commit of every file. It ends with a read-back check that
+times the hand-off netlist, SPEF and SDC in every mode and corner against the
+project's own constraints (within 2 ps) and holds the LEF pins to the DEF.
+`handoff/README.rst` describes the views for the chip team, and
+[doc/integration.rst](doc/integration.rst) tells how to place and hook up the
+array.
+
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts and the ASAP7
@@ -126,5 +156,6 @@ platform. `build/` may be a link to a folder elsewhere.
 | flow/ | floorplan, power grid, scan, clock tree, routing and ECO scripts |
 | tools/ | everything that names a specific tool |
 | signoff/ | sign-off configuration, locked limits and the open items (`pending`) |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
+| handoff/ | generated chain map and TAP code table, and the guide to the hand-off views |
 | runs/ | run records, layout pictures and sign-off excerpts |
