@@ -730,6 +730,12 @@ and a partition about 5.8 W/mm^2. On these runs the partition's drop is
 and 1.097% against 2.0%. The register-file figures are estimates, because
 the register files have a typical view only and no layout.
 
+The rebuilt layouts of commit 0361841, whose receive-bus hold padding lies
+in the partition, draw 62.70 mW a partition and 508.17 mW for the array, with
+the same register-file figures (39.39 mW a partition). Their drop is 0.318%
+and 0.304% in the partition and 1.171% and 0.820% at the top. The grids were
+not changed for them.
+
 Memory taps and macro count
 ===========================
 
