@@ -402,3 +402,27 @@ and are not part of the repository. In the copy that drops ``test_mode``, 3 flip
 left out on the start state, because the second start state's file came from
 a run in test mode, so those inputs differed with the mode and not with the
 start.
+
+Runs on the receive-bus rework
+------------------------------
+
+Both targets were run on 23 December 2026 on the final netlists that
+``make routed`` built at commit 0361841 (``closure.rst``), with the testbench
+of the top capture check, as ``make -f scripts/final_sims.mk BUILD=build
+FLOW_HOME=/opt/orfs/flow scan-sim`` and then ``bist-sim``. Both passed, and
+every bad input of both targets was caught again.
+
+=====================================  ======================================
+Run                                    Result
+=====================================  ======================================
+Partition, scan shift and capture      pass, 8 chains, 256 receive bits
+Array, scan shift and capture          pass, 68 chains, 256 receive bits in
+                                       each partition, 2,565 of 2,565 top
+                                       flip-flops matched (1,145 changed,
+                                       2 on the falling edge, 0 unjudged)
+Array, BIST of all 40 register files   pass, 40 done, fail mask 0
+Array, BIST with macro 29 faulty       pass, fail mask 0020000000
+=====================================  ======================================
+
+The top chains now hold 642, 640, 641 and 642 flip-flops. The array build
+took 809 s (3.3 GB) and its run 2.1 s.
