@@ -343,6 +343,10 @@ SPEF and SDC against the project's own constraints. ``handoff/README.rst``
 describes each file, and ``runs/handoff.rst`` records the run. The chain map
 and the TAP code table are also committed in ``handoff/``.
 
+On the layouts of commit d5229f3 the target stops on the array's shift and
+capture constraints, which no single reference register resolves within the
+2 ps of its read-back (``runs/handoff.rst``), so those two views are missing.
+
 The hand-off SDC counts each port budget from a named register
 (``-reference_pin``), the register nearest the mean clock arrival, because
 that arrival differs from corner to corner.

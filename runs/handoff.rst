@@ -178,3 +178,26 @@ What is not delivered or checked
   its reference registers were chosen with the same sessions, so it mainly
   confirms that the files on disk hold what was resolved.
 - The array's SDC in a timer other than the one that made it.
+
+Run on the release candidate
+----------------------------
+
+``make handoff`` was run on 2026-12-23 from 20:03 to 20:09 UTC in a fresh
+clone of commit d5229f3 with an empty ``build/``, after ``make signoff`` had
+passed there (``release.rst``). It failed. The array's shift and capture
+constraints could not be resolved within the 2 ps tolerance::
+
+  handoff_sdc: dpd_array_shift_candidate0.sdc, registers taken at SS, TT, FF together, departs up to 2.65 ps
+  handoff_sdc: dpd_array_shift_candidate3.sdc, registers taken at FF alone, departs up to 9.75 ps
+  handoff_sdc: FAIL: dpd_array_shift: every resolution departs from the project's timing by more than 2.0 ps, the least by 2.65 ps
+  handoff_sdc: FAIL: dpd_array_capture: every resolution departs from the project's timing by more than 2.0 ps, the least by 2.65 ps
+
+The functional and BIST constraints of the array resolved within 0.42 ps and
+every mode of the partition within 0.60 ps. On the rebuilt layouts the
+register nearest the mean clock arrival differs from corner to corner in the
+scan modes, and no single reference register times all three corners within
+2 ps of the project's constraints. One constraints file for each mode and
+corner, each taking the register that the project's constraints take at that
+corner alone, would remove the gap, since such a file equals the project's
+timing at its corner. It is not built yet, so the hand-off of the release
+candidate is incomplete and stays open.

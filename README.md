@@ -14,7 +14,8 @@ The figures below come from the whole sign-off runs (with `--record`) at
 commit d0cf1fb, on the layouts that `make routed` built at commit 0361841,
 and from flat timing, the level measurements and the final-netlist
 simulations of the same layouts, all on 2026-12-23 and recorded in
-[runs/](runs/index.rst). Figures that pass through the register files rest
+[runs/](runs/index.rst). A clean rebuild of commit d5229f3 gave the same
+figures ([runs/release.rst](runs/release.rst)). Figures that pass through the register files rest
 on their typical-only view and are estimates.
 
 | Target | Limit | `dpd_chain` | `dpd_array` |
@@ -45,9 +46,12 @@ as well: flat timing of the whole array in every mode at SS and FF, the 25
 level measurements, the four-state reset simulation, the floorplan checks,
 and the final-netlist scan and BIST simulations.
 
-Release 1.0 is not yet declared. It needs `make signoff`, `make handoff` and
-the release runs of the sign-off (`--release`) to pass on a fresh clone with
-an empty `build/`.
+Release 1.0 is not declared. A fresh clone of commit d5229f3 with an empty
+`build/` passed `make signoff`, and the release runs of the sign-off
+(`--release`) of both levels gave SIGNOFF PASS there and in this checkout,
+with every figure equal to those above. `make handoff` failed on it, so the
+hand-off, and with it the release, stays open
+([runs/release.rst](runs/release.rst)).
 
 RTL freeze is declared at commit 88de2e6, the last change to `rtl/`, which
 built the reset synchronizer bypass from a two-cell test multiplexer after
@@ -79,9 +83,6 @@ Closed:
   every receive-bus flip-flop and of every flip-flop on the top's own chains,
   and final-netlist BIST of all 40 register files in one parallel run
   ([runs/final_netlist_sims.rst](runs/final_netlist_sims.rst)).
-- Hand-off views of both levels, built by `make handoff` and read back
-  against the project's constraints ([runs/handoff.rst](runs/handoff.rst)).
-  The chain map and the TAP code table are committed in [handoff/](handoff/).
 
 Open:
 - Two partition mutants survive the testbenches: the BIST reset of the
@@ -97,10 +98,17 @@ Open:
   comments. The ECO's own report still reads the functional mode wrongly in
   that shared session; the sign-off times each mode alone and passes
   ([runs/closure.rst](runs/closure.rst)).
-- The hand-off SDC counts port budgets from a named register
-  (`-reference_pin`), not from a number, the hand-off SPEF comes from the
+- `make handoff` fails on the current layouts. The array's shift and capture
+  constraints count their port budgets from one named register
+  (`-reference_pin`) for all three corners, and no such register times every
+  corner within the 2 ps that the read-back allows (2.65 ps at best). One
+  constraints file for each mode and corner is the intended remedy and is
+  not built yet. The other views, the chain map and the TAP code table are
+  built and checked (the last two are committed in [handoff/](handoff/)), and
+  the read-back passed on the earlier layouts of commit ae097f9
+  ([runs/handoff.rst](runs/handoff.rst)). The hand-off SPEF comes from the
   flow's extraction and differs from the sign-off's, and the Liberty models
-  cover the functional mode only ([runs/handoff.rst](runs/handoff.rst)).
+  cover the functional mode only.
 - The register files have only a typical view and no layout, so their
   power, drop and pin margins are estimates, and the GDS holds empty cells of
   their names. The DRC deck ran on the share of windows that the sign-off
@@ -139,7 +147,9 @@ scan chains, the TAP code table, the sign-off reports and a manifest with the
 size, sha256 and commit of every file. It ends with a read-back check that
 times the hand-off netlist, SPEF and SDC in every mode and corner against the
 project's own constraints (within 2 ps) and holds the LEF pins to the DEF.
-`handoff/README.rst` describes the views for the chip team, and
+On the current layouts it stops on the array's shift and capture
+constraints (see Open). `handoff/README.rst` describes the views for the chip
+team, and
 [doc/integration.rst](doc/integration.rst) tells how to place and hook up the
 array.
 
