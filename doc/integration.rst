@@ -336,20 +336,20 @@ Hand-off views
 
 ``make handoff`` builds the hand-off views of both levels in
 ``build/handoff/``: the GDS, the LEF, Liberty at SS, TT and FF, the netlist,
-the SPEF, one SDC for each mode, the scan chain map, the table of TAP
-instruction codes, the sign-off reports and a manifest with the size, sha256
-and commit of every file. Its read-back check times the hand-off netlist,
-SPEF and SDC against the project's own constraints. ``handoff/README.rst``
-describes each file, and ``runs/handoff.rst`` records the run. The chain map
-and the TAP code table are also committed in ``handoff/``.
+the SPEF, one SDC for each mode and corner, the scan chain map, the table of
+TAP instruction codes, the sign-off reports and a manifest with the size,
+sha256 and commit of every file. Its read-back check times the hand-off
+netlist, SPEF and SDC against the project's own constraints.
+``handoff/README.rst`` describes each file, and ``runs/handoff.rst`` records
+the run. The chain map and the TAP code table are also committed in
+``handoff/``.
 
-On the layouts of commit d5229f3 the target stops on the array's shift and
-capture constraints, which no single reference register resolves within the
-2 ps of its read-back (``runs/handoff.rst``), so those two views are missing.
-
-The hand-off SDC counts each port budget from a named register
-(``-reference_pin``), the register nearest the mean clock arrival, because
-that arrival differs from corner to corner.
+The project's constraints count each port budget from the clock arrival at
+the register nearest the mean arrival, which differs from corner to corner.
+The hand-off therefore gives one SDC for each mode and corner
+(``LEVEL_MODE_CORNER.sdc``), in which every port delay is a plain number: the
+budget plus the clock arrival from which it counts at that corner. Time each
+corner with its own file.
 
 Known limits
 ============

@@ -29,7 +29,8 @@ HANDOFF_INPUTS := $(HANDOFF_LAYOUTS) $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN
 
 # Views of each level
 handoff_level = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF)/$(1)/signoff/report.json $(HANDOFF)/$(1)/signoff/summary.txt
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))) \
+  $(HANDOFF)/$(1)/signoff/report.json $(HANDOFF)/$(1)/signoff/summary.txt
 HANDOFF_FILES := $(call handoff_level,dpd_chain) $(call handoff_level,dpd_array) $(HANDOFF)/dpd_array/dpd_chain.spef \
   $(HANDOFF)/scan_chains.txt $(HANDOFF)/tap_codes.rst $(HANDOFF)/README.rst
 
@@ -103,28 +104,25 @@ $(HANDOFF)/dpd_array/dpd_array_%.lib: $(HANDOFF_WORK)/inputs.stamp $(HANDOFF)/dp
 $(HANDOFF)/dpd_array/dpd_array.lef: $(HANDOFF)/dpd_array/dpd_array_SS.lib
 	@test -s $@
 
-# Constraints of each mode, resolved on the hand-off netlist
+# Constraints of each mode and corner, resolved on the hand-off netlist
 HANDOFF_RESOLVE := scripts/handoff_sdc.py scripts/handoff_timer.py scripts/handoff_session.tcl
 
-$(HANDOFF)/dpd_chain/dpd_chain_%.sdc: constraints/dpd_chain_%.sdc $(HANDOFF)/dpd_chain/dpd_chain.v \
-  $(HANDOFF)/dpd_chain/dpd_chain.spef $(HANDOFF_RESOLVE)
+define handoff_constraints
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
+  $(if $(filter dpd_array,$(1)),$(HANDOFF)/dpd_array/dpd_chain.spef) $(HANDOFF_RESOLVE)
 	@mkdir -p $(HANDOFF_WORK)
-	@echo "handoff: dpd_chain $* constraints from $<"
-	@$(HANDOFF_LIBS) /usr/bin/time -f 'handoff: dpd_chain $* constraints took %e s' \
-	  python3 scripts/handoff_sdc.py $< --folder $(HANDOFF) --design dpd_chain --mode $* --out $@
-
-$(HANDOFF)/dpd_array/dpd_array_%.sdc: constraints/dpd_array_%.sdc $(HANDOFF)/dpd_array/dpd_array.v \
-  $(HANDOFF)/dpd_array/dpd_array.spef $(HANDOFF)/dpd_array/dpd_chain.spef $(HANDOFF_RESOLVE)
-	@mkdir -p $(HANDOFF_WORK)
-	@echo "handoff: dpd_array $* constraints from $<"
-	@$(HANDOFF_LIBS) /usr/bin/time -f 'handoff: dpd_array $* constraints took %e s' \
-	  python3 scripts/handoff_sdc.py $< --folder $(HANDOFF) --design dpd_array --mode $* --out $@
+	@echo "handoff: $(1) $(2) constraints at $(3) from $$<"
+	@$(HANDOFF_LIBS) /usr/bin/time -f 'handoff: $(1) $(2) constraints at $(3) took %e s' \
+	  python3 scripts/handoff_sdc.py $$< --folder $(HANDOFF) --design $(1) --mode $(2) --corner $(3) --out $$@
+endef
+$(foreach level,dpd_chain dpd_array,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
 
 # Scan chains from the final netlists, with each register's edge in the array's scan shift
 $(HANDOFF_WORK)/scan_edges.txt: HANDOFF_ENV = $(HANDOFF_LIBS) HANDOFF_DESIGN=dpd_array HANDOFF_CORNERS=SS HANDOFF_ROLE=edges \
   HANDOFF_SDC=$< HANDOFF_NETLIST=$(HANDOFF)/dpd_array/dpd_array.v HANDOFF_SPEF=$(HANDOFF)/dpd_array/dpd_array.spef \
   HANDOFF_PARTITION_SPEF=$(HANDOFF)/dpd_array/dpd_chain.spef HANDOFF_OUT=$@
-$(HANDOFF_WORK)/scan_edges.txt: $(HANDOFF)/dpd_array/dpd_array_shift.sdc
+$(HANDOFF_WORK)/scan_edges.txt: $(HANDOFF)/dpd_array/dpd_array_shift_SS.sdc
 	$(call handoff_session,scripts/handoff_session.tcl,scan_edges)
 
 # The committed copy of a generated text view must match the one built from the layouts

@@ -32,7 +32,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--sessions", type=int, default=4)
     parser.add_argument("--tolerance", type=float, default=2.0, help="largest difference of worst slack, in ps")
-    parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL:MODE=FILE",
+    parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL:MODE:CORNER=FILE",
                         help="time this file in place of the hand-off's SDC of the mode")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -53,11 +53,13 @@ def main():
     for level in LEVELS:
         for mode in arguments.modes:
             project = Path(arguments.constraints) / ("%s_%s.sdc" % (level, mode))
-            handoff = Path(replaced.get("%s:%s" % (level, mode), folder / level / ("%s_%s.sdc" % (level, mode))))
-            for path in (project, handoff):
-                if not path.is_file():
-                    faults.append("%s is missing" % path)
+            if not project.is_file():
+                faults.append("%s is missing" % project)
             for corner in arguments.corners:
+                handoff = Path(replaced.get("%s:%s:%s" % (level, mode, corner),
+                                            folder / level / ("%s_%s_%s.sdc" % (level, mode, corner))))
+                if not handoff.is_file():
+                    faults.append("%s is missing" % handoff)
                 jobs.append((level, mode, corner, project, handoff))
     if faults:
         sys.exit("handoff_check: FAIL: %s" % "; ".join(faults))
@@ -95,6 +97,18 @@ def main():
             verdict = "FAIL"
             faults.append("%s %s %s: the hand-off's worst slack differs by %.2f ps in setup and %.2f ps in hold"
                           % (level, mode, corner, setup, hold))
+        ports = 0
+        for port, slacks in project["ports"].items():
+            for column, side in enumerate(("setup", "hold")):
+                wanted, got = slacks[column], handoff["ports"].get(port, (None, None))[column]
+                if (wanted is None) != (got is None) or (wanted is not None and abs(wanted - got) > arguments.tolerance):
+                    ports += 1
+                    if ports <= 3:
+                        faults.append("%s %s %s: port %s %s slack %s against the project's %s"
+                                      % (level, mode, corner, port, side, got, wanted))
+        if ports:
+            verdict = "FAIL"
+            faults.append("%s %s %s: %d port slacks differ by more than %.1f ps" % (level, mode, corner, ports, arguments.tolerance))
         if project["gaps"] != handoff["gaps"] or project["endpoints"] != handoff["endpoints"]:
             verdict = "FAIL"
             faults.append("%s %s %s: the constraints leave other gaps or endpoints" % (level, mode, corner))
@@ -117,7 +131,8 @@ def main():
     head = "%-10s %-8s %-3s %10s %10s %7s %8s %8s %6s  %s" % ("level", "mode", "cor", "setup", "hand-off", "diff",
                                                               "hold", "hand-off", "diff", "verdict")
     text = ["Read-back of %s on %s" % (folder, datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")),
-            "Worst slack in ps with the project's constraints and with the hand-off's, tolerance %.1f ps" % arguments.tolerance,
+            "Worst slack in ps with the project's constraints and with the hand-off's, tolerance %.1f ps on the worst slack and on" % arguments.tolerance,
+            "each port's worst setup and hold slack",
             "", head] + rows + [""] + pins + [""] + ["fault: %s" % fault for fault in faults]
     Path(arguments.out).write_text("\n".join(text) + "\n")
     print("\n".join([head] + rows))

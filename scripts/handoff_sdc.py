@@ -107,80 +107,151 @@ def resolve(text):
     return lines, references, counts
 
 
-def write(path, design, mode, lines, references, origin):
-    header = ["# %s, %s, resolved on the final layout" % (design, MODES[mode]), "", "set_units -time ps -capacitance fF"]
-    if references:
-        header += ["", "# Port delays count from the clock arrival at one register of their clock. Of the registers that",
-                   "# the project's constraints take at each corner alone and at all corners together, this is the",
-                   "# one that times every corner closest to them, the one taken %s:" % origin]
-        header += ["#   %-6s %s" % (clock, pin) for clock, pin in sorted(references.items())]
+# A port delay as write_sdc gives it: value, clock, side, -add_delay, reference register, one port
+DELAY = re.compile(r"^(set_input_delay|set_output_delay) (-?[\d.]+) -clock \[get_clocks \{([^}]*)\}\] -(min|max) -add_delay"
+                   r"(?: -reference_pin \[get_pins \{([^}]*)\}\])? \[get_ports \{([^}\s]*)\}\]$")
+
+
+def delays(lines):
+    """Split the port delays from the other constraints: ([other lines], [(index, command, value, clock, side, pin, port)])."""
+    other, found = [], []
+    for line in lines:
+        if line.startswith(("set_input_delay", "set_output_delay")):
+            match = DELAY.match(line)
+            if not match:
+                fail("a port delay of a form that this resolver does not read: %s" % line[:160])
+            command, value, clock, side, pin, port = match.groups()
+            found.append((len(other), command, float(value), clock, side, pin, port))
+        else:
+            other.append(line)
+    keys = [(command, clock, side, port) for _, command, _, clock, side, _, port in found]
+    if len(set(keys)) != len(keys):
+        fail("a port has two delays of one kind and clock")
+    return other, found
+
+
+def delay_line(command, value, clock, side, port, pin=None):
+    reference = " -reference_pin [get_pins {%s}]" % pin if pin else ""
+    return "%s %.3f -clock [get_clocks {%s}] -%s -add_delay%s [get_ports {%s}]" % (command, value, clock, side, reference, port)
+
+
+def assemble(other, found, values):
+    """The constraints with each port delay at its new value, in their first place."""
+    lines = list(other)
+    for offset, (index, command, _, clock, side, _, port) in enumerate(found):
+        lines.insert(index + offset, delay_line(command, values[(command, clock, side, port)], clock, side, port))
+    return lines
+
+
+def write(path, design, mode, corner, lines, notes):
+    header = ["# %s, %s, at %s, resolved on the final layout" % (design, MODES[mode], corner), "",
+              "set_units -time ps -capacitance fF"]
+    if notes:
+        header += ["",
+                   "# Every port delay is a number. The project's constraints count each budget from the clock arrival at",
+                   "# the register nearest the mean arrival at %s. Here an input's delay is the budget plus that arrival," % corner,
+                   "# and an output's the budget less it, each corrected by the clock pessimism that the port's worst path",
+                   "# gets back, so that every port's worst setup and hold slack at %s equal those of the project's" % corner,
+                   "# constraints. Time another corner with that corner's file.",
+                   "# Budget, clock and side: ports, and the range of their delays in ps"]
+        header += ["#   %s" % note for note in notes]
     Path(path).write_text("\n".join(header + [""] + lines) + "\n")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Resolve the constraints of one mode on a level's hand-off netlist")
+    parser = argparse.ArgumentParser(description="Resolve the constraints of one mode at one corner on a level's hand-off netlist")
     parser.add_argument("sdc", help="the project's constraints of the mode")
     parser.add_argument("--folder", required=True, help="the hand-off folder, which holds the level's netlist and parasitics")
     parser.add_argument("--design", required=True)
     parser.add_argument("--mode", required=True, choices=sorted(MODES))
-    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--corner", required=True, choices=["SS", "TT", "FF"])
     parser.add_argument("--tolerance", type=float, default=2.0, help="largest difference of worst slack, in ps")
+    parser.add_argument("--port-tolerance", type=float, default=0.05,
+                        help="largest difference of a port's worst slack from the project's, in ps")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     work = Path(arguments.folder) / "work" / "resolve"
     work.mkdir(parents=True, exist_ok=True)
     files = level_files(arguments.folder, arguments.design)
-    label = "%s_%s" % (arguments.design, arguments.mode)
+    label = "%s_%s_%s" % (arguments.design, arguments.mode, arguments.corner)
 
-    # With every corner loaded, the fast SIMPLE RVT library, a later release, has arcs on its XOR and XNOR cells that the
-    # slow one lacks, and warns of them. That session only chooses the reference registers, whose clocks pass no such cell.
-    def timed(name, settings):
-        status, log, seconds = run(dict(files, **settings), name, work)
-        together = len(settings["HANDOFF_CORNERS"].split()) > 1
-        result, faults = judge(name, status, log, work, timed=not together,
-                               allowed=[r"STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_\w+/X(N)?OR2x\d_ASAP7_75t_R "] if together else [])
+    def timed(name, role, sdc):
+        status, log, seconds = run(dict(files, HANDOFF_CORNERS=arguments.corner, HANDOFF_ROLE=role, HANDOFF_SDC=str(sdc)), name, work)
+        result, faults = judge(name, status, log, work)
         if faults:
             fail("%s: %s" % (name, "; ".join(faults[:3])))
-        print("handoff_sdc: %s in %.0f s%s" % (name, seconds, "" if result is None else
-              ", setup %.2f hold %.2f ps" % (result["setup"], result["hold"])), flush=True)
+        print("handoff_sdc: %s in %.0f s, setup %.2f hold %.2f ps" % (name, seconds, result["setup"], result["hold"]), flush=True)
         return result
 
-    # Write the constraints back as the project's helper resolves them at each corner alone and at all corners together
-    # The helper takes the register nearest the mean clock arrival. That choice moves the common clock path of the port
-    # paths, so registers chosen at different corners time a corner a few ps apart.
-    project = {}
-    candidates = []
-    for corners in [arguments.corners] + [[corner] for corner in arguments.corners]:
-        name = "%s_%s_write" % (label, "_".join(corners))
-        project[corners[0] if len(corners) == 1 else None] = timed(name, {
-            "HANDOFF_CORNERS": " ".join(corners), "HANDOFF_ROLE": "write", "HANDOFF_SDC": arguments.sdc})
-        lines, references, counts = resolve((work / (name + ".sdc")).read_text())
-        origin = "at %s alone" % corners[0] if len(corners) == 1 else "at %s together" % ", ".join(corners)
-        if all(references != other[1] for other in candidates):
-            candidates.append((lines, references, counts, origin))
+    # The project's constraints at this corner alone, as the sign-off times them, written back resolved
+    project = timed(label + "_write", "write", arguments.sdc)
+    lines, references, counts = resolve((work / (label + "_write.sdc")).read_text())
+    other, found = delays(lines)
 
-    # Time each distinct resolution at every corner, and keep the one that departs least from the project's own timing
-    best = None
-    for index, (lines, references, counts, origin) in enumerate(candidates):
-        path = work / ("%s_candidate%d.sdc" % (label, index))
-        write(path, arguments.design, arguments.mode, lines, references, origin)
-        departure = 0.0
-        for corner in arguments.corners:
-            result = timed("%s_candidate%d_%s" % (label, index, corner),
-                           {"HANDOFF_CORNERS": corner, "HANDOFF_ROLE": "handoff", "HANDOFF_SDC": str(path)})
-            departure = max(departure, abs(result["setup"] - project[corner]["setup"]), abs(result["hold"] - project[corner]["hold"]))
-        print("handoff_sdc: %s, registers taken %s, departs up to %.2f ps" % (path.name, origin, departure), flush=True)
-        if best is None or departure < best[0]:
-            best = (departure, index)
-    departure, index = best
-    lines, references, counts, origin = candidates[index]
-    if departure > arguments.tolerance:
-        fail("%s: every resolution departs from the project's timing by more than %.1f ps, the least by %.2f ps"
-             % (label, arguments.tolerance, departure))
-    write(arguments.out, arguments.design, arguments.mode, lines, references, origin)
+    # The same delays counted from the ideal clock edge, to see how far each port's slack moves without its reference register
+    bare = {(command, clock, side, port): value for _, command, value, clock, side, _, port in found}
+    draft = work / (label + "_draft.sdc")
+    write(draft, arguments.design, arguments.mode, arguments.corner, assemble(other, found, bare), [])
+    ideal = timed(label + "_draft", "handoff", draft)
+
+    # Each referenced delay gets the clock arrival that makes its port's worst slack equal the project's: setup slack falls
+    # and hold slack rises one for one with the delay. A port that no timed path passes gets the middle of its group's values.
+    values = {}
+    groups = {}
+    for _, command, value, clock, side, pin, port in found:
+        key = (command, clock, side, port)
+        if pin is None:
+            values[key] = value
+            continue
+        group = (command, clock, side, value)
+        column = 0 if side == "max" else 1
+        wanted = project["ports"].get(port, (None, None))[column]
+        got = ideal["ports"].get(port, (None, None))[column]
+        if wanted is not None and got is not None:
+            arrival = got - wanted if side == "max" else wanted - got
+            values[key] = value + arrival
+            groups.setdefault(group, []).append(arrival)
+        else:
+            groups.setdefault(group, [])
+            values[key] = None
+    for _, command, value, clock, side, pin, port in found:
+        key = (command, clock, side, port)
+        if values[key] is None:
+            arrivals = sorted(groups[(command, clock, side, value)]) or sorted(
+                arrival for (other_command, other_clock, other_side, _), group in groups.items()
+                if (other_command, other_clock, other_side) == (command, clock, side) for arrival in group)
+            if not arrivals:
+                fail("%s: no port of %s -%s on clock %s has a timed path to resolve its clock arrival" % (label, command, side, clock))
+            values[key] = value + arrivals[len(arrivals) // 2]
+    notes = []
+    for (command, clock, side, value), arrivals in sorted(groups.items()):
+        resolved = [values[(command, clock, side, port)] for _, c, v, k, s, pin, port in found
+                    if (c, k, s, v) == (command, clock, side, value) and pin]
+        notes.append("%s -%s %g on %s: %d ports, %.3f to %.3f (%d without a timed path, at the middle of the others)"
+                     % (command, side, value, clock, len(resolved), min(resolved), max(resolved), len(resolved) - len(arrivals)))
+    write(arguments.out + ".tmp", arguments.design, arguments.mode, arguments.corner, assemble(other, found, values), notes)
+
+    # Time the file, which must give every port the project's slack, and the same gaps
+    final = timed(label + "_final", "handoff", arguments.out + ".tmp")
+    faults = []
+    for port, slacks in sorted(project["ports"].items()):
+        for column, side in enumerate(("setup", "hold")):
+            wanted, got = slacks[column], final["ports"].get(port, (None, None))[column]
+            if (wanted is None) != (got is None) or (wanted is not None and abs(wanted - got) > arguments.port_tolerance):
+                faults.append("%s %s slack %s against the project's %s" % (port, side, got, wanted))
+    for side in ("setup", "hold"):
+        if abs(final[side] - project[side]) > arguments.tolerance:
+            faults.append("worst %s slack %.2f against the project's %.2f ps" % (side, final[side], project[side]))
+    if final["gaps"] != project["gaps"] or final["endpoints"] != project["endpoints"]:
+        faults.append("the constraints leave other gaps or endpoints than the project's")
+    if faults:
+        fail("%s: %d faults: %s" % (label, len(faults), "; ".join(faults[:5])))
+    Path(arguments.out + ".tmp").rename(arguments.out)
+    referenced = sum(1 for item in found if item[5])
     summary = ", ".join("%d %s" % (count, name) for name, count in sorted(counts.items()))
-    print("handoff_sdc: %s with the registers taken %s, within %.2f ps of the project's timing at %s; %s"
-          % (Path(arguments.out).name, origin, departure, ", ".join(arguments.corners), summary))
+    print("handoff_sdc: %s, %d port delays resolved to numbers, each port within %.2f ps of the project's slack, worst "
+          "setup %.2f and hold %.2f ps; %s" % (Path(arguments.out).name, referenced, arguments.port_tolerance,
+                                               final["setup"], final["hold"], summary))
 
 
 if __name__ == "__main__":

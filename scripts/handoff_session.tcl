@@ -85,5 +85,21 @@ check_setup -verbose > $::env(HANDOFF_OUT).gaps
 set file [open $::env(HANDOFF_OUT).gaps]
 set gaps [llength [lsearch -all -inline -not [split [read $file] "\n"] {}]]
 close $file
+
+# Write each port's worst setup and hold slack, or none where no timed path passes the port
+set file [open $::env(HANDOFF_OUT).ports w]
+foreach port [concat [all_inputs] [all_outputs]] {
+  set slacks {}
+  foreach side {slack_max slack_min} {
+    set slack [get_property $port $side]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      lappend slacks [format %.4f $slack]
+    } else {
+      lappend slacks none
+    }
+  }
+  puts $file "[get_full_name $port] [join $slacks { }]"
+}
+close $file
 puts [format "handoff_session: result setup %.4f hold %.4f gaps %d endpoints %d" \
   [worst_slack -max] [worst_slack -min] $gaps [sta::endpoint_count]]

@@ -63,4 +63,16 @@ def judge(name, status, log, work, timed=True, allowed=()):
     if not gaps.is_file():
         faults.append("no gap report")
         return None, faults
-    return {"setup": float(setup), "hold": float(hold), "gaps": gaps.read_text(), "endpoints": int(endpoints)}, faults
+    ports = Path(work) / (name + ".ports")
+    if not ports.is_file():
+        faults.append("no port report")
+        return None, faults
+    slacks = {}
+    for line in ports.read_text().splitlines():
+        words = line.split()
+        if len(words) != 3 or not all(re.fullmatch(r"none|-?\d+\.\d+", word) for word in words[1:]):
+            faults.append("unparsed port line: %s" % line)
+            continue
+        slacks[words[0]] = tuple(None if word == "none" else float(word) for word in words[1:])
+    return {"setup": float(setup), "hold": float(hold), "gaps": gaps.read_text(), "endpoints": int(endpoints),
+            "ports": slacks}, faults
