@@ -376,5 +376,8 @@ Known limits
   behind clock gates unclocked, which the partition's own sign-off times.
 * Only static drop was analysed, and glitch power is left out of the power
   figure, because the activity comes from a simulation without cell delays.
-* The top's own four chains were checked for shifting only, not for capture.
-* Five mutants survive the testbenches, as the README lists.
+* Two mutants of the partition survive its testbench, each with its reason in
+  ``runs/mutants.rst``. The mutant check passes its bars.
+* The Liberty models of both levels cover the functional mode only, and
+  ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to``.
+  Time the test modes with the netlist, SPEF and SDC.

@@ -5,7 +5,6 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SESSIONS ?= 4
-RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # Standard cells and register files of one corner
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -25,7 +24,8 @@ HANDOFF_LAYOUTS := $(CHAIN_ECO)/6_final.odb $(CHAIN_FINAL) $(CHAIN_GDS) $(CHAIN_
   $(ARRAY_ECO)/6_final.odb $(ARRAY_FINAL) $(ARRAY_ECO)/6_final.gds $(ARRAY_ECO)/6_final.v
 HANDOFF_INPUTS := $(HANDOFF_LAYOUTS) $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN_VIEWS)/dpd_chain_$(view_name_$(corner)).lib) \
   $(CHAIN_RESULTS)/scan_chains.map $(ARRAY_RESULTS)/scan_chains.map \
-  $(BUILD)/signoff/dpd_chain/report.json $(BUILD)/signoff/dpd_array/report.json
+  $(BUILD)/signoff/dpd_chain/report.json $(BUILD)/signoff/dpd_array/report.json \
+  $(foreach level,dpd_chain dpd_array,$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(level)/parasitics/$(corner).spef))
 
 # Views of each level
 handoff_level = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
@@ -72,14 +72,12 @@ $(HANDOFF)/dpd_array/dpd_array.v: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_n
 	@mkdir -p $(@D)
 	$(HANDOFF_TIMED) python3 scripts/handoff_netlist.py --top $(ARRAY_ECO)/6_final.v --partition $(CHAIN_ECO)/6_final.v --out $@
 
-# Parasitics of each level, with the platform's one set of rules for every corner
-$(HANDOFF)/dpd_chain/dpd_chain.spef: HANDOFF_ENV = HANDOFF_ODB=$(CHAIN_ECO)/6_final.odb HANDOFF_RULES=$(RCX_RULES) HANDOFF_OUT=$@
-$(HANDOFF)/dpd_chain/dpd_chain.spef: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_spef.tcl
-	$(call handoff_session,scripts/handoff_spef.tcl,dpd_chain_spef)
+# Parasitics of each level, as the sign-off extracted them from the layout that it signed off
+$(HANDOFF)/dpd_chain/dpd_chain.spef: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_spef.py
+	$(HANDOFF_TIMED) python3 scripts/handoff_spef.py $(BUILD)/signoff/dpd_chain --design dpd_chain --corners $(HANDOFF_CORNERS) --out $@
 
-$(HANDOFF)/dpd_array/dpd_array.spef: HANDOFF_ENV = HANDOFF_ODB=$(ARRAY_ECO)/6_final.odb HANDOFF_RULES=$(RCX_RULES) HANDOFF_OUT=$@
-$(HANDOFF)/dpd_array/dpd_array.spef: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_spef.tcl
-	$(call handoff_session,scripts/handoff_spef.tcl,dpd_array_spef)
+$(HANDOFF)/dpd_array/dpd_array.spef: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_spef.py
+	$(HANDOFF_TIMED) python3 scripts/handoff_spef.py $(BUILD)/signoff/dpd_array --design dpd_array --corners $(HANDOFF_CORNERS) --out $@
 
 $(HANDOFF)/dpd_array/dpd_chain.spef: $(HANDOFF)/dpd_chain/dpd_chain.spef
 	cp $< $@
