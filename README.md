@@ -83,6 +83,11 @@ Closed:
   every receive-bus flip-flop and of every flip-flop on the top's own chains,
   and final-netlist BIST of all 40 register files in one parallel run
   ([runs/final_netlist_sims.rst](runs/final_netlist_sims.rst)).
+- The hand-off views of both levels (`make handoff`): GDS, LEF, Liberty,
+  netlist, the sign-off's SPEF, constraints of each mode and corner with
+  every budget a number, the chain map, the TAP codes, the sign-off reports
+  and a manifest, with a read-back that times them against the project's
+  constraints ([runs/handoff.rst](runs/handoff.rst)).
 
 Open:
 - Two partition mutants survive the testbenches: the BIST reset of the
@@ -98,17 +103,10 @@ Open:
   comments. The ECO's own report still reads the functional mode wrongly in
   that shared session; the sign-off times each mode alone and passes
   ([runs/closure.rst](runs/closure.rst)).
-- `make handoff` fails on the current layouts. The array's shift and capture
-  constraints count their port budgets from one named register
-  (`-reference_pin`) for all three corners, and no such register times every
-  corner within the 2 ps that the read-back allows (2.65 ps at best). One
-  constraints file for each mode and corner is the intended remedy and is
-  not built yet. The other views, the chain map and the TAP code table are
-  built and checked (the last two are committed in [handoff/](handoff/)), and
-  the read-back passed on the earlier layouts of commit ae097f9
-  ([runs/handoff.rst](runs/handoff.rst)). The hand-off SPEF comes from the
-  flow's extraction and differs from the sign-off's, and the Liberty models
-  cover the functional mode only.
+- The hand-off's Liberty models cover the functional mode only, since
+  `write_timing_model` leaves out exceptions with `-through` or `-to`; the
+  test modes are handed off as netlist, SPEF and SDC
+  ([runs/handoff.rst](runs/handoff.rst)).
 - The register files have only a typical view and no layout, so their
   power, drop and pin margins are estimates, and the GDS holds empty cells of
   their names. The DRC deck ran on the share of windows that the sign-off
@@ -142,13 +140,13 @@ the project's own scripts, and each was seen to fail on a bad input.
 
 `make handoff`, run after `make signoff`, builds the hand-off views of both
 levels in `build/handoff/`: the GDS, the LEF, Liberty at SS, TT and FF, the
-netlist, the SPEF, one self-contained SDC for each mode, the map of all 68
-scan chains, the TAP code table, the sign-off reports and a manifest with the
-size, sha256 and commit of every file. It ends with a read-back check that
-times the hand-off netlist, SPEF and SDC in every mode and corner against the
-project's own constraints (within 2 ps) and holds the LEF pins to the DEF.
-On the current layouts it stops on the array's shift and capture
-constraints (see Open). `handoff/README.rst` describes the views for the chip
+netlist, the sign-off's SPEF, one self-contained SDC for each mode and
+corner with every budget resolved to a number, the map of all 68 scan chains,
+the TAP code table, the sign-off reports and a manifest with the size, sha256
+and commit of every file. It ends with a read-back check that times the
+hand-off netlist, SPEF and SDC in every mode and corner against the project's
+own constraints (worst slack and each port's slack within 2 ps) and holds the
+LEF pins to the DEF. `handoff/README.rst` describes the views for the chip
 team, and
 [doc/integration.rst](doc/integration.rst) tells how to place and hook up the
 array.
