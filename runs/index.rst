@@ -27,7 +27,7 @@ Partition, final grid          sign-off           17.9      0       9.8      0  
 Top, final with port ECO       sign-off           7.3       0       10.2     0         0      2,122       signoff.rst
 Array, flat timing             flat STA           3.3       0       4.7      n/a       n/a    n/a         flat_timing.rst
 Both levels, frozen outline    floorplan          n/a       n/a     n/a      n/a       n/a    n/a         outline.rst
-Hand-off views, read-back      hand-off           4.4       0       5.2      n/a       n/a    n/a         handoff.rst
+Hand-off views, read-back      hand-off           17.8 §    0       9.8      n/a       n/a    n/a         handoff.rst
 Both levels, mutant tests      RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         mutants.rst
 Both levels, receive-bus fix   sign-off           30.2 ‡    0       9.8      0         0      2,161       closure.rst
 Release candidate, clean       sign-off, release  30.2 ‡    0       9.8      0         0      2,161       release.rst
@@ -35,6 +35,9 @@ Release candidate, clean       sign-off, release  30.2 ‡    0       9.8      0
 
 ‡ The top's slack; the partition's is 17.8 ps, and flat timing gives 14.1 ps.
 Hold is the worst of both levels.
+
+§ Flat, on the hand-off netlist with the sign-off's SPEF of both levels; the
+worst setup lies inside the partitions.
 
 \* The synthesis estimate timed the TAP path at the core period, because it
 does not follow the case analysis at the test clock multiplexers. The tool's
