@@ -14,9 +14,9 @@ from handoff_timer import judge, level_files, run
 LEVELS = ("dpd_chain", "dpd_array")
 
 
-def session(folder, level, role, sdc, corner, work):
+def session(folder, level, mode, role, sdc, corner, work):
     """Time the level's hand-off netlist and parasitics under one set of constraints at one corner."""
-    name = "%s_%s_%s_%s" % (level, Path(sdc).stem.split("_")[-1], corner, role)
+    name = "%s_%s_%s_%s" % (level, mode, corner, role)
     settings = dict(level_files(folder, level), HANDOFF_CORNERS=corner, HANDOFF_ROLE=role, HANDOFF_SDC=str(sdc))
     status, log, seconds = run(settings, name, work)
     return name, status, log, seconds
@@ -63,13 +63,16 @@ def main():
                 jobs.append((level, mode, corner, project, handoff))
     if faults:
         sys.exit("handoff_check: FAIL: %s" % "; ".join(faults))
+    names = ["%s_%s_%s" % (level, mode, corner) for level, mode, corner, _, _ in jobs]
+    if len(set(names)) != len(names):
+        sys.exit("handoff_check: FAIL: two sessions share a name, and with it their report files")
     print("handoff_check: %d sessions, %d at a time" % (2 * len(jobs), arguments.sessions), flush=True)
     outcomes = {}
     with concurrent.futures.ThreadPoolExecutor(arguments.sessions) as pool:
         futures = {}
         for level, mode, corner, project, handoff in jobs:
             for role, sdc in (("project", project), ("handoff", handoff)):
-                futures[pool.submit(session, folder, level, role, sdc, corner, work)] = (level, mode, corner, role)
+                futures[pool.submit(session, folder, level, mode, role, sdc, corner, work)] = (level, mode, corner, role)
         for future in concurrent.futures.as_completed(futures):
             key = futures[future]
             name, status, log, seconds = future.result()
