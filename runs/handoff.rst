@@ -92,11 +92,11 @@ parasitics or constraints are read, or without its result line and port
 report. Each LEF's pins must cover exactly the shapes that the DEF places, and
 each Liberty view must have the LEF's signal pins.
 
-Run on 2026-12-23 at 23:09 UTC in a fresh clone (``release.rst``, first
-clone), hand-off built at commit 4cabf04 with a clean work tree, on the
-layouts that commit 11a4eab built there. Every row passed, and both
-abstracts match their DEF (726 pins with 961 shapes, and 1,316 pins with
-11,798 shapes). Worst slack in ps:
+Run of record: on 2026-12-24 from 00:31 to 00:37 UTC in the release build
+(``release.rst``), with the views built there at commit 4cabf04 and the
+check of commit 45c9678. Every row passed, and both abstracts match their DEF
+(726 pins with 961 shapes, and 1,316 pins with 11,798 shapes). Worst slack in
+ps:
 
 =========  =======  ======  =========  =========  =====  ========  ========  =====
 Level      Mode     Corner  Setup      Hand-off   Diff   Hold      Hand-off  Diff
@@ -126,8 +126,16 @@ worst hold at FF (9.80 ps) equals it too. The top's sign-off, which times the
 partitions through their views, gives 30.2 ps of setup. The project's flat
 timing check (``flat_timing.rst``) reads the flow's SPEF and gives 14.1 ps.
 
+The first read-back of these views, in the first clean clone at 23:09 UTC
+with the check of commit 4cabf04, gave the same worst slacks but is not
+counted: it named each session by the corner twice, so the four modes of a
+level and corner wrote their gap and port reports to one file, and a session
+could be judged on another mode's reports. Commit 45c9678 names the sessions
+by level, mode and corner, and the check now refuses two sessions of one
+name.
+
 The check and the scripts it uses were seen to fail on bad inputs, each run
-by hand on the hand-off folder above:
+by hand on the release build's hand-off folder:
 
 ============================================  ==================================================================
 Input                                         Outcome
@@ -139,9 +147,10 @@ The top's sign-off SPEF taken for the         ``names the design dpd_array, not 
 partition
 SS, TT and FF SPEF files that differ          ``the corners' files differ``, FAIL
 Project constraints with a rise-only budget   ``a port delay of a form that this resolver does not read``, FAIL
+The functional mode named twice               ``two sessions share a name``, FAIL before any session
 ============================================  ==================================================================
 
-These were run on 2026-12-23 with the scripts of commit 4cabf04. The bad
+These were run on 2026-12-24 with the scripts of commit 45c9678. The bad
 inputs of the views that did not change were run on the layouts of commit
 ae097f9 with the scripts of that time: a command that SDC lacks, a false path
 to a pin that does not exist, one M4 pin of the LEF moved by 0.036 um, two
@@ -152,10 +161,13 @@ empty and one unlisted. Each failed the target.
 Time
 ----
 
-``make handoff`` took 7 min 16 s on four sessions at commit 4cabf04 (the
-array's SDCs and the chain map were built in an earlier call that stopped on
-the stale committed chain map; the second call rebuilt the rest and ran the
-read-back).
+The times below come from the first clean clone, while that clone's own
+checks ran beside it. There a first call of ``make handoff`` stopped on the
+stale committed chain map, and a second call took 7 min 16 s on four sessions
+to build what was left (two of the array's constraint files among it) and run
+the read-back. In the release build, with its
+own checks and release runs beside it, the array's constraints took 172 to
+246 s each and the read-back 395 s.
 
 ===========================================  ============
 Step                                         Time
