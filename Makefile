@@ -91,7 +91,7 @@ signoff: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml
 	@rm -f $(BUILD)/signoff.failed
 	signoff run signoff/dpd_chain.toml || touch $(BUILD)/signoff.failed
 	signoff run $(ARRAY_WORK)/dpd_array.toml || touch $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory -k xcheck chain-check array-check flat-timing measure scan-sim bist-sim || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory -k xcheck chain-check array-check flat-timing measure scan-false-path scan-sim bist-sim || touch $(BUILD)/signoff.failed
 	@if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: a level or a check failed"; exit 1; fi
 
 # Run a check of the project's own: a failure that signoff/pending lists stays open, and a listed check that passes must lose its row

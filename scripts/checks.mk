@@ -40,3 +40,18 @@ flat-timing:
 # The clock arrival comes from the flat timing run, which must be newer than both final netlists.
 measure:
 	python3 scripts/measure_levels.py --build $(BUILD) --flat $(FLAT_DIR)
+
+# Proof for the hold false paths to scan inputs that the functional and BIST constraints declare
+.PHONY: scan-false-path
+PROOF_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+scan-false-path: $(CHAIN_FINAL_DIR)/6_final.v $(ARRAY_FINAL_DIR)/6_final.v
+	@mkdir -p $(CHECKS_DIR)
+	@for mode in func mbist; do \
+	  PROOF_LIBS="$(PROOF_LIBS)" PROOF_SDC=constraints/dpd_array_$$mode.sdc \
+	  PROOF_CHAIN_NETLIST=$(CHAIN_FINAL_DIR)/6_final.v PROOF_ARRAY_NETLIST=$(ARRAY_FINAL_DIR)/6_final.v \
+	  sta -no_init -no_splash -threads 1 -exit scripts/scan_false_path.tcl > $(CHECKS_DIR)/scan_false_path_$$mode.log 2>&1; \
+	  grep '^scan_false_path:' $(CHECKS_DIR)/scan_false_path_$$mode.log; \
+	  grep -q '^scan_false_path: PASS' $(CHECKS_DIR)/scan_false_path_$$mode.log || exit 1; \
+	done
