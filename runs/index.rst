@@ -31,6 +31,7 @@ Hand-off views, read-back      hand-off           17.8 §    0       9.8      n/
 Both levels, mutant tests      RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         mutants.rst
 Both levels, receive-bus fix   sign-off           30.2 ‡    0       9.8      0         0      2,161       closure.rst
 Release candidate, clean       sign-off, release  30.2 ‡    0       9.8      0         0      2,161       release.rst
+Release 1.0, clean clone       sign-off, release  30.2 ‡    0       9.8      0         0      2,161       release.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 ‡ The top's slack; the partition's is 17.8 ps, and flat timing gives 14.1 ps.

@@ -14,9 +14,10 @@ The figures below come from the whole sign-off runs (with `--record`) at
 commit d0cf1fb, on the layouts that `make routed` built at commit 0361841,
 and from flat timing, the level measurements and the final-netlist
 simulations of the same layouts, all on 2026-12-23 and recorded in
-[runs/](runs/index.rst). A clean rebuild of commit d5229f3 gave the same
-figures ([runs/release.rst](runs/release.rst)). Figures that pass through the register files rest
-on their typical-only view and are estimates.
+[runs/](runs/index.rst). The release build of commit 4cabf04, from a fresh
+clone, gave the same figures on 2026-12-24
+([runs/release.rst](runs/release.rst)). Figures that pass through the
+register files rest on their typical-only view and are estimates.
 
 | Target | Limit | `dpd_chain` | `dpd_array` |
 |---|---|---|---|
@@ -46,12 +47,18 @@ as well: flat timing of the whole array in every mode at SS and FF, the 25
 level measurements, the four-state reset simulation, the floorplan checks,
 and the final-netlist scan and BIST simulations.
 
-Release 1.0 is not declared. A fresh clone of commit d5229f3 with an empty
-`build/` passed `make signoff`, and the release runs of the sign-off
-(`--release`) of both levels gave SIGNOFF PASS there and in this checkout,
-with every figure equal to those above. `make handoff` failed on it, so the
-hand-off, and with it the release, stays open
-([runs/release.rst](runs/release.rst)).
+**Release 1.0** is built from commit 4cabf04 and tagged `v1.0`. A fresh
+clone of that commit with an empty `build/` passed `make signoff`, the release
+runs of the sign-off (`--release`) of both levels gave SIGNOFF PASS with the
+locked limits compared, and `make handoff` passed, its read-back with the
+check of commit 45c9678, which corrects only that check's session names
+([runs/release.rst](runs/release.rst)). Every figure above was reproduced
+there. The commits after 4cabf04 change only that check and the records,
+and add to `make signoff` a proof for the hold false paths to scan inputs in
+the functional and BIST modes, which the sign-off notes may lie inside one
+clock; it passed on the release build's netlists and was not part of that
+build's `make signoff` ([runs/release.rst](runs/release.rst), False paths
+inside one clock).
 
 RTL freeze is declared at commit 88de2e6, the last change to `rtl/`, which
 built the reset synchronizer bypass from a two-cell test multiplexer after
@@ -134,9 +141,9 @@ equivalence proof of that netlist, early sign-off of both levels and the
 floorplan check. `make signoff` rebuilds every level from a clean checkout to
 GDS and runs the whole sign-off of the partition and then of the top, then
 the project's own checks: the four-state reset simulation, the floorplan
-checks, flat timing, the level measurements and the final-netlist scan and
-BIST simulations. The checks that the sign-off command does not make are
-the project's own scripts, and each was seen to fail on a bad input.
+checks, flat timing, the level measurements, the proof for the hold false
+paths to scan inputs, and the final-netlist scan and BIST simulations. The
+checks that the sign-off command does not make are the project's own scripts, and each was seen to fail on a bad input.
 
 `make handoff`, run after `make signoff`, builds the hand-off views of both
 levels in `build/handoff/`: the GDS, the LEF, Liberty at SS, TT and FF, the
