@@ -29,6 +29,21 @@ $(BUILD)/%/synth.v: $(BUILD)/stamps/%.synth
 	@grep -E 'FLOW-040' $(BUILD)/$*/synth.log
 	@cat $(BUILD)/$*/vt.txt
 
+# Synthesis of the ECO's patched sources, with the same script and constraints as the release
+$(BUILD)/stamps/eco1.%.synth: $(BUILD)/eco1/src/.patched FORCE
+	@mkdir -p $(BUILD)/eco1/$*
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/eco1/designs/$*.json \
+	  > $(BUILD)/eco1/$*/sources.txt
+	@$(STAMP) $@ tools/synth.tcl constraints/$*_flow.sdc $$(cat $(BUILD)/eco1/$*/sources.txt)
+
+$(BUILD)/eco1/%/synth.v: $(BUILD)/stamps/eco1.%.synth
+	@echo "synth: $* from the patched sources in $(BUILD)/eco1/src"
+	$(GATESYN) tools/synth.tcl -top $* -sdc constraints/$*_flow.sdc -out $(@D) \
+	  -files $(@D)/sources.txt -threads $(TOOL_THREADS) $(SYNTH_BLACKBOX_$*) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(@D)/synth.log
+	@cat $(@D)/vt.txt
+
 # Equivalence of a netlist with the RTL; the job runs in the real folder, as eqcheck refuses links
 $(BUILD)/eqcheck/%/pass: $(BUILD)/stamps/%.eqcheck
 	@rm -f $@
