@@ -33,6 +33,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/final_sims.mk
 include scripts/handoff.mk
+include eco/eco1/eco.mk
 
 # Synthesize before a layout stamp reads the netlist
 $(BUILD)/stamps/dpd_chain.layout: $(BUILD)/dpd_chain/synth.v
