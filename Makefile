@@ -87,13 +87,18 @@ views: $(CHAIN_VIEWS)/dpd_chain.lef
 $(ARRAY_WORK)/dpd_array.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array.toml
 	printf 'include = ["signoff/dpd_array.toml", "%s"]\n' $(ARRAY_WORK)/bumps.toml > $@
 
-# Whole sign-off, one level at a time, partition first, then the project's own checks; every step runs and any failure fails the target
+# Whole sign-off of release 1.0, one level at a time, partition first, then of the release 1.1 ECO beside release 1.0's own checks; every step runs and any failure fails the target
 signoff: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml
 	@rm -f $(BUILD)/signoff.failed
 	signoff run signoff/dpd_chain.toml || touch $(BUILD)/signoff.failed
 	signoff run $(ARRAY_WORK)/dpd_array.toml || touch $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory -k xcheck chain-check array-check flat-timing measure scan-false-path scan-sim bist-sim || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory -k -j2 release-checks eco1-signoff || touch $(BUILD)/signoff.failed
 	@if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: a level or a check failed"; exit 1; fi
+
+# Own checks of release 1.0
+.PHONY: release-checks
+release-checks:
+	$(MAKE) --no-print-directory -k xcheck chain-check array-check flat-timing measure scan-false-path scan-sim bist-sim
 
 # Run a check of the project's own: a failure that signoff/pending lists stays open, and a listed check that passes must lose its row
 define own_check
@@ -108,7 +113,7 @@ define own_check
 endef
 
 # Continuous integration
-test: bench model floorplan-test eqcheck early
+test: bench eco1-bench model floorplan-test eqcheck early
 	$(call own_check,placed_dpd_chain,chain-placed-check)
 	$(call own_check,floorplan_dpd_chain,chain-check)
 	$(call own_check,xcheck_dpd_array,xcheck)

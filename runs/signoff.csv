@@ -29,3 +29,17 @@ dpd_chain,setup_slack_ns,0.017816
 dpd_chain,synth_cells,25273
 dpd_chain,timed_endpoints,39136
 dpd_chain,wire_length_um,164450
+dpd_chain-eco1,bench_tx_latency_cycles,12
+dpd_chain-eco1,bench_tx_samples_per_cycle,1
+dpd_chain-eco1,cell_area_um2,4409.09
+dpd_chain-eco1,core_area_um2,10176.4
+dpd_chain-eco1,die_area_um2,10660.3
+dpd_chain-eco1,excepted_endpoints,0
+dpd_chain-eco1,exceptions,8
+dpd_chain-eco1,hold_slack_ns,0.009799
+dpd_chain-eco1,period_ns,0.8138
+dpd_chain-eco1,power_mw,62.7115
+dpd_chain-eco1,setup_slack_ns,0.017816
+dpd_chain-eco1,synth_cells,25285
+dpd_chain-eco1,timed_endpoints,39136
+dpd_chain-eco1,wire_length_um,164993
