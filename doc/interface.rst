@@ -121,9 +121,30 @@ Every input cycle, with a sample or without, gives one output cycle 12 cycles
 later. A sample accepted at edge ``t`` is on ``m_axis_dac`` at edge ``t + 12``
 when both ports are sampled at rising edges. ``m_axis_dac_tvalid`` is high for
 output ``n`` exactly when input ``n`` was accepted and the tables were valid
-for it, as defined under Tables-valid flag in the specification. The DAC
-takes every valid sample.
-``m_axis_dac_tdata`` is not defined while ``m_axis_dac_tvalid`` is low.
+for it, as defined under Tables-valid flag in the specification. The output
+has no ready, and the DAC takes the word on ``m_axis_dac_tdata`` in every
+cycle, valid or not.
+
+With ``test_mode`` low, ``m_axis_dac_tdata`` is zero in every cycle in which
+``m_axis_dac_tvalid`` is low. At a partition's pins this holds from the first
+rising edge of ``clk`` at which ``rst_n`` is sampled low, the cycles of that
+reset included. If that edge is ``r`` and both ports are sampled at rising
+edges, ``m_axis_dac_tdata`` is zero at every edge after ``r`` at which
+``m_axis_dac_tvalid`` is low. In scan shift and capture the pins carry
+whatever the scan chains put on them. Release 1.0 left ``m_axis_dac_tdata``
+undefined while ``m_axis_dac_tvalid`` was low.
+
+At the array's east pins chain ``k`` follows the same rule, counted from the
+edge at which partition ``k`` samples its reset. The core reset reaches every
+partition through the two-flop synchronizer, the hub register and two spine
+stages, so that edge comes five edges after the one at which the
+synchronizer's first stage samples ``rst_n`` low. Note that the output data
+registers load zero at every edge at which the output valid register loads
+zero, in reset or not. At both levels the pins therefore keep the rule from
+the first rising edge of ``clk`` with ``test_mode`` low, before any reset and
+in the cycles before a partition samples the core reset. Before the first
+reset the value of ``m_axis_dac_tvalid`` itself is not defined. The testbench
+checks the rule in every cycle at both levels.
 
 ``s_axis_obs_tready`` is low only while the core is in reset. A cycle without
 an accepted observation sample enters the aligner as 0. An observation sample
@@ -362,17 +383,20 @@ The minimum lengths are given in the specification (Resets).
        was taken and not yet answered is kept and answered with SLVERR after
        ``axil_aclk`` restarts, before any new access is taken. A response
        already presented keeps its value. Every ``tready`` is low, and no
-       stream sample is taken. A running BIST stops and its status clears. A
-       BIST start handed over by the TAP during the reset is dropped, so the
-       chain stays idle and its done bits stay clear. A start that waited
-       through a reset would overwrite tables that software has just
-       reset, so you must start the BIST again after the reset. Chain registers return to their reset values, so after
-       SLVERR software must treat them as reset.
+       stream sample is taken. From the edge at which a partition samples
+       the reset, its ``m_axis_dac_tvalid`` is low and its
+       ``m_axis_dac_tdata`` zero (see Stream interfaces). A running BIST
+       stops and its status clears. A BIST start handed over by the TAP during
+       the reset is dropped, so the chain stays idle and its done bits stay
+       clear. A start that waited through a reset would overwrite tables that
+       software has just reset, so you must start the BIST again after the
+       reset. Chain registers return to their reset values, so after SLVERR
+       software must treat them as reset.
      - An AXI4-Lite access offered then waits until the readies rise, at
        least 8 ``axil_aclk`` cycles after the clock restarts, and completes
        normally. ``s_axis_tx_tready`` rises once the partition has left
-       reset, and the first outputs have ``tvalid`` low until the tables are
-       committed.
+       reset, and the first outputs have ``tvalid`` low and zero data until
+       the tables are committed.
    * - ``axil_rst_n``
      - The slave drops its outstanding access and any response, with no
        answer. A write that has already been sent down the spine is

@@ -37,7 +37,8 @@ Tap delay line         Gives tap ``m`` the sample, bin and fraction of ``m`` cyc
 Live table read        Reads every tap's live table in one cycle, each at its own bin
 Interpolator           Forms gain plus fraction times slope for every tap
 Tap multiply and sum   Multiplies each tap's gain by its sample and sums the taps exactly
-Output stage           Rounds, saturates and registers ``m_axis_dac_*`` at the east pins
+Output stage           Rounds, saturates and registers ``m_axis_dac_*`` at the east pins,
+                       and loads zero data whenever it loads a low valid
 Loop-delay memory      Delays every cycle's input and valid bit by ``LOOP_DELAY`` cycles
                        to form the reference
 Bin-update engine      Adapts the shadow tables by per-bin LMS, one read-modify-write per
@@ -78,6 +79,19 @@ Total                                                              12
 The stream latency is therefore 12 cycles against the requirement of at most
 13. The rule by which a testbench measures it is given in *Ports and
 registers* (Stream interfaces).
+
+The DAC interface takes a word from ``m_axis_dac_tdata`` in every cycle and
+has no valid input. The output stage therefore loads zero into its 32 data
+registers at every edge at which its valid register loads zero, reset
+included, so that the data and the valid stay aligned. The DAC then receives
+zero during a core reset, while the tables are not valid, in cycles without
+an accepted sample, and in TEST and the cycles of a drain that carry no valid
+sample. The zeroing term is formed from the two validity registers of the
+tap-sum stage, so it adds no pipeline stage. Release 1.0 loaded the rounded
+sum in every cycle and left the data undefined while the valid was low, and
+the DAC converted whatever the output register held. The rule, with its exact
+timing around a reset and in scan, is given in *Ports and registers* (Stream
+interfaces).
 
 Other pipelines
 ---------------
@@ -788,7 +802,9 @@ more ``axi_clk`` cycles. No access is accepted before then.
 ``s_axis_tx_tready`` and ``s_axis_obs_tready`` are low while the logic behind
 them is in reset. The tables keep their contents, but ``tables_valid`` is
 cleared, so no valid sample leaves a chain until its tables are committed
-again.
+again. Each partition clears its output valid and data registers at every
+edge of its reset, and it sends the DAC zero words until the first valid
+sample.
 
 Register-bus reset
 ------------------
@@ -830,6 +846,9 @@ A chain accepts a start only in IDLE. It then enters TEST.
    ``bist_done`` bits rise in the same cycle.
 4. When all of them have finished, the chain returns to IDLE with
    ``tables_valid`` cleared.
+
+From the end of the drain until its tables are committed again, the chain
+sends no valid sample and its ``m_axis_dac_tdata`` is zero.
 
 After BIST, as after a reset, the loop-delay memory's output counts as not
 valid until it has been refilled for ``LOOP_DELAY`` cycles. A start that reaches a chain outside IDLE is
