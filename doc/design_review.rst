@@ -105,3 +105,90 @@ S8    The peak-power estimate (19.8 mW a          High      The grids are sized 
       both grids failed the drop split by up to             maximum width every 6 um. The 0.4% and
       60%.                                                  2.0% split stands.
 ====  ==========================================  ========  ==========================================  ==============================
+
+Release 1.1
+===========
+
+Release 1.1 holds ``m_axis_dac_tdata`` at zero in every cycle in which
+``m_axis_dac_tvalid`` is low. The patched predistorter was reviewed against the
+specification by working the cases below through it cycle by cycle. The
+patched partition was also simulated beside release 1.0 with the same inputs,
+and with the zero term altered on purpose, to see which runs reach each case.
+Every run of both benches checks the word in each cycle in which valid is low,
+so a run named below covers its case. No case fails on the patch itself. E4
+needs a new run, and E6 concerns the ECO stage. The release 1.0 slacks come
+from the partition's sign-off timing, and the synthesis figures from the two
+synthesized netlists timed at SS with ideal clocks.
+
+====  ==========================================  ========  ==========================================  ==============================
+Id    Case                                        Severity  Fix or reason for none                      Covered by
+====  ==========================================  ========  ==========================================  ==============================
+E1    A valid output between two gaps, and a      None      None needed. A term taken one stage early   ``dpd_chain``
+      single-cycle gap between valid outputs.               or late zeroes the first valid word after   ``+test=carrier_change`` and
+      The zero term and ``m_axis_dac_tvalid``               a gap or passes the first word after a      ``+test=full_scale``,
+      are both formed from the stage-10 valid               valid one, and these runs catch it.         ``dpd_array``
+      bits at the same edge, so the word is zero                                                        ``+test=every_chain``
+      in exactly the cycles in which valid is
+      low, and every valid word equals that of
+      release 1.0.
+E2    Core reset asserted while a valid output    None      The patch has the ``rst_n`` term. Only the  ``dpd_chain``
+      is one edge from the pins. At the first               runs named here reset the core with a       ``+test=resets``,
+      reset edge the stage-10 bits are still                valid output in flight.                     ``dpd_array``
+      set, so a term without ``rst_n`` lets that                                                        ``+test=axi_resets``
+      sample through for one cycle with valid
+      low. After the reset ends the bits stay
+      clear until the tables are committed
+      again.
+E3    Core reset at the array pins. The           None      Every output register takes a defined       ``dpd_array``
+      partitions sample it five edges after the             value after one edge, so from any           ``+test=axi_resets``, and the
+      top (two synchronizer stages, the hub                 two-state start the rule holds from the     four-state reset simulation
+      register and two spine stages) and stream             first edge. A four-state run counts the
+      on until then with word and valid in step.            five cycles as unknown, not as checked.
+      From an unknown start the pins stay
+      unknown for those five cycles in
+      four-state simulation.
+E4    Tables taken over in mid-stream. A carrier  Low       No design change. A new run commits after   ``dpd_chain``
+      change keeps the flag set. The first                  a reset and after BIST with the stream      ``+test=dac_gaps`` (new),
+      commit after a reset or BIST with the                 running, and starts BIST with the pipeline  ``dpd_array``
+      stream running sets it in mid-stream, and             full, comparing every valid word with the   ``+test=every_chain`` for the
+      a BIST start with the pipeline full clears            model.                                      first commit
+      it there. A term that takes the
+      tables-valid bit one stage early passes
+      all nine ``dpd_chain`` runs.
+E5    Samples with the tables not valid, the      None      None needed. A term that uses the sample    ``dpd_chain``
+      drain into TEST and a BIST run. Samples               valid bit alone fails these runs.           ``+test=resets``,
+      read after a reset or after the accepted                                                          ``+test=bist`` and
+      BIST start leave with valid low, so their                                                         ``+test=bist_drain``,
+      words are zero, as is every cycle of TEST.                                                        ``dpd_array``
+                                                                                                        ``+test=tap_bist``
+E6    Scan capture of the 32 output registers.    Medium    The ECO stage matches these 32 registers    Chain map compared with the
+      They load the zeroed word, with ``rst_n``             by their RTL name and keeps the released    ECO netlist, and the
+      from the pin and the stage-10 bits from               instance names, so that the chain map       final-netlist scan simulation
+      the chains. No register is added or                   stays valid. The other 4,482 names match.
+      removed (4,514 in both netlists), so chain
+      order and lengths stay. Synthesis names
+      the registers
+      ``m_axis_dac_tdata[N]$_SDFF_PP0_``,
+      whereas the routed database and
+      ``handoff/scan_chains.txt`` hold
+      ``m_axis_dac_tdata[N]$_DFF_P_``.
+E7    ``test_mode`` high with ``scan_en`` low.    None      None needed. The bench check stops while    Not required
+      The rule does not apply. ``test_mode``                ``test_mode`` is high and starts again at
+      does not reach the predistorter, so the               the next core reset.
+      word is still zero while valid is low.
+E8    Setup of the new term. In release 1.0 at    Low       Combine ``rst_n`` and the valid bits in     Sign-off timing of the ECO
+      SS the worst path into the output                     one gate on that buffer, and buffer the 32  partition in every mode, and
+      registers has +114.2 ps, the pins                     loads behind it. About +80 ps is then       flat timing
+      +201.7 ps, and ``rst_n`` reaches the valid            expected on the data path, so the +10 ps
+      register with +143.3 ps. Timed on the                 aim is not at risk.
+      synthesized netlists, the patch loses
+      34.6 ps on the data path, and the new path
+      from ``rst_n`` has +98.9 ps. The buffer
+      that takes ``rst_n`` to the valid register
+      also drives ``u_rx_stage.rx_out_valid``,
+      which has +40.0 ps.
+E9    Hold on the new paths from the stage-10     None      None needed beyond the hold repair of the   Sign-off timing at SS and FF
+      valid bits and ``rst_n``. The matching                ECO stage.
+      path into the valid register holds
+      +43.0 ps at FF.
+====  ==========================================  ========  ==========================================  ==============================
