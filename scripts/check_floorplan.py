@@ -33,6 +33,7 @@ SUPPLY_PIN_LAYER = {"dpd_chain": "M6", "dpd_array": "M9"}
 SIGNAL_PIN_LAYERS = {"west": ("M4",), "east": ("M4",), "south": ("M5", "M3"), "north": ("M5", "M3")}
 HUB_PORTS = r"(clk|rst_n|axil_rst_n|axil_aclk|s_axil_|s_axis_obs_)"
 DEF_ORIENTATION = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+FILL_CELL = re.compile(r"^(FILLER|DECAP)")
 
 failures = []
 
@@ -198,18 +199,25 @@ def check_keepouts(design, sizes, macros, halo_x, halo_y, summary):
     summary.append("keep-outs: %d macros with halos of %.2f x %.2f um, %d cells inside" % (len(boxes), halo_x, halo_y, intruders))
 
 
-def check_chain_floorplan(design, sizes, settings, summary):
+# The utilization target holds for the placement, so a routed layout only reports its own, without fillers and decaps.
+def check_chain_floorplan(design, sizes, settings, summary, routed=False):
     core = [float(value) for value in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum(sizes[master][0] * sizes[master][1] for master, _, _, _ in design["components"].values() if master in sizes)
+    used = sum(sizes[master][0] * sizes[master][1] for master, _, _, _ in design["components"].values()
+               if master in sizes and not (routed and FILL_CELL.match(master)))
     utilization = used / core_area
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          "utilization %.1f%% is outside %.0f%% +- %.0f" % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+    if not routed:
+        check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+              "utilization %.1f%% is outside %.0f%% +- %.0f" % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
     width, height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
     check(abs(width - 2 * height) < 0.01, "the outline %.3f x %.3f is not 2:1" % (width, height))
-    summary.append("utilization: %.1f%% of a %.2f x %.2f um core (target %.0f%% +- %.0f), die %.3f x %.3f um"
-                   % (100 * utilization, core[2] - core[0], core[3] - core[1], 100 * UTILIZATION,
-                      100 * UTILIZATION_TOLERANCE, width, height))
+    if routed:
+        summary.append("utilization: %.1f%% of a %.2f x %.2f um core after routing (reported), die %.3f x %.3f um"
+                       % (100 * utilization, core[2] - core[0], core[3] - core[1], width, height))
+    else:
+        summary.append("utilization: %.1f%% of a %.2f x %.2f um core (target %.0f%% +- %.0f), die %.3f x %.3f um"
+                       % (100 * utilization, core[2] - core[0], core[3] - core[1], 100 * UTILIZATION,
+                          100 * UTILIZATION_TOLERANCE, width, height))
 
     macros = sorted(name for name, entry in design["components"].items() if entry[0].startswith("fakeregfile"))
     roles = {}
@@ -297,7 +305,7 @@ def check_layers(level, design, settings, summary):
     summary.append("layers: signals %s to %s, %d signal wire layers in the DEF" % (low, high, len(design["wire_layers"])))
 
 
-def check_chains(design, settings, summary):
+def check_chains(design, settings, summary, buffers=("BUF",)):
     count = int(settings["SCAN_CHAINS"])
     offset = int(settings.get("SCAN_PORT_OFFSET", "0"))
     components = design["components"]
@@ -325,7 +333,7 @@ def check_chains(design, settings, summary):
                     found.append(("lockup", inst))
                 elif inst.endswith("_scan_mux") and pin == "B2":
                     found.append(("mux", inst))
-                elif master.startswith("BUF") and pin == "A" and (inst, "Y") in net_of and net_of[(inst, "Y")] not in seen:
+                elif master.startswith(buffers) and pin == "A" and (inst, "Y") in net_of and net_of[(inst, "Y")] not in seen:
                     seen.add(net_of[(inst, "Y")])
                     queue.append(net_of[(inst, "Y")])
         return found
@@ -376,6 +384,8 @@ def main():
     parser.add_argument("def_file", nargs="?", help="default: the level's placed DEF under build/")
     parser.add_argument("--settings", nargs="+", help="default: the level's config.mk and its generated outline.mk")
     parser.add_argument("--lef", action="append", default=[], help="further LEF; the top takes the partition's abstract")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF: report the utilization, and follow the chains through the repair's inverters and hold buffers")
     arguments = parser.parse_args()
     level = arguments.level
     if not arguments.def_file:
@@ -397,11 +407,11 @@ def main():
     check_outline(design, settings, summary)
     check_pins(arguments.level, design, summary)
     if arguments.level == "dpd_chain":
-        check_chain_floorplan(design, sizes, settings, summary)
+        check_chain_floorplan(design, sizes, settings, summary, arguments.routed)
     else:
         check_array_floorplan(design, sizes, settings, summary)
     check_layers(arguments.level, design, settings, summary)
-    check_chains(design, settings, summary)
+    check_chains(design, settings, summary, ("BUF", "HB", "INV") if arguments.routed else ("BUF",))
 
     for line in summary:
         print("check: " + line)

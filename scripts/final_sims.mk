@@ -5,6 +5,9 @@ FINALSIM_CHAIN_NETLIST := $(BUILD)/dpd_chain/results/asap7/dpd_chain/eco/6_final
 FINALSIM_ARRAY_NETLIST := $(BUILD)/dpd_array/results/asap7/dpd_array/eco/6_final.v
 FINALSIM_CHAIN_MAP := $(firstword $(wildcard $(BUILD)/dpd_chain/results/asap7/dpd_chain/*/scan_chains.map))
 FINALSIM_ARRAY_MAP := $(firstword $(wildcard $(BUILD)/dpd_array/results/asap7/dpd_array/*/scan_chains.map))
+FINALSIM_SCAN_TB := tb/scan_shift_tb.sv
+FINALSIM_BIST_TB := tb/bist_final_tb.sv
+FINALSIM_MEMORY := rtl/mem
 FINALSIM_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_2*.lib*)))
 FINALSIM_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -36,13 +39,13 @@ $(FINALSIM)/partitions.vlt:
 # Scan shift and capture, the partition alone and then the array
 scan-sim: scan-sim-chain scan-sim-array
 
-$(FINALSIM)/scan_chain/Vscan_shift_tb: $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) tb/scan_shift_tb.sv
+$(FINALSIM)/scan_chain/Vscan_shift_tb: $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_SCAN_TB)
 	mkdir -p $(@D)
 	@echo "scan-sim: building the partition ($(FINALSIM_CHAIN_NETLIST))"
 	/usr/bin/time -f "scan-sim: partition build %e s, %M kB" \
 	  $(FINALSIM_VERILATOR) --top-module scan_shift_tb --Mdir $(@D) \
-	  $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) rtl/mem/fakeregfile_64x64.sv rtl/mem/fakeregfile_128x64.sv \
-	  tb/scan_shift_tb.sv > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+	  $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_MEMORY)/fakeregfile_64x64.sv $(FINALSIM_MEMORY)/fakeregfile_128x64.sv \
+	  $(FINALSIM_SCAN_TB) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 	@grep "scan-sim:" $(@D)/build.log || true
 
 # Probes of every top flop, which the testbench matches to the map by name when it runs
@@ -51,13 +54,13 @@ $(FINALSIM)/scan_array/top_probes.svh: $(FINALSIM_ARRAY_NETLIST) scripts/scan_pr
 	python3 scripts/scan_probes.py $< $@
 
 $(FINALSIM)/scan_array/Vscan_shift_tb: $(FINALSIM)/cells.v $(FINALSIM)/partitions.vlt $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) \
-  $(FINALSIM)/scan_array/top_probes.svh tb/scan_shift_tb.sv
+  $(FINALSIM)/scan_array/top_probes.svh $(FINALSIM_SCAN_TB)
 	mkdir -p $(@D)
 	@echo "scan-sim: building the array ($(FINALSIM_ARRAY_NETLIST) with eight partitions)"
 	/usr/bin/time -f "scan-sim: array build %e s, %M kB" \
 	  $(FINALSIM_VERILATOR) --top-module scan_shift_tb --Mdir $(@D) -DARRAY_LEVEL +incdir+$(@D) $(FINALSIM)/partitions.vlt \
 	  $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) \
-	  rtl/mem/fakeregfile_64x64.sv rtl/mem/fakeregfile_128x64.sv tb/scan_shift_tb.sv > $(@D)/build.log 2>&1 \
+	  $(FINALSIM_MEMORY)/fakeregfile_64x64.sv $(FINALSIM_MEMORY)/fakeregfile_128x64.sv $(FINALSIM_SCAN_TB) > $(@D)/build.log 2>&1 \
 	  || (tail -30 $(@D)/build.log; exit 1)
 	@grep "scan-sim:" $(@D)/build.log || true
 
@@ -128,7 +131,7 @@ FINALSIM_FAULTY_MACRO := u_chain5.gen_tap[1].u_live_memory.gen_table.u_macro
 FINALSIM_FAULTY_INDEX := 29
 
 # Copy the table model with a read data bit that sticks at 1 in the instance named by +faulty_macro, so that one build serves both runs
-$(FINALSIM)/bist/fakeregfile_64x64.sv: rtl/mem/fakeregfile_64x64.sv
+$(FINALSIM)/bist/fakeregfile_64x64.sv: $(FINALSIM_MEMORY)/fakeregfile_64x64.sv
 	mkdir -p $(@D)
 	sed -e 's/^  logic \[63:0\] memory \[64\];/&\n  logic [63:0] fault = 64'"'"'h0;\n  initial fault = bist_fault::mask($$sformatf("%m"));/' \
 	    -e 's/rdata_out <= memory\[raddr_in\];/rdata_out <= memory[raddr_in] | fault;/' $< > $@
@@ -136,10 +139,10 @@ $(FINALSIM)/bist/fakeregfile_64x64.sv: rtl/mem/fakeregfile_64x64.sv
 	grep -q "bist_fault::mask" $@
 
 $(FINALSIM)/bist/Vbist_final_tb: $(FINALSIM)/cells.v $(FINALSIM)/partitions.vlt $(FINALSIM)/bist/fakeregfile_64x64.sv \
-  $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) tb/bist_final_tb.sv
+  $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) $(FINALSIM_BIST_TB)
 	@echo "bist-sim: building the array with the register-file models"
 	/usr/bin/time -f "bist-sim: build %e s, %M kB" \
 	  $(FINALSIM_VERILATOR) --top-module bist_final_tb --Mdir $(@D) $(FINALSIM)/partitions.vlt \
-	  tb/bist_final_tb.sv $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) \
-	  $(FINALSIM)/bist/fakeregfile_64x64.sv rtl/mem/fakeregfile_128x64.sv > $(@D)/build.log 2>&1 \
+	  $(FINALSIM_BIST_TB) $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) \
+	  $(FINALSIM)/bist/fakeregfile_64x64.sv $(FINALSIM_MEMORY)/fakeregfile_128x64.sv > $(@D)/build.log 2>&1 \
 	  || (tail -30 $(@D)/build.log; exit 1)

@@ -135,7 +135,6 @@ puts "flat_timing: [llength $registers(top)] top registers, [llength $partition_
 # Summarize the whole design
 set summary_file [open $out_dir/${mode}_${corner}.summary w]
 set endpoints [sta::endpoint_count]
-set setup_wns [expr {min(0.0, [worst_slack -max])}]
 set setup_worst [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set setup_failing [sta::endpoint_violation_count max]
@@ -278,7 +277,7 @@ if {$hold_worst < 0 || ($corner eq "SS" && $setup_worst < 0)} {
   set verdict FAIL
 }
 if {$corner eq "SS"} {
-  set setup_text [format "setup WNS %.1f TNS %.1f (%d failing)" $setup_wns $setup_tns $setup_failing]
+  set setup_text [format "setup worst %.1f TNS %.1f (%d failing)" $setup_worst $setup_tns $setup_failing]
 } else {
   set setup_text "setup not checked"
 }

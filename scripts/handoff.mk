@@ -6,6 +6,17 @@ HANDOFF_MODES := func shift capture mbist
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SESSIONS ?= 4
 
+# Layouts, views, scan maps, sign-off runs and RTL that are handed off
+HANDOFF_CHAIN_LAYOUT := $(CHAIN_ECO)
+HANDOFF_ARRAY_LAYOUT := $(ARRAY_ECO)
+HANDOFF_CHAIN_VIEWS := $(CHAIN_VIEWS)
+HANDOFF_CHAIN_MAP := $(CHAIN_RESULTS)/scan_chains.map
+HANDOFF_ARRAY_MAP := $(ARRAY_RESULTS)/scan_chains.map
+HANDOFF_CHAIN_SIGNOFF := $(BUILD)/signoff/dpd_chain
+HANDOFF_ARRAY_SIGNOFF := $(BUILD)/signoff/dpd_array
+HANDOFF_RTL := rtl
+HANDOFF_GUIDE := handoff/README.rst
+
 # Standard cells and register files of one corner
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -20,12 +31,11 @@ view_name_FF := fast
 
 # Final layouts and what the flow wrote beside them
 # A clean tree builds the layouts with the flow first. Where they exist they are handed off as they are, so that this target never starts a flow stage; make routed rebuilds them.
-HANDOFF_LAYOUTS := $(CHAIN_ECO)/6_final.odb $(CHAIN_FINAL) $(CHAIN_GDS) $(CHAIN_ECO)/6_final.v $(CHAIN_VIEWS)/dpd_chain.lef \
-  $(ARRAY_ECO)/6_final.odb $(ARRAY_FINAL) $(ARRAY_ECO)/6_final.gds $(ARRAY_ECO)/6_final.v
-HANDOFF_INPUTS := $(HANDOFF_LAYOUTS) $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN_VIEWS)/dpd_chain_$(view_name_$(corner)).lib) \
-  $(CHAIN_RESULTS)/scan_chains.map $(ARRAY_RESULTS)/scan_chains.map \
-  $(BUILD)/signoff/dpd_chain/report.json $(BUILD)/signoff/dpd_array/report.json \
-  $(foreach level,dpd_chain dpd_array,$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(level)/parasitics/$(corner).spef))
+HANDOFF_LAYOUTS := $(addprefix $(HANDOFF_CHAIN_LAYOUT)/6_final.,odb def gds v) $(HANDOFF_CHAIN_VIEWS)/dpd_chain.lef \
+  $(addprefix $(HANDOFF_ARRAY_LAYOUT)/6_final.,odb def gds v)
+HANDOFF_INPUTS := $(HANDOFF_LAYOUTS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHAIN_VIEWS)/dpd_chain_$(view_name_$(corner)).lib) \
+  $(HANDOFF_CHAIN_MAP) $(HANDOFF_ARRAY_MAP) $(HANDOFF_CHAIN_SIGNOFF)/report.json $(HANDOFF_ARRAY_SIGNOFF)/report.json \
+  $(foreach run,$(HANDOFF_CHAIN_SIGNOFF) $(HANDOFF_ARRAY_SIGNOFF),$(foreach corner,$(HANDOFF_CORNERS),$(run)/parasitics/$(corner).spef))
 
 # Views of each level
 handoff_level = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
@@ -56,28 +66,28 @@ $(HANDOFF_WORK)/inputs.stamp: $(filter-out $(wildcard $(HANDOFF_LAYOUTS)),$(HAND
 # GDS: the partition's own, and the array's with the partition's layout in it
 $(HANDOFF)/dpd_chain/dpd_chain.gds: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_gds.py
 	@mkdir -p $(@D)
-	$(HANDOFF_TIMED) python3 scripts/handoff_gds.py $(CHAIN_GDS) --top dpd_chain --abstract fakeregfile_64x64 --abstract fakeregfile_128x64 --out $@
+	$(HANDOFF_TIMED) python3 scripts/handoff_gds.py $(HANDOFF_CHAIN_LAYOUT)/6_final.gds --top dpd_chain --abstract fakeregfile_64x64 --abstract fakeregfile_128x64 --out $@
 
 $(HANDOFF)/dpd_array/dpd_array.gds: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_gds.py
 	@mkdir -p $(@D)
-	$(HANDOFF_TIMED) python3 scripts/handoff_gds.py $(ARRAY_ECO)/6_final.gds --top dpd_array --block $(CHAIN_GDS) \
+	$(HANDOFF_TIMED) python3 scripts/handoff_gds.py $(HANDOFF_ARRAY_LAYOUT)/6_final.gds --top dpd_array --block $(HANDOFF_CHAIN_LAYOUT)/6_final.gds \
 	  --abstract fakeregfile_64x64 --abstract fakeregfile_128x64 --out $@
 
 # Netlists: the partition's, and the top's with the partition's module
 $(HANDOFF)/dpd_chain/dpd_chain.v: $(HANDOFF_WORK)/inputs.stamp
 	@mkdir -p $(@D)
-	cp $(CHAIN_ECO)/6_final.v $@
+	cp $(HANDOFF_CHAIN_LAYOUT)/6_final.v $@
 
 $(HANDOFF)/dpd_array/dpd_array.v: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_netlist.py
 	@mkdir -p $(@D)
-	$(HANDOFF_TIMED) python3 scripts/handoff_netlist.py --top $(ARRAY_ECO)/6_final.v --partition $(CHAIN_ECO)/6_final.v --out $@
+	$(HANDOFF_TIMED) python3 scripts/handoff_netlist.py --top $(HANDOFF_ARRAY_LAYOUT)/6_final.v --partition $(HANDOFF_CHAIN_LAYOUT)/6_final.v --out $@
 
 # Parasitics of each level, as the sign-off extracted them from the layout that it signed off
 $(HANDOFF)/dpd_chain/dpd_chain.spef: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_spef.py
-	$(HANDOFF_TIMED) python3 scripts/handoff_spef.py $(BUILD)/signoff/dpd_chain --design dpd_chain --corners $(HANDOFF_CORNERS) --out $@
+	$(HANDOFF_TIMED) python3 scripts/handoff_spef.py $(HANDOFF_CHAIN_SIGNOFF) --design dpd_chain --corners $(HANDOFF_CORNERS) --out $@
 
 $(HANDOFF)/dpd_array/dpd_array.spef: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_spef.py
-	$(HANDOFF_TIMED) python3 scripts/handoff_spef.py $(BUILD)/signoff/dpd_array --design dpd_array --corners $(HANDOFF_CORNERS) --out $@
+	$(HANDOFF_TIMED) python3 scripts/handoff_spef.py $(HANDOFF_ARRAY_SIGNOFF) --design dpd_array --corners $(HANDOFF_CORNERS) --out $@
 
 $(HANDOFF)/dpd_array/dpd_chain.spef: $(HANDOFF)/dpd_chain/dpd_chain.spef
 	cp $< $@
@@ -85,15 +95,15 @@ $(HANDOFF)/dpd_array/dpd_chain.spef: $(HANDOFF)/dpd_chain/dpd_chain.spef
 # Abstract and timing views: the partition's, which the top was built and signed off with, and the array's, one corner a session
 $(HANDOFF)/dpd_chain/dpd_chain.lef: $(HANDOFF_WORK)/inputs.stamp
 	@mkdir -p $(@D)
-	cp $(CHAIN_VIEWS)/dpd_chain.lef $@
+	cp $(HANDOFF_CHAIN_VIEWS)/dpd_chain.lef $@
 
 $(HANDOFF)/dpd_chain/dpd_chain_%.lib: $(HANDOFF_WORK)/inputs.stamp
 	@mkdir -p $(@D)
-	cp $(CHAIN_VIEWS)/dpd_chain_$(view_name_$*).lib $@
+	cp $(HANDOFF_CHAIN_VIEWS)/dpd_chain_$(view_name_$*).lib $@
 
 $(HANDOFF)/dpd_array/dpd_array_%.lib: HANDOFF_ENV = VIEW_DESIGN=dpd_array VIEW_CORNER=$* VIEW_LIBRARY=$(view_name_$*) \
-  VIEW_ODB=$(ARRAY_ECO)/6_final.odb VIEW_SPEF=$(HANDOFF)/dpd_array/dpd_array.spef VIEW_SDC=constraints/dpd_array_func.sdc \
-  VIEW_DIR=$(@D) VIEW_LIBS="$(call corner_libs,$*) $(CHAIN_VIEWS)/dpd_chain_$(view_name_$*).lib" \
+  VIEW_ODB=$(HANDOFF_ARRAY_LAYOUT)/6_final.odb VIEW_SPEF=$(HANDOFF)/dpd_array/dpd_array.spef VIEW_SDC=constraints/dpd_array_func.sdc \
+  VIEW_DIR=$(@D) VIEW_LIBS="$(call corner_libs,$*) $(HANDOFF_CHAIN_VIEWS)/dpd_chain_$(view_name_$*).lib" \
   $(if $(filter SS,$*),VIEW_LEF=$(HANDOFF)/dpd_array/dpd_array.lef)
 $(HANDOFF)/dpd_array/dpd_array_%.lib: $(HANDOFF_WORK)/inputs.stamp $(HANDOFF)/dpd_array/dpd_array.spef scripts/handoff_views.tcl \
   constraints/dpd_array_func.sdc
@@ -131,26 +141,26 @@ endef
 
 $(HANDOFF)/scan_chains.txt: $(HANDOFF_WORK)/scan_edges.txt $(HANDOFF)/dpd_array/dpd_array.v scripts/handoff_chains.py
 	$(HANDOFF_TIMED) python3 scripts/handoff_chains.py --netlist $(HANDOFF)/dpd_array/dpd_array.v --top dpd_array --partition dpd_chain \
-	  --top-map $(ARRAY_RESULTS)/scan_chains.map --partition-map $(CHAIN_RESULTS)/scan_chains.map --edges $< \
+	  --top-map $(HANDOFF_ARRAY_MAP) --partition-map $(HANDOFF_CHAIN_MAP) --edges $< \
 	  --liberty $(call corner_libs,SS) --out $@
 	$(call handoff_committed,$@,handoff/scan_chains.txt)
 
 # TAP instructions from the RTL, checked against the final netlist's TAP registers
-$(HANDOFF)/tap_codes.rst: $(HANDOFF)/dpd_array/dpd_array.v rtl/top/tap_controller.sv rtl/top/bist_controller.sv \
-  rtl/top/dpd_array.sv rtl/chain/dpd_pkg.sv scripts/handoff_tap.py
-	$(HANDOFF_TIMED) python3 scripts/handoff_tap.py --rtl rtl --netlist $< --out $@
+$(HANDOFF)/tap_codes.rst: $(HANDOFF)/dpd_array/dpd_array.v $(HANDOFF_RTL)/top/tap_controller.sv $(HANDOFF_RTL)/top/bist_controller.sv \
+  $(HANDOFF_RTL)/top/dpd_array.sv $(HANDOFF_RTL)/chain/dpd_pkg.sv scripts/handoff_tap.py
+	$(HANDOFF_TIMED) python3 scripts/handoff_tap.py --rtl $(HANDOFF_RTL) --netlist $< --out $@
 	$(call handoff_committed,$@,handoff/tap_codes.rst)
 
 # Sign-off reports of the layouts that are handed off
 $(HANDOFF)/dpd_chain/signoff/summary.txt $(HANDOFF)/dpd_chain/signoff/report.json &: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_signoff.py
-	$(HANDOFF_TIMED) python3 scripts/handoff_signoff.py $(BUILD)/signoff/dpd_chain/report.json --layout $(CHAIN_FINAL) --layout $(CHAIN_GDS) \
+	$(HANDOFF_TIMED) python3 scripts/handoff_signoff.py $(HANDOFF_CHAIN_SIGNOFF)/report.json --layout $(HANDOFF_CHAIN_LAYOUT)/6_final.def --layout $(HANDOFF_CHAIN_LAYOUT)/6_final.gds \
 	  --out $(HANDOFF)/dpd_chain/signoff
 
 $(HANDOFF)/dpd_array/signoff/summary.txt $(HANDOFF)/dpd_array/signoff/report.json &: $(HANDOFF_WORK)/inputs.stamp scripts/handoff_signoff.py
-	$(HANDOFF_TIMED) python3 scripts/handoff_signoff.py $(BUILD)/signoff/dpd_array/report.json --layout $(ARRAY_FINAL) \
-	  --layout $(ARRAY_ECO)/6_final.gds --out $(HANDOFF)/dpd_array/signoff
+	$(HANDOFF_TIMED) python3 scripts/handoff_signoff.py $(HANDOFF_ARRAY_SIGNOFF)/report.json --layout $(HANDOFF_ARRAY_LAYOUT)/6_final.def \
+	  --layout $(HANDOFF_ARRAY_LAYOUT)/6_final.gds --out $(HANDOFF)/dpd_array/signoff
 
-$(HANDOFF)/README.rst: handoff/README.rst
+$(HANDOFF)/README.rst: $(HANDOFF_GUIDE)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -164,7 +174,7 @@ handoff-views:
 # Read-back: the hand-off's netlist, parasitics and constraints against the project's own constraints, and the abstracts' pins
 handoff-check: handoff-views
 	@echo "handoff: read-back of $(HANDOFF)"
-	@$(HANDOFF_LIBS) /usr/bin/time -f 'handoff: read-back took %e s' python3 scripts/handoff_check.py $(HANDOFF) --def dpd_chain=$(CHAIN_FINAL) --def dpd_array=$(ARRAY_FINAL) \
+	@$(HANDOFF_LIBS) /usr/bin/time -f 'handoff: read-back took %e s' python3 scripts/handoff_check.py $(HANDOFF) --def dpd_chain=$(HANDOFF_CHAIN_LAYOUT)/6_final.def --def dpd_array=$(HANDOFF_ARRAY_LAYOUT)/6_final.def \
 	  --sessions $(HANDOFF_SESSIONS) --out $(HANDOFF)/work/readback.txt
 
 handoff: handoff-check

@@ -291,13 +291,16 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--flat", default=None)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--variant", default="eco", help="flow variant of the final layouts of both levels")
+    parser.add_argument("--partition-lef", default=None, help="abstract of the partition, default its views under --build")
     arguments = parser.parse_args()
     build = arguments.build
+    variant = arguments.variant
     flat = arguments.flat or os.path.join(build, "checks", "flat")
     lef_dir = os.path.join(arguments.flow_home, "platforms", "asap7", "lef")
     sizes_paths = [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
     sizes_paths += [os.path.join(lef_dir, "fakeregfile_64x64.lef"), os.path.join(lef_dir, "fakeregfile_128x64.lef"),
-                    os.path.join(build, "dpd_chain", "views", "dpd_chain.lef")]
+                    arguments.partition_lef or os.path.join(build, "dpd_chain", "views", "dpd_chain.lef")]
 
     # Read the cell and block sizes
     try:
@@ -310,8 +313,8 @@ def main():
     # Measure each level
     for level in ("dpd_chain", "dpd_array"):
         results_dir = os.path.join(build, level, "results", "asap7", level)
-        final_def = os.path.join(results_dir, "eco", "6_final.def")
-        final_netlist = os.path.join(results_dir, "eco", "6_final.v")
+        final_def = os.path.join(results_dir, variant, "6_final.def")
+        final_netlist = os.path.join(results_dir, variant, "6_final.v")
         placed_def = os.path.join(results_dir, "base", "3_place.def")
         chain_map = os.path.join(results_dir, "base", "scan_chains.map")
         print("measure: %s from %s" % (level, final_def))
@@ -343,7 +346,7 @@ def main():
             missing(level, "scan chains", str(error))
 
     # Clock arrival of every register, from the flat timing run
-    netlists = [os.path.join(build, level, "results", "asap7", level, "eco", "6_final.v") for level in ("dpd_chain", "dpd_array")]
+    netlists = [os.path.join(build, level, "results", "asap7", level, variant, "6_final.v") for level in ("dpd_chain", "dpd_array")]
     for corner in ("SS", "FF"):
         path = os.path.join(flat, "func_%s.arrival" % corner)
         try:
