@@ -87,16 +87,23 @@ views: $(CHAIN_VIEWS)/dpd_chain.lef
 $(ARRAY_WORK)/dpd_array.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array.toml
 	printf 'include = ["signoff/dpd_array.toml", "%s"]\n' $(ARRAY_WORK)/bumps.toml > $@
 
-# Whole sign-off of release 1.0, one level at a time, partition first, then of the release 1.1 ECO beside release 1.0's own checks; every step runs and any failure fails the target
-signoff: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml
+# Whole sign-off of release 1.0 and of the release 1.1 ECO, one sign-off run at a time, partition first, with the own checks of both releases beside them; every step runs and any failure fails the target
+signoff: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml eco1-layouts $(ECO1)/dpd_array-eco1.toml
 	@rm -f $(BUILD)/signoff.failed
-	signoff run signoff/dpd_chain.toml || touch $(BUILD)/signoff.failed
-	signoff run $(ARRAY_WORK)/dpd_array.toml || touch $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory -k -j2 release-checks eco1-signoff || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory -k -j3 signoff-runs release-checks eco1-checks || touch $(BUILD)/signoff.failed
 	@if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: a level or a check failed"; exit 1; fi
 
+# The ECO's runs use the release bars, since release 1.1 is declared on them
+.PHONY: signoff-runs release-checks
+signoff-runs:
+	@rm -f $(BUILD)/signoff-runs.failed
+	signoff run signoff/dpd_chain.toml || touch $(BUILD)/signoff-runs.failed
+	signoff run $(ARRAY_WORK)/dpd_array.toml || touch $(BUILD)/signoff-runs.failed
+	signoff run signoff/dpd_chain-eco1.toml --release || touch $(BUILD)/signoff-runs.failed
+	signoff run $(ECO1)/dpd_array-eco1.toml --release || touch $(BUILD)/signoff-runs.failed
+	@if [ -f $(BUILD)/signoff-runs.failed ]; then echo "signoff-runs: a level failed"; exit 1; fi
+
 # Own checks of release 1.0
-.PHONY: release-checks
 release-checks:
 	$(MAKE) --no-print-directory -k xcheck chain-check array-check flat-timing measure scan-false-path scan-sim bist-sim
 

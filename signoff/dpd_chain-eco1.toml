@@ -133,3 +133,9 @@ max = 420
 [[goal]]                       # the setup margin of release 1.0
 figure = "setup_slack_ns"
 min = 0.010
+
+# The zeroing taken out of the patched RTL again, which the bench must catch
+[[fault]]
+name = "no_zeroing"
+build = "sh -c 'patch -p1 -d build/eco1/src < eco/eco1/faults/no_zeroing.patch'"
+fails = "bench"

@@ -115,13 +115,6 @@ $(ECO1)/dpd_array-eco1.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array-eco1.tom
 	@mkdir -p $(@D)
 	printf 'include = ["signoff/dpd_array-eco1.toml", "%s"]\n' $(ARRAY_WORK)/bumps.toml > $@
 
-# Whole sign-off of the ECO, partition first, then the project's own checks on the ECO layouts
-.PHONY: eco1-signoff eco1-layouts
+# The layouts of the ECO, both levels
+.PHONY: eco1-layouts
 eco1-layouts: eco1-chain eco1-views eco1-array
-
-eco1-signoff: eco1-layouts $(ECO1)/dpd_array-eco1.toml
-	@rm -f $(ECO1)/signoff.failed
-	signoff run signoff/dpd_chain-eco1.toml || touch $(ECO1)/signoff.failed
-	signoff run $(ECO1)/dpd_array-eco1.toml || touch $(ECO1)/signoff.failed
-	$(MAKE) --no-print-directory -k eco1-checks || touch $(ECO1)/signoff.failed
-	@if [ -f $(ECO1)/signoff.failed ]; then echo "eco1-signoff: a level or a check failed"; exit 1; fi
