@@ -88,7 +88,9 @@ $(ARRAY_WORK)/dpd_array.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array.toml
 	printf 'include = ["signoff/dpd_array.toml", "%s"]\n' $(ARRAY_WORK)/bumps.toml > $@
 
 # Whole sign-off of release 1.0 and of the release 1.1 ECO, one sign-off run at a time, partition first, with the own checks of both releases beside them; every step runs and any failure fails the target
-signoff: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml eco1-layouts $(ECO1)/dpd_array-eco1.toml
+# The placed DEFs are made first, since the own checks of both releases read them side by side
+signoff: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml eco1-layouts $(ECO1)/dpd_array-eco1.toml \
+  $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory -k -j3 signoff-runs release-checks eco1-checks || touch $(BUILD)/signoff.failed
 	@if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: a level or a check failed"; exit 1; fi

@@ -69,7 +69,7 @@ eco1-array-check:
 	python3 scripts/check_floorplan.py dpd_array $(ECO1_ARRAY_LAYOUT)/6_final.def --routed --lef $(ECO1_PARTITION_VIEWS)/dpd_chain.lef
 
 # Level measurements, with the clock arrival of the flat run on the ECO layouts
-eco1-measure:
+eco1-measure: $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
 	python3 scripts/measure_levels.py --build $(BUILD) --flat $(ECO1_CHECKS)/flat --variant $(ECO1_VARIANT) \
 	  --partition-lef $(ECO1_PARTITION_VIEWS)/dpd_chain.lef
 

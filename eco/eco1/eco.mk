@@ -72,6 +72,10 @@ $(ECO1_CHAIN)/6_final.odb: $(ECO1_CHAIN)/eco1_repair_$(lastword $(ECO1_REPAIR_OR
 	cp $(CHAIN_ECO)/6_1_fill.sdc $(ECO1_CHAIN)/6_1_fill.sdc
 	$(ECO1_CHAIN_FLOW) do-6_report do-gds
 
+# Take the final report's DEF and netlist, which leave out the fillers, as release 1.0 does
+$(ECO1_CHAIN)/6_final.def $(ECO1_CHAIN)/6_final.v $(ECO1_CHAIN)/6_final.gds: $(ECO1_CHAIN)/6_final.odb
+	@test -f $@
+
 eco1-chain: $(ECO1_CHAIN)/6_final.def $(ECO1_CHAIN)/6_final.v
 
 # Routed timing of the ECO in every mode, one corner a session
