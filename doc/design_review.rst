@@ -176,17 +176,17 @@ E7    ``test_mode`` high with ``scan_en`` low.    None      None needed. The ben
       The rule does not apply. ``test_mode``                ``test_mode`` is high and starts again at
       does not reach the predistorter, so the               the next core reset.
       word is still zero while valid is low.
-E8    Setup of the new term. In release 1.0 at    Low       Combine ``rst_n`` and the valid bits in     Sign-off timing of the ECO
-      SS the worst path into the output                     one gate on that buffer, and buffer the 32  partition in every mode, and
-      registers has +114.2 ps, the pins                     loads behind it. About +80 ps is then       flat timing
-      +201.7 ps, and ``rst_n`` reaches the valid            expected on the data path, so the +10 ps
-      register with +143.3 ps. Timed on the                 aim is not at risk.
-      synthesized netlists, the patch loses
-      34.6 ps on the data path, and the new path
-      from ``rst_n`` has +98.9 ps. The buffer
-      that takes ``rst_n`` to the valid register
-      also drives ``u_rx_stage.rx_out_valid``,
-      which has +40.0 ps.
+E8    Setup of the new term. In release 1.0 at    Low       As synthesized, the new cones put           Sign-off timing of the ECO
+      SS the worst path into the output                     ``rst_n`` four single-strength gates deep   partition in every mode, and
+      registers has +114.2 ps, the pins +201.7              and missed setup by 161 ps at placement.    flat timing
+      ps, and ``rst_n`` reaches the valid                   The ECO stage sizes and buffers them with
+      register with +143.3 ps. Timed on the                 every cell of the release held. In the
+      synthesized netlists, the patch loses 34.6            flow's extraction the data path then has
+      ps on the data path, and the new path from            +41.8 ps, the path from ``rst_n`` +80.3 ps
+      ``rst_n`` has +98.9 ps. The buffer that               and ``rx_out_valid`` +36.2 ps, and the
+      takes ``rst_n`` to the valid register also            partition's sign-off keeps +17.8 ps on an
+      drives ``u_rx_stage.rx_out_valid``, which             unrelated path.
+      has +40.0 ps.
 E9    Hold on the new paths from the stage-10     None      None needed beyond the hold repair of the   Sign-off timing at SS and FF
       valid bits and ``rst_n``. The matching                ECO stage.
       path into the valid register holds

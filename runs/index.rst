@@ -32,6 +32,8 @@ Both levels, mutant tests      RTL bench          n/a       n/a     n/a      n/a
 Both levels, receive-bus fix   sign-off           30.2 ‡    0       9.8      0         0      2,161       closure.rst
 Release candidate, clean       sign-off, release  30.2 ‡    0       9.8      0         0      2,161       release.rst
 Release 1.0, clean clone       sign-off, release  30.2 ‡    0       9.8      0         0      2,161       release.rst
+Partition, ECO of release 1.1  ECO, sign-off      17.8      0       9.8      0         0      4,409       eco1.rst
+Top, ECO partition views       sign-off           30.2      0       13.5     0         0      2,161       eco1.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 ‡ The top's slack; the partition's is 17.8 ps, and flat timing gives 14.1 ps.

@@ -1,0 +1,175 @@
+Release 1.1 ECO: DAC word at zero while its valid is low
+=========================================================
+
+Release 1.1 changes one rule at the DAC interface: ``m_axis_dac_tdata`` is
+zero in every cycle in which ``m_axis_dac_tvalid`` is low (doc/interface.rst,
+Stream interfaces). The change is made as an ECO on the routed release 1.0
+layouts of commit 4cabf04, so the outline, the pins, the clock tree and the
+top's layout stay those of release 1.0. This record gives the change, how it
+was carried into the partition's layout, what the top needed, and the
+figures before and after.
+
+The change
+----------
+
+The 32 output data registers of the predistorter load zero in every cycle in
+which the output valid register loads zero, core reset included. The RTL
+change is one ``if`` in ``dpd_predistorter.sv`` and lives with the testbench
+and model changes in ``eco/eco1/design.patch``, which make applies to a copy
+of the sources in ``build/eco1/src``. Release 1.0's own sources are not
+edited, so ``make signoff`` still rebuilds release 1.0.
+
+The patched sources are synthesized with release 1.0's script and
+constraints (``build/eco1/dpd_chain/synth.v``, 25,285 cells against 25,273).
+``eco/eco1/cones.py`` then finds the registers whose next state changed. It
+simulates the fan-in of every register in both netlists on 4,096 random
+patterns, with the same values on registers, macros and ports of the same
+name, and compares the results. Exactly the 32 registers
+``u_predistorter.m_axis_dac_tdata[*]`` differ, which is the list that
+``eco/eco1/changed.txt`` expects from the RTL change. A first comparison by
+structure flagged 2,449 registers, because synthesis maps unchanged logic
+differently from run to run, and was dropped.
+
+The new cones hold 145 cells, fed from 47 nets: ``rst_n``, the two stage-10
+valid registers and bits 11 to 32 of the two tap-sum registers.
+
+The ECO stage of the partition
+------------------------------
+
+``make eco1-chain`` runs the stage on the released final database
+(``build/dpd_chain/results/asap7/dpd_chain/eco/6_final.odb``) and writes the
+variant ``eco1`` beside it:
+
+1. ``eco/eco1/cones.tcl`` removes the fillers, creates the new cells and
+   nets, moves the D pins of the 32 registers to them and sweeps the 132 cells
+   of the old cones, which then drive nothing. The registers keep their
+   released instance names, so their chains and positions do not change.
+2. The new cells are placed with every cell of the release locked. As
+   synthesized, the cones put ``rst_n``, which arrives 400 ps after the clock
+   edge, four single-strength gates deep and missed setup by 161 ps at
+   placement. The cones are therefore sized and buffered against the
+   functional constraints with every cell and net of the release held
+   (``set_dont_touch``), which gave +47.3 ps on those ends at placement. The
+   cells that the repair added are placed with the release locked again.
+3. The touched nets lose their wires and are routed again incrementally,
+   the rows are filled and the supplies joined.
+4. ``eco/eco1/repair.tcl`` repairs each mode in a session of its own, in the
+   order func, mbist, shift and capture, so that no mode's port budgets are
+   read from another's constraints (runs/closure.rst, BIST mode in the flow's
+   repair). No mode needed a change: setup was +14.1 ps in the flow's own
+   extraction in every session, as in release 1.0.
+5. The flow's final report and GDS step writes the variant's DEF, netlist,
+   SPEF and GDS, and the views for the top are written one corner a session.
+
+The list of cells added and removed and of the nets routed again is written
+to ``build/eco1/dpd_chain/changes.txt``. The new cells lie between x 25.7 and
+141.3 um and y 32.9 and 50.2 um, around the tap-sum and output registers.
+
+===============================  ======  ==========================================
+Change                           Count   Why
+===============================  ======  ==========================================
+Cells added                      147     145 cells of the new cones, remapped and
+                                         buffered by the sizing step
+Cells removed                    132     the old cones of the 32 registers
+Cells resized (release cells)    0       every release cell was held
+Cells moved                      0       new cells only were placed
+Nets routed again                328     new cone nets, the 32 register inputs,
+                                         the 47 boundary nets and the old cones'
+                                         nets
+===============================  ======  ==========================================
+
+The counts are the sign-off's ``frozen`` figures. The worst path into the
+changed registers in the flow's extraction runs from
+``u_predistorter.sum_i_e10[11]`` through the rounding carry and the zeroing
+gate with +41.8 ps at SS; the path from ``rst_n`` has +80.3 ps.
+
+The top
+-------
+
+The top needed no repair. ``make eco1-array`` copies the released final
+layout of the top (``eco/6_final.*``) into the variant ``eco1``, compares its
+DEF with the release byte for byte, and merges its GDS with the ECO
+partition's. The partition's abstract and its three clock latency files came
+out equal to release 1.0's, so only the Liberty views changed. The top's
+netlist, synthesized again from the patched sources with the partition as a
+black box, is equal to release 1.0's.
+
+The top's sign-off configuration, ``signoff/dpd_array-eco1.toml``, takes the
+ECO partition's views, GDS and sign-off report. Its frozen check first
+started from the released DEF and stopped with "frozen.start is the final
+layout itself", since the DEF is unchanged. It now starts from the released
+netlist and holds the ports, the netlist, the clock tree and the logic, and
+the byte comparison in make holds the rest of the layout. That comparison
+failed, as it must, on a copy of the DEF with one cell's x coordinate
+changed ("differ: byte 300821, line 4720"). Its goals allow no
+added, removed or resized cell, and the setup margin of 10 ps.
+
+What failed on the way
+----------------------
+
+- The layout database escapes the brackets of register names, so the first
+  run found no register ``u_predistorter.sum_i_e10[11]``.
+- The first complete run placed the cones as synthesized, and the routed
+  repair gave up at -151 ps ("setup is too far from its target for new
+  wires to pay"). The sizing step at placement (step 2) replaced it.
+- The sizing step destroys some of the nets that it rebuilds, so the list of
+  nets to route is now kept by name.
+- The top's GDS merge stopped because the flow writes its log into a folder
+  of the variant that did not exist yet.
+
+Figures
+-------
+
+The figures come from the whole sign-off runs of ``signoff/dpd_chain.toml``
+(release 1.0) and ``signoff/dpd_chain-eco1.toml`` (the ECO) in the same build
+folder on 2026-12-24.
+
+===============================  =============  =============
+Partition                        Release 1.0    ECO
+===============================  =============  =============
+Setup slack, SS, every mode      +17.8 ps       +17.8 ps
+Hold slack, SS and FF            +9.8 ps        +9.8 ps
+Placed cells                     29,754         29,769
+Cell area                        4,408.0 um2    4,409.1 um2
+Utilization                      55.81%         55.82%
+Wire length                      164,450 um     164,993 um
+Power, peak workload             62.70 mW       62.71 mW
+Static IR drop                   0.318%         0.318%
+DRC violations                   0              0
+Synthesized cells                25,273         25,285
+Line and branch coverage         99.6%, 99.1%   99.6%, 99.1%
+Mutants caught (all, control)    29/30, 19/20   29/30, 19/20
+===============================  =============  =============
+
+===============================  =============  =============
+Top                              Release 1.0    ECO
+===============================  =============  =============
+Setup slack, SS, every mode      +30.2 ps       +30.2 ps
+Hold slack, SS and FF            +13.5 ps       +13.5 ps
+Placed cells                     15,736         15,736
+Power, peak workload             508.17 mW      508.28 mW
+Static IR drop                   1.171%         1.171%
+DRC violations                   0              0
+Cells of both levels             211,273        211,369
+===============================  =============  =============
+
+The partition's ECO configuration gave SIGNOFF PASS on its first whole run,
+with the frozen check holding ports, pins, pin order, outline, clock tree and
+placement (but for the 132 swept cells) to the release. The top's gave
+SIGNOFF PASS on its second, after the frozen check's start was changed as
+above; the first was stopped once that check had failed. Both were run again
+with ``--record`` and their figures are in ``runs/signoff.csv`` under
+``dpd_chain-eco1`` and ``dpd_array-eco1``. Excerpts::
+
+  SIGNOFF PASS dpd_chain-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  frozen       7 of 7 items passed, 247 s
+          note: placement: frozen.except allows 132 changes
+  SIGNOFF PASS dpd_array-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+  PASS  frozen       4 of 4 items passed, 117 s
+
+The planted fault ``no_zeroing`` (``eco/eco1/faults/no_zeroing.patch``),
+which takes the zeroing out of the patched RTL, is caught by the partition
+bench::
+
+  pass no_zeroing: caught by bench:run/test=workload: ... dac_zero: m_axis_dac_tdata fefbf7eb (-2069,-261)
+  while m_axis_dac_tvalid is low
