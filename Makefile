@@ -88,15 +88,16 @@ $(ARRAY_WORK)/dpd_array.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array.toml
 	printf 'include = ["signoff/dpd_array.toml", "%s"]\n' $(ARRAY_WORK)/bumps.toml > $@
 
 # Whole sign-off of release 1.0 and of the release 1.1 ECO, one sign-off run at a time, partition first, with the own checks of both releases beside them; every step runs and any failure fails the target
+# The own checks of the two releases run one after the other, because side by side their flat timing sessions and a sign-off run exhausted the memory (runs/eco1.rst, Release build).
 # The placed DEFs are made first, since the own checks of both releases read them side by side
 signoff: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml eco1-layouts $(ECO1)/dpd_array-eco1.toml \
   $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
 	@rm -f $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory -k -j3 signoff-runs release-checks eco1-checks || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory -k -j2 signoff-runs own-checks || touch $(BUILD)/signoff.failed
 	@if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: a level or a check failed"; exit 1; fi
 
 # The ECO's runs use the release bars, since release 1.1 is declared on them
-.PHONY: signoff-runs release-checks
+.PHONY: signoff-runs release-checks own-checks
 signoff-runs:
 	@rm -f $(BUILD)/signoff-runs.failed
 	signoff run signoff/dpd_chain.toml || touch $(BUILD)/signoff-runs.failed
@@ -104,6 +105,13 @@ signoff-runs:
 	signoff run signoff/dpd_chain-eco1.toml --release || touch $(BUILD)/signoff-runs.failed
 	signoff run $(ECO1)/dpd_array-eco1.toml --release || touch $(BUILD)/signoff-runs.failed
 	@if [ -f $(BUILD)/signoff-runs.failed ]; then echo "signoff-runs: a level failed"; exit 1; fi
+
+# Own checks of both releases, in turn
+own-checks:
+	@rm -f $(BUILD)/own-checks.failed
+	$(MAKE) --no-print-directory release-checks || touch $(BUILD)/own-checks.failed
+	$(MAKE) --no-print-directory eco1-checks || touch $(BUILD)/own-checks.failed
+	@if [ -f $(BUILD)/own-checks.failed ]; then echo "own-checks: a check failed"; exit 1; fi
 
 # Own checks of release 1.0
 release-checks:
