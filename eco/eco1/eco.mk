@@ -121,4 +121,5 @@ $(ECO1)/dpd_array-eco1.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array-eco1.tom
 
 # The layouts of the ECO, both levels
 .PHONY: eco1-layouts
-eco1-layouts: eco1-chain eco1-views eco1-array
+# The top's patched synthesis is the netlist that its sign-off proves the released layout against
+eco1-layouts: eco1-chain eco1-views eco1-array $(ECO1)/dpd_array/synth.v
