@@ -116,7 +116,7 @@ patched partition was also simulated beside release 1.0 with the same inputs,
 and with the zero term altered on purpose, to see which runs reach each case.
 Every run of both benches checks the word in each cycle in which valid is low,
 so a run named below covers its case. No case fails on the patch itself. E4
-needs a new run, and E6 concerns the ECO stage. The release 1.0 slacks come
+led to a new array run, and E6 concerns the ECO stage. The release 1.0 slacks come
 from the partition's sign-off timing, and the synthesis figures from the two
 synthesized netlists timed at SS with ideal clocks.
 
@@ -147,14 +147,16 @@ E3    Core reset at the array pins. The           None      Every output registe
       From an unknown start the pins stay
       unknown for those five cycles in
       four-state simulation.
-E4    Tables taken over in mid-stream. A carrier  Low       No design change. A new run commits after   ``dpd_chain``
-      change keeps the flag set. The first                  a reset and after BIST with the stream      ``+test=dac_gaps`` (new),
-      commit after a reset or BIST with the                 running, and starts BIST with the pipeline  ``dpd_array``
-      stream running sets it in mid-stream, and             full, comparing every valid word with the   ``+test=every_chain`` for the
-      a BIST start with the pipeline full clears            model.                                      first commit
-      it there. A term that takes the
-      tables-valid bit one stage early passes
-      all nine ``dpd_chain`` runs.
+E4    Tables taken over in mid-stream. A carrier  Low       No design change. The array run             ``dpd_array``
+      change keeps the flag set. The first                  ``dac_gaps`` commits new tables in one      ``+test=dac_gaps`` (new) and
+      commit after a reset or BIST with the                 chain while every chain streams with gaps,  ``+test=every_chain``,
+      stream running sets it in mid-stream, and             then resets the core in mid-stream. The     ``dpd_chain``
+      a BIST start with the pipeline full clears            first commit after a reset with the stream  ``+test=carrier_change``
+      it there. A term that takes the tables-               running is reached only at the array, by
+      valid bit one stage early passed all nine             ``every_chain``. No ``dpd_chain`` run
+      ``dpd_chain`` runs before the zero-word               commits after a reset or BIST with the
+      check was added to them.                              stream running, which stays a gap in the
+                                                            partition bench.
 E5    Samples with the tables not valid, the      None      None needed. A term that uses the sample    ``dpd_chain``
       drain into TEST and a BIST run. Samples               valid bit alone fails these runs.           ``+test=resets``,
       read after a reset or after the accepted                                                          ``+test=bist`` and

@@ -33,6 +33,47 @@ differently from run to run, and was dropped.
 The new cones hold 145 cells, fed from 47 nets: ``rst_n``, the two stage-10
 valid registers and bits 11 to 32 of the two tap-sum registers.
 
+Tests
+-----
+
+Every run of both benches checks, at each rising edge from the first core
+reset sampled with ``test_mode`` low, that ``m_axis_dac_tdata`` is exactly
+zero (X fails too) whenever ``m_axis_dac_tvalid`` is low, and prints the
+number of cycles checked (``dac_zero:``); a run that checks none fails. At
+the array each of the eight lanes is held to its own valid bit, from the
+eighth edge of a core reset at the ``rst_n`` pin, which covers the
+synchronizer, the hub register and the two spine stages. The array has a new
+run, ``dac_gaps``: every chain streams with 5 to 75% gaps, chain 3 commits
+new tables in mid-stream, and the core is reset in mid-stream, followed by
+samples with the tables not valid. The reference model gives zero data in
+every cycle without a valid output, and its self-test has five checks of the
+rule.
+
+=====================  ==========  ============  =======  =====  ========
+Level (patched RTL)    Runs, time  Mutants all   Control  Lines  Branches
+=====================  ==========  ============  =======  =====  ========
+``dpd_chain``          9, 0.50 s   29 of 30      19/20    99.6%  99.1%
+``dpd_array``          10, 6.47 s  30 of 30      20/20    99.6%  98.7%
+=====================  ==========  ============  =======  =====  ========
+
+The two partition survivors are release 1.0's (runs/mutants.rst). The draw
+put no mutant on the new term, so six were made by hand in scratch copies
+(no reset term, no valid term, one cycle late, one cycle early, tables term
+dropped, low half only): the partition bench caught all six and the array
+bench the three that were tried there. With the 1.0 predistorter all nine
+partition runs fail, for example ``dac_zero: m_axis_dac_tdata fefbf7eb
+(-2069,-261) while m_axis_dac_tvalid is low`` in ``workload``, and seven of
+the ten array runs; ``slverr``, ``bist_drain`` and ``test_mode_resets`` pass
+there, because the simulator starts the tables at zero.
+
+Not done or weak: no ``dpd_chain`` run commits after a reset or BIST with the
+stream running (doc/design_review.rst, E4). The patched vector generator
+would write zero data into the 52 gap entries of ``full_scale_out.hex``,
+which the bench never reads, and the patch does not carry that file, so the
+bench reads release 1.0's vectors. That the array check may start at the
+eighth reset edge was not shown to be tight, since data and valid now come
+from the same term.
+
 The ECO stage of the partition
 ------------------------------
 
@@ -173,3 +214,41 @@ bench::
 
   pass no_zeroing: caught by bench:run/test=workload: ... dac_zero: m_axis_dac_tdata fefbf7eb (-2069,-261)
   while m_axis_dac_tvalid is low
+
+Release build
+-------------
+
+A fresh clone of commit 7d81e4b, with an empty ``build/`` and beside the
+working checkout so that the sign-off compared the locked limits, ran
+``make signoff`` from 07:42 UTC on 2026-12-24. It built both releases'
+layouts: the final DEFs of both levels of release 1.0 and of the ECO
+partition are equal byte for byte to those of the working build (the GDS
+files differ only in their time stamps). Both ECO configurations then gave
+SIGNOFF PASS with ``--release``, with the figures of the working build's
+recorded runs to the last digit:
+
+=====================================  ============  ============  ========
+Run in the fresh clone                 Verdict       Setup / hold  Time
+=====================================  ============  ============  ========
+``dpd_chain-eco1``, ``--release``      SIGNOFF PASS  17.8 / 9.8    08:36
+``dpd_array-eco1``, ``--release``      SIGNOFF PASS  30.2 / 13.5   08:54
+=====================================  ============  ============  ========
+
+The build did not pass as a whole. ``make signoff`` then ran the own checks
+of both releases side by side with the sign-off runs, and their eight flat
+timing sessions (about 4 GB each) with the sign-off exhausted the 47 GB of
+the machine. The kernel killed one tile of the routing check of the release
+1.0 partition (``openroad exited with -9``; its other 28 checks passed,
+``goals`` and ``record`` among them), then the release 1.0 top's whole run
+and one flat timing session of the ECO checks. The release 1.0 own checks
+were stopped to free memory. The top's ECO run also found no patched top
+netlist at first, because no rule asked for it, and was started again by
+hand after ``make build/eco1/dpd_array/synth.v``. Commits 7e5440d and f3d1795
+run the two releases' own checks one after the other and build that netlist
+with the ECO layouts.
+
+Release 1.1 is therefore not declared yet: the release build must be made
+again from the current commit. The own checks on the ECO layouts all passed
+in the working build (``make eco1-checks``: reset simulation, floorplan
+checks, flat timing, measurements, false-path proof, chain map, scan and
+BIST simulations).

@@ -10,14 +10,123 @@ path's 256-bit bus passes through every partition from south to north.
 
 ![dpd_array](runs/dpd_array_routed.png)
 
-The figures below come from the whole sign-off runs (with `--record`) at
-commit d0cf1fb, on the layouts that `make routed` built at commit 0361841,
-and from flat timing, the level measurements and the final-netlist
-simulations of the same layouts, all on 2026-12-23 and recorded in
-[runs/](runs/index.rst). The release build of commit 4cabf04, from a fresh
-clone, gave the same figures on 2026-12-24
-([runs/release.rst](runs/release.rst)). Figures that pass through the
-register files rest on their typical-only view and are estimates.
+Release 1.1 holds `m_axis_dac_tdata` at zero in every cycle in which
+`m_axis_dac_tvalid` is low, because the DAC interface takes a word in every
+cycle and has no valid input. It is an ECO on the routed release 1.0
+layouts: the partition's layout takes the changed logic, and the top keeps
+its released netlist, placement and routing and is signed off with the new
+partition views.
+
+The figures of release 1.1 come from the whole sign-off runs of the ECO
+configurations, `signoff/dpd_chain-eco1.toml` and
+`signoff/dpd_array-eco1.toml`, with `--record`, and from the own checks on
+the ECO layouts (`make eco1-checks`), all in the working build on 2026-12-24
+([runs/eco1.rst](runs/eco1.rst)). The benches' figures come from the
+patched benches' runs of `--only design,bench,coverage,mutants`. The ECO
+layouts that a fresh clone of commit 7d81e4b built are equal to these, DEF
+for DEF. Figures that pass through the register files rest on their
+typical-only view and are estimates.
+
+| Target | Limit | `dpd_chain` 1.1 | `dpd_array` 1.1 |
+|---|---|---|---|
+| Core clock, setup at SS in every mode | 813.8 ps, slack >= 10 ps (ECO goal) | +17.8 ps | +30.2 ps (partitions by their views); flat +14.1 ps |
+| Hold at SS and FF in every mode | slack >= 0 | +9.8 ps | +13.5 ps; flat +9.8 ps |
+| DAC word while valid is low | zero in every cycle | checked in all 9 bench runs | checked in all 10 bench runs, all eight lanes |
+| Throughput, testbench workload | 1 sample per cycle | 1.0 | 1.0 per chain |
+| Stream latency | at most 13 cycles | 12 | 12 |
+| Static IR drop at peak power | 0.4% partition, 2.0% top | 0.318% | 1.171% |
+| Die area (frozen outline) | 10,661 / 114,256 um2 | 10,660 um2 | 114,255 um2 |
+| SLVT share | at most 32% | 12.8% | 11.8% |
+| Cells | 56,000 / 28,000 ceiling | 25,285 synthesized, 29,769 placed | 9,176 synthesized |
+| Scan chains, lengths within 2% | 8 / 4, as released | 8 of 564 to 565 flops, map unchanged | 4 of 640 to 642 flops, map unchanged |
+| Final-netlist scan simulation | all 68 chains | shift and capture, with the 32 changed registers | 68 chains shift, receive and top flops capture |
+| Power, peak workload | (no limit) | 62.7 mW | 508.3 mW |
+| Mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | 30 of 30, 20 of 20 |
+| Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 98.7% |
+| Cells added, removed, resized (ECO goal) | at most 185, 140, 40 | 147, 132, 0 | 0, 0, 0 |
+| Cells moved, nets routed again | placement frozen; at most 420 nets | 0, 328 | DEF equal to release 1.0 byte for byte |
+
+The frozen checks hold the partition's ports, pins, pin order, outline,
+clock tree and placement to release 1.0 (the placement but for the 132 cells
+of the old cones), and the top's ports, netlist, clock tree and logic. The
+sign-off refuses a start layout equal to the final one, which the top's is,
+so the top's frozen check starts from the released netlist, and make
+compares the top's DEF with the release byte for byte.
+
+## Status
+
+Release 1.1 is signed off in the working build: both ECO configurations
+give SIGNOFF PASS, the own checks on the ECO layouts pass, and
+[signoff/pending](signoff/pending) is empty. A fresh clone of commit 7d81e4b
+built the same layouts, DEF for DEF, and both ECO configurations gave
+SIGNOFF PASS there with `--release` and the locked limits compared. That
+release build did not pass `make signoff` as a whole, because running the
+own checks of both releases beside the sign-off exhausted the memory and the
+kernel killed release 1.0's top run and a routing tile of its partition run
+([runs/eco1.rst](runs/eco1.rst), Release build). The own checks now run one
+release after the other. **Release 1.1 is not declared yet**: it needs a
+fresh clone of the current commit to pass `make signoff` and
+`make handoff-eco1`.
+
+**Release 1.0** is built from commit 4cabf04. A fresh clone of that commit
+with an empty `build/` passed `make signoff`, the release runs (`--release`)
+of both levels gave SIGNOFF PASS with the locked limits compared, and
+`make handoff` passed ([runs/release.rst](runs/release.rst)). Its RTL,
+testbenches, constraints and flow scripts are unchanged since, so
+`make signoff` still rebuilds it with the figures below. No git tag marks a
+release: each is named by its commit.
+
+Closed:
+- Release 1.1's change as a patch (`eco/eco1/design.patch`) of the RTL, the
+  reference model and both testbenches, which make applies to a copy in
+  `build/eco1/src`. Every bench run of both levels checks the zero word in
+  each cycle without a valid output, and a planted fault that takes the
+  zeroing out is caught by the partition bench.
+- The review of the change case by case
+  ([doc/design_review.rst](doc/design_review.rst), Release 1.1).
+- The partition's ECO stage on the released routed database: the changed
+  registers' new cones, the old cones swept, the new cells sized and placed
+  with the release's cells locked, the touched nets routed again, each mode
+  repaired in a session of its own ([runs/eco1.rst](runs/eco1.rst)).
+- The top's sign-off with the new partition views and GDS, with its netlist,
+  placement and routing as released.
+- The own checks on the ECO layouts (`make eco1-checks`), with the chain map
+  traced from the ECO netlists against `handoff/scan_chains.txt`, and the
+  final-netlist scan run (with a capture check of the 32 changed registers)
+  and BIST run of all 40 macros.
+- Everything closed for release 1.0 ([runs/release.rst](runs/release.rst)).
+
+Open:
+- The release build of release 1.1 from a fresh clone of the current
+  commit, `make signoff` and `make handoff-eco1` in it, and the declaration
+  of release 1.1.
+- No partition bench run commits tables after a reset or BIST with the
+  stream running; only the array's `every_chain` reaches that case
+  ([doc/design_review.rst](doc/design_review.rst), E4).
+- Two partition mutants survive the testbenches, as in release 1.0: the BIST
+  reset of the bin-update issue register (`dpd_bin_update.sv` line 49) and
+  the table-control settle count (`dpd_table_control.sv` line 94)
+  ([runs/mutants.rst](runs/mutants.rst)). The mutant check passes its bars.
+- Release 1.0's flow repairs every mode in one session, in which the BIST
+  mode's constraints count their port budgets from a TAP flip-flop with no
+  clock latency ([runs/closure.rst](runs/closure.rst)). The ECO repairs each
+  mode in a session of its own.
+- The hand-off's Liberty models cover the functional mode only
+  ([runs/handoff.rst](runs/handoff.rst)).
+- The register files have only a typical view and no layout, so their
+  power, drop and pin margins are estimates, and the GDS holds empty cells of
+  their names. The DRC deck ran on the share of windows that the sign-off
+  command draws.
+
+## Release 1.0
+
+The figures of release 1.0 come from the whole sign-off runs (with
+`--record`) at commit d0cf1fb, on the layouts that `make routed` built at
+commit 0361841, and from flat timing, the level measurements and the
+final-netlist simulations of the same layouts, all on 2026-12-23 and
+recorded in [runs/](runs/index.rst). The release build of commit 4cabf04,
+from a fresh clone, gave the same figures on 2026-12-24
+([runs/release.rst](runs/release.rst)).
 
 | Target | Limit | `dpd_chain` | `dpd_array` |
 |---|---|---|---|
@@ -37,96 +146,14 @@ register files rest on their typical-only view and are estimates.
 | Mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | 30 of 30, 20 of 20 |
 | Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 98.7% |
 
-## Status
-
-Both levels are signed off. The whole run of `signoff` gives SIGNOFF PASS
-for `dpd_chain` and then for `dpd_array` in every mode
-([runs/signoff.rst](runs/signoff.rst)), and
-[signoff/pending](signoff/pending) is empty. The project's own checks pass
-as well: flat timing of the whole array in every mode at SS and FF, the 25
-level measurements, the four-state reset simulation, the floorplan checks,
-and the final-netlist scan and BIST simulations.
-
-**Release 1.0** is built from commit 4cabf04 and tagged `v1.0`. A fresh
-clone of that commit with an empty `build/` passed `make signoff`, the release
-runs of the sign-off (`--release`) of both levels gave SIGNOFF PASS with the
-locked limits compared, and `make handoff` passed, its read-back with the
-check of commit 45c9678, which corrects only that check's session names
-([runs/release.rst](runs/release.rst)). Every figure above was reproduced
-there. The commits after 4cabf04 change only that check and the records,
-and add to `make signoff` a proof for the hold false paths to scan inputs in
-the functional and BIST modes, which the sign-off notes may lie inside one
-clock; it passed on the release build's netlists and was not part of that
-build's `make signoff` ([runs/release.rst](runs/release.rst), False paths
-inside one clock).
-
-RTL freeze is declared at commit 88de2e6, the last change to `rtl/`, which
-built the reset synchronizer bypass from a two-cell test multiplexer after
-the top's crossing report. Every run above is on this RTL. A later RTL change
-needs a reason from a report, a review or a failing test, and is recorded in
-[doc/design_review.rst](doc/design_review.rst) or [runs/](runs/index.rst).
-
-Closed:
-- The specification, interface description, design review and integration
-  notes for the chip team ([doc/](doc/)), with the review cases R1 to R9 and
-  S1 to S8, each covered by a testbench run or a named run.
-- The reference model, the testbenches of both levels, mutants and coverage
-  above their bars, and gate-level runs from random starts on both netlists.
-  Three runs were added for mutants that had survived
-  ([runs/mutants.rst](runs/mutants.rst)).
-- Floorplan, power grid, scan, placement, clock trees, routing, ECO and GDS
-  of both levels. The outlines of both levels are frozen in the floorplan
-  step, which stops when a netlist no longer fits them
-  ([runs/outline.rst](runs/outline.rst)).
-- Timing with margin: at least 10 ps of setup slack at each level and in
-  flat timing. The receive bus's hold padding now lies behind the partition
-  pin, which took the top's setup slack from 7.3 to 30.2 ps
-  ([runs/closure.rst](runs/closure.rst)).
-- Flat timing of the whole array in every mode at SS and FF
-  ([runs/flat_timing.rst](runs/flat_timing.rst)), and the project's own
-  measurements of utilization, SLVT share, scan chain lengths and clock
-  arrival ([runs/measurements.rst](runs/measurements.rst)).
-- Final-netlist scan simulation through all 68 chains with a capture check of
-  every receive-bus flip-flop and of every flip-flop on the top's own chains,
-  and final-netlist BIST of all 40 register files in one parallel run
-  ([runs/final_netlist_sims.rst](runs/final_netlist_sims.rst)).
-- The hand-off views of both levels (`make handoff`): GDS, LEF, Liberty,
-  netlist, the sign-off's SPEF, constraints of each mode and corner with
-  every budget a number, the chain map, the TAP codes, the sign-off reports
-  and a manifest, with a read-back that times them against the project's
-  constraints ([runs/handoff.rst](runs/handoff.rst)).
-
-Open:
-- Two partition mutants survive the testbenches: the BIST reset of the
-  bin-update issue register (`dpd_bin_update.sv` line 49), whose effect
-  disappears within the specified minimum reset of 16 cycles, and the
-  table-control settle count (`dpd_table_control.sv` line 94), which changes
-  only a state that the specification allows either way
-  ([runs/mutants.rst](runs/mutants.rst)). The mutant check passes its bars.
-- The flow repairs every mode in one session, in which the BIST mode's
-  constraints, read after the functional ones, count their port budgets from
-  a TAP flip-flop with no clock latency. The top therefore repairs the BIST
-  mode through the functional one, whose constraints equal it but for
-  comments. The ECO's own report still reads the functional mode wrongly in
-  that shared session; the sign-off times each mode alone and passes
-  ([runs/closure.rst](runs/closure.rst)).
-- The hand-off's Liberty models cover the functional mode only, since
-  `write_timing_model` leaves out exceptions with `-through` or `-to`; the
-  test modes are handed off as netlist, SPEF and SDC
-  ([runs/handoff.rst](runs/handoff.rst)).
-- The register files have only a typical view and no layout, so their
-  power, drop and pin margins are estimates, and the GDS holds empty cells of
-  their names. The DRC deck ran on the share of windows that the sign-off
-  command draws (240 of 1,197 at the top, 36 of 120 in a partition).
 
 The measured partition power (62.7 mW on the peak workload) is about three
 times the specification's first estimate, 39.4 mW of it in the register
-files as the sign-off counts them (see doc/specification.rst, Measured
-power). The grids are sized for the measured figure. The loop-delay memory's
+files as the sign-off counts them (doc/specification.rst, Measured power).
+The grids are sized for the measured figure. The loop-delay memory's
 abstract is used with its M4 supply rails cut back to the obstruction
 (`flow/macro_lef.py`), because the kit's abstract puts them 24 nm from the
 signal pins.
-
 
 ## Using the repository
 
@@ -134,23 +161,31 @@ The test command, which CI runs on every landing, is
 
     make test
 
-It runs the testbenches and mutants of both levels, the reference model's
-self-test, the floorplan step on both netlists and on bad copies that it
-must refuse, the partition's flow through placement with its checks, the
-equivalence proof of that netlist, early sign-off of both levels and the
-floorplan check. `make signoff` rebuilds every level from a clean checkout to
-GDS and runs the whole sign-off of the partition and then of the top, then
-the project's own checks: the four-state reset simulation, the floorplan
-checks, flat timing, the level measurements, the proof for the hold false
-paths to scan inputs, and the final-netlist scan and BIST simulations. The
-checks that the sign-off command does not make are the project's own scripts, and each was seen to fail on a bad input.
+It runs the testbenches and mutants of both levels, for release 1.0 and on
+the patched sources of release 1.1, the reference model's self-test, the
+floorplan step on both netlists and on bad copies that it must refuse, the
+partition's flow through placement with its checks, the equivalence proof of
+that netlist, early sign-off of both levels and the floorplan check.
 
-`make handoff`, run after `make signoff`, builds the hand-off views of both
-levels in `build/handoff/`: the GDS, the LEF, Liberty at SS, TT and FF, the
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, then the
+release 1.1 ECO on its layouts (`make eco1-layouts`), and runs the whole
+sign-off of each configuration, one at a time: `dpd_chain`, `dpd_array`,
+then `dpd_chain-eco1` and `dpd_array-eco1` with the release bars
+(`--release`). Beside them it runs the project's own checks on both
+releases: the four-state reset simulation, the floorplan checks, flat timing,
+the level measurements, the proof for the hold false paths to scan inputs,
+and the final-netlist scan and BIST simulations, and for release 1.1 the
+comparison of the chain map with the ECO netlists. The checks that the
+sign-off command does not make are the project's own scripts, and each was
+seen to fail on a bad input.
+
+`make handoff`, run after `make signoff`, builds the hand-off views of
+release 1.0 in `build/handoff/`, and `make handoff-eco1` those of release
+1.1 in `build/handoff-eco1/`: the GDS, the LEF, Liberty at SS, TT and FF, the
 netlist, the sign-off's SPEF, one self-contained SDC for each mode and
 corner with every budget resolved to a number, the map of all 68 scan chains,
 the TAP code table, the sign-off reports and a manifest with the size, sha256
-and commit of every file. It ends with a read-back check that times the
+and commit of every file. Each ends with a read-back check that times the
 hand-off netlist, SPEF and SDC in every mode and corner against the project's
 own constraints (worst slack and each port's slack within 2 ps) and holds the
 LEF pins to the DEF. `handoff/README.rst` describes the views for the chip
@@ -169,6 +204,7 @@ platform. `build/` may be a link to a folder elsewhere.
 | tb/, model/, tests/cases/ | testbenches, the Python reference model and the vectors it generates |
 | constraints/ | SDC of each level and mode |
 | flow/ | floorplan, power grid, scan, clock tree, routing and ECO scripts |
+| eco/eco1/ | release 1.1: the patch of RTL, model and testbenches, the ECO stage's scripts, its make rules and its planted fault |
 | tools/ | everything that names a specific tool |
 | signoff/ | sign-off configuration, locked limits and the open items (`pending`) |
 | doc/ | specification, interface, design review, integration notes |
