@@ -247,6 +247,12 @@ hand after ``make build/eco1/dpd_array/synth.v``. Commits 7e5440d and f3d1795
 run the two releases' own checks one after the other and build that netlist
 with the ECO layouts.
 
+``make handoff-eco1`` then built the 1.1 views in the same clone from 09:58
+to 10:15, with the manifest naming commit 7d81e4b, and its read-back
+passed::
+
+  handoff_check: PASS, 48 sessions within 2.0 ps, abstracts match their layouts
+
 Release 1.1 is therefore not declared yet: the release build must be made
 again from the current commit. The own checks on the ECO layouts all passed
 in the working build (``make eco1-checks``: reset simulation, floorplan

@@ -59,14 +59,14 @@ Release 1.1 is signed off in the working build: both ECO configurations
 give SIGNOFF PASS, the own checks on the ECO layouts pass, and
 [signoff/pending](signoff/pending) is empty. A fresh clone of commit 7d81e4b
 built the same layouts, DEF for DEF, and both ECO configurations gave
-SIGNOFF PASS there with `--release` and the locked limits compared. That
+SIGNOFF PASS there with `--release` and the locked limits compared, and
+`make handoff-eco1` built the 1.1 views there with its read-back passing. That
 release build did not pass `make signoff` as a whole, because running the
 own checks of both releases beside the sign-off exhausted the memory and the
 kernel killed release 1.0's top run and a routing tile of its partition run
 ([runs/eco1.rst](runs/eco1.rst), Release build). The own checks now run one
 release after the other. **Release 1.1 is not declared yet**: it needs a
-fresh clone of the current commit to pass `make signoff` and
-`make handoff-eco1`.
+fresh clone of the current commit to pass `make signoff`.
 
 **Release 1.0** is built from commit 4cabf04. A fresh clone of that commit
 with an empty `build/` passed `make signoff`, the release runs (`--release`)
@@ -98,8 +98,8 @@ Closed:
 
 Open:
 - The release build of release 1.1 from a fresh clone of the current
-  commit, `make signoff` and `make handoff-eco1` in it, and the declaration
-  of release 1.1.
+  commit, with `make signoff` passing whole, and the declaration of release
+  1.1.
 - No partition bench run commits tables after a reset or BIST with the
   stream running; only the array's `every_chain` reaches that case
   ([doc/design_review.rst](doc/design_review.rst), E4).
