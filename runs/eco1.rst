@@ -72,7 +72,20 @@ would write zero data into the 52 gap entries of ``full_scale_out.hex``,
 which the bench never reads, and the patch does not carry that file, so the
 bench reads release 1.0's vectors. That the array check may start at the
 eighth reset edge was not shown to be tight, since data and valid now come
-from the same term.
+from the same term. The four-state reset simulation holds the
+control outputs to known values only, so it does not check that
+``m_axis_dac_tdata`` is known after reset. The chain-map comparison takes
+the scan-shift clock edges from the project's shift constraints on the
+flow's parasitics, not from the hand-off's resolved constraints; it matched
+the committed map on both releases' netlists.
+
+In the final-netlist scan run each partition loads its stage-10 valid bits,
+the sum bits and, at the array, its reset, and the captured word is checked
+exactly: zero where valid, tables valid or reset is low, else the rounded
+and saturated sums. The array's eight partitions cover valid low, tables
+low, reset, data in range and saturated data. On release 1.0's netlists the
+check fails in every partition that must zero (``output word 7fff7fff with
+valid 0 ... expected 00000000``).
 
 The ECO stage of the partition
 ------------------------------
