@@ -231,6 +231,66 @@ bench::
 Release build
 -------------
 
+Release 1.1 is commit c9caeb0. A fresh clone of that commit in
+``/work/rel12``, beside the working checkout so that the sign-off compared
+the locked limits, with ``build/`` linked to an empty folder, ran
+``make signoff`` from 12:12 UTC on 2026-12-24, and then ``make handoff`` and
+``make handoff-eco1`` beside its own checks. Sign-off was version 1.6d.
+
+Layouts. The final DEFs of both levels of release 1.0 and of the ECO
+partition and top are equal byte for byte to those of the working build, and
+the release 1.0 DEFs to those of the release 1.0 build of commit 4cabf04.
+
+Sign-off runs, one after the other (times are when each report was written;
+the ECO runs read ``--release`` bars and compared the lock):
+
+=====================================  ============  ============  ========
+Run in the fresh clone of c9caeb0      Verdict       Setup / hold  Ended
+=====================================  ============  ============  ========
+``dpd_chain`` (release 1.0)            SIGNOFF PASS  17.8 / 9.8    12:35
+``dpd_array`` (release 1.0)            SIGNOFF PASS  30.2 / 13.5   13:10
+``dpd_chain-eco1``, ``--release``      SIGNOFF PASS  17.8 / 9.8    13:22
+``dpd_array-eco1``, ``--release``      SIGNOFF PASS  30.2 / 13.5   13:51
+=====================================  ============  ============  ========
+
+Every figure of the four reports equals its recorded row in
+``runs/signoff.csv`` to the recorded digits, the frozen figures of the
+partition too (147 cells added, 132 removed, 0 resized, 0 moved, 328 nets
+routed again; the top 0, 0, 0).
+
+Own checks. Release 1.0's checks ran from 12:23 to 14:50 beside the sign-off
+runs, and the ECO layouts' checks (``make eco1-checks``) after them, from
+14:50 to 16:26. Every check passed: ``eco1_xcheck``, both floorplan checks,
+``eco1_flat_timing`` (every mode at SS and FF), ``eco1_measure`` (25
+figures, 0 failed), ``eco1_scan_false_path``, ``eco1_chain_map``,
+``eco1_scan_sim`` and ``eco1_bist_sim``, each with its bad inputs caught,
+and the log ends::
+
+  eco1-checks: every check passed
+
+``make signoff`` ended at 16:26 without a failure mark, after 4 h 14 min.
+
+Hand-off. ``make handoff`` (release 1.0 views) and then
+``make handoff-eco1`` (release 1.1 views) ran in the same clone from 14:20 to 14:51,
+beside the own checks. Each manifest names commit c9caeb0 with a clean work
+tree, and both read-backs passed::
+
+  build/handoff:      handoff_check: PASS, 48 sessions within 2.0 ps, abstracts match their layouts
+  build/handoff-eco1: handoff_check: PASS, 48 sessions within 2.0 ps, abstracts match their layouts
+
+Build time. The final-netlist simulations' Verilator builds run under the
+job server of ``make -j2`` in ``make signoff``, under which one compiler
+process was seen at a time. The release 1.0 array scan build took 4,026 s there, against 615 to
+996 s alone (runs/final_netlist_sims.rst). The ECO's three simulation
+binaries (``build/eco1/finalsim``) were therefore built from 14:52 by the
+same rules of ``scripts/final_sims.mk`` in a second ``make`` in the clone,
+with its own jobs (array scan 1,748 s, BIST 1,814 s, partition scan 231 s,
+beside the other runs), and ``make eco1-checks`` found them current and ran
+them. The peak memory use seen, sampled each minute, was 30 GB of 47.
+
+First release build (commit 7d81e4b)
+------------------------------------
+
 A fresh clone of commit 7d81e4b, with an empty ``build/`` and beside the
 working checkout so that the sign-off compared the locked limits, ran
 ``make signoff`` from 07:42 UTC on 2026-12-24. It built both releases'
@@ -266,8 +326,4 @@ passed::
 
   handoff_check: PASS, 48 sessions within 2.0 ps, abstracts match their layouts
 
-Release 1.1 is therefore not declared yet: the release build must be made
-again from the current commit. The own checks on the ECO layouts all passed
-in the working build (``make eco1-checks``: reset simulation, floorplan
-checks, flat timing, measurements, false-path proof, chain map, scan and
-BIST simulations).
+That build was not a release: commit c9caeb0 carries the two fixes.

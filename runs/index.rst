@@ -34,7 +34,8 @@ Release candidate, clean       sign-off, release  30.2 ‡    0       9.8      0
 Release 1.0, clean clone       sign-off, release  30.2 ‡    0       9.8      0         0      2,161       release.rst
 Partition, ECO of release 1.1  ECO, sign-off      17.8      0       9.8      0         0      4,409       eco1.rst
 Top, ECO partition views       sign-off           30.2      0       13.5     0         0      2,161       eco1.rst
-Release 1.1, clean clone       release, ECO only  30.2      0       9.8      0         0      2,161       eco1.rst
+Release 1.1 trial, 7d81e4b     release, ECO only  30.2      0       9.8      0         0      2,161       eco1.rst
+Release 1.1, clean clone       sign-off, release  30.2 ‡    0       9.8      0         0      2,161       eco1.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 ‡ The top's slack; the partition's is 17.8 ps, and flat timing gives 14.1 ps.

@@ -17,15 +17,16 @@ layouts: the partition's layout takes the changed logic, and the top keeps
 its released netlist, placement and routing and is signed off with the new
 partition views.
 
-The figures of release 1.1 come from the whole sign-off runs of the ECO
-configurations, `signoff/dpd_chain-eco1.toml` and
+**Release 1.1 is commit c9caeb0.** Its figures come from the whole sign-off
+runs of the ECO configurations, `signoff/dpd_chain-eco1.toml` and
 `signoff/dpd_array-eco1.toml`, with `--record`, and from the own checks on
-the ECO layouts (`make eco1-checks`), all in the working build on 2026-12-24
-([runs/eco1.rst](runs/eco1.rst)). The benches' figures come from the
-patched benches' runs of `--only design,bench,coverage,mutants`. The ECO
-layouts that a fresh clone of commit 7d81e4b built are equal to these, DEF
-for DEF. Figures that pass through the register files rest on their
-typical-only view and are estimates.
+the ECO layouts (`make eco1-checks`), in the working build on 2026-12-24
+([runs/eco1.rst](runs/eco1.rst)). The release build of commit c9caeb0, a
+fresh clone with an empty `build/`, gave the same layouts DEF for DEF and
+every recorded sign-off figure again (runs/eco1.rst, Release build). The
+benches' figures come from the patched benches' runs of
+`--only design,bench,coverage,mutants`. Figures that pass through the
+register files rest on their typical-only view and are estimates.
 
 | Target | Limit | `dpd_chain` 1.1 | `dpd_array` 1.1 |
 |---|---|---|---|
@@ -55,18 +56,18 @@ compares the top's DEF with the release byte for byte.
 
 ## Status
 
-Release 1.1 is signed off in the working build: both ECO configurations
-give SIGNOFF PASS, the own checks on the ECO layouts pass, and
-[signoff/pending](signoff/pending) is empty. A fresh clone of commit 7d81e4b
-built the same layouts, DEF for DEF, and both ECO configurations gave
-SIGNOFF PASS there with `--release` and the locked limits compared, and
-`make handoff-eco1` built the 1.1 views there with its read-back passing. That
-release build did not pass `make signoff` as a whole, because running the
-own checks of both releases beside the sign-off exhausted the memory and the
-kernel killed release 1.0's top run and a routing tile of its partition run
-([runs/eco1.rst](runs/eco1.rst), Release build). The own checks now run one
-release after the other. **Release 1.1 is not declared yet**: it needs a
-fresh clone of the current commit to pass `make signoff`.
+**Release 1.1 is declared: commit c9caeb0.** A fresh clone of that commit
+with an empty `build/` passed `make signoff` as a whole on 2026-12-24: the
+sign-off runs of both levels of release 1.0 and, with `--release` and the
+locked limits compared, of both ECO configurations gave SIGNOFF PASS, and
+the own checks of both releases passed. `make handoff` and
+`make handoff-eco1` then built the 1.0 and 1.1 views in that clone, each
+manifest naming commit c9caeb0 and each read-back passing
+([runs/eco1.rst](runs/eco1.rst), Release build). The ECO's three
+final-netlist simulation binaries were built in that clone by a second
+`make` of the same rules beside the running `make signoff`, which then found
+them current and ran them. Commits after c9caeb0 change only the records and
+this README. [signoff/pending](signoff/pending) is empty.
 
 **Release 1.0** is built from commit 4cabf04. A fresh clone of that commit
 with an empty `build/` passed `make signoff`, the release runs (`--release`)
@@ -94,12 +95,10 @@ Closed:
   traced from the ECO netlists against `handoff/scan_chains.txt`, and the
   final-netlist scan run (with a capture check of the 32 changed registers)
   and BIST run of all 40 macros.
+- The release build of commit c9caeb0 and the declaration of release 1.1.
 - Everything closed for release 1.0 ([runs/release.rst](runs/release.rst)).
 
 Open:
-- The release build of release 1.1 from a fresh clone of the current
-  commit, with `make signoff` passing whole, and the declaration of release
-  1.1.
 - No partition bench run commits tables after a reset or BIST with the
   stream running; only the array's `every_chain` reaches that case
   ([doc/design_review.rst](doc/design_review.rst), E4).
@@ -113,6 +112,11 @@ Open:
   mode in a session of its own.
 - The hand-off's Liberty models cover the functional mode only
   ([runs/handoff.rst](runs/handoff.rst)).
+- In `make signoff`, the final-netlist simulations' Verilator builds run
+  under the job server of `make -j2` with one compiler process at a time: the
+  release 1.0 array scan build took 67 minutes there, and a whole clean
+  `make signoff` 4 h 14 min with the ECO's simulation builds made
+  beside it (runs/eco1.rst, Release build).
 - The register files have only a typical view and no layout, so their
   power, drop and pin margins are estimates, and the GDS holds empty cells of
   their names. The DRC deck ran on the share of windows that the sign-off
