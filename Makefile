@@ -34,6 +34,7 @@ include scripts/checks.mk
 include scripts/final_sims.mk
 include scripts/handoff.mk
 include eco/eco1/eco.mk
+include eco/r12/r12.mk
 
 # Synthesize before a layout stamp reads the netlist
 $(BUILD)/stamps/dpd_chain.layout: $(BUILD)/dpd_chain/synth.v
