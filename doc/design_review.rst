@@ -194,3 +194,152 @@ E9    Hold on the new paths from the stage-10     None      None needed beyond t
       path into the valid register holds
       +43.0 ps at FF.
 ====  ==========================================  ========  ==========================================  ==============================
+
+Release 1.2
+===========
+
+Release 1.2 stops the clock of every register-file port in the cycles in which
+the port is not accessed. The memory wrapper puts one clock gate on ``rclk``
+and one on ``wclk`` of its macro. Each gate is enabled by the ``ren_in`` or
+``wen_in`` that the macro receives from the BIST multiplexer, and its SE is on
+``scan_en``. The patched wrapper and every unit that drives its ports were
+reviewed against the specification, the interface and the macro models by
+working the cases below through them cycle by cycle.
+
+The macro model acts on a clock edge only when the port's enable is high, so a
+gate that opens in exactly the enabled cycles leaves every result of release
+1.1 unchanged. A case can therefore fail only through a gate enable that
+differs from the port's enable, or through the timing of the gated branches.
+To see which runs reach each case, the partition bench and ``e4_tb`` were run
+on copies of the 1.2 sources with one fault each from
+``eco/r12/review/faults/``. Every fault that shuts a gate in an accessed cycle
+fails at least eight of the nine partition runs. No case fails on the change
+itself. G5 led to a new partition bench, ``eco/r12/review/e4_tb.sv``, and G7
+is left to the port clock check of the 1.2 bench.
+
+====  ========================================  =========  ================================================  ==============================
+Id    Case                                      Verdict    What the RTL and layout do                        Covered by
+====  ========================================  =========  ================================================  ==============================
+G1    First access on each port after an idle   Holds      Each gate is enabled by the port's registered     ``dpd_chain``
+      period: a live-table read after a stream             enable after the BIST multiplexer, the same net   ``+test=workload``,
+      gap, the first LOAD write and read, the              as the macro's ``ren_in`` or ``wen_in``. It is    ``rmw_hazard``,
+      first commit write, the first update in              stable through the low phase before the edge, so  ``full_scale``,
+      ADAPT and the first BIST access.                     the first edge after any idle time passes. A      ``carrier_change``,
+                                                           gate that drops the first access after 16 idle    ``state_rules``, ``bist``,
+                                                           cycles fails every partition run, except          ``resets`` and ``bist_drain``,
+                                                           ``adapt_blocks`` for the write gate, and          and ``e4_tb``
+                                                           ``e4_tb``.
+G2    Read-modify-write with forwarding on a    Holds      The read gate opens for every issued update and   ``dpd_chain``
+      gated shadow. An update writes its bin               the write gate for every add, so the loop and     ``+test=rmw_hazard``, and the
+      on the edge at which the update three                its bypass see the edges of release 1.1. Both     skew printed by
+      cycles later reads it, and the update                rules rest on ``rclk`` and ``wclk`` of one macro  ``r12-review-timing``, which
+      four cycles later reads the new word one             rising together, which no Liberty check times.    every new layout must repeat
+      edge after the write.                                In the layout both gates of a macro take one
+                                                           clock net and each drives its own pin, and the
+                                                           two pins differ by at most 1.6 ps (0.7 ps in
+                                                           release 1.1).
+G3    COMMIT's first and last write to a live   Holds      The sequencer's write enable opens each live      ``dpd_chain``
+      table (bins 0 and 63), and a takeover                table's write gate in the 64 write cycles, and    ``+test=carrier_change`` and
+      over valid tables in mid-stream.                     the live read gate opens for every valid sample.  every run that commits, and
+                                                           A gate that drops the first cycle of each access  ``e4_tb``
+                                                           run fails all nine runs, and one that drops the
+                                                           last fails all but ``bist_drain``. Both fail
+                                                           ``e4_tb``.
+G4    LOAD and read-back through the register   Holds      Every LOAD write and every read-back is one       ``dpd_chain``
+      bus, with the stream stopped and                     isolated access, which is the hardest case for a  ``+test=workload`` and
+      running.                                             gate. A read returns the macro's word two edges   ``state_rules``, and
+                                                           after the gated read, as in release 1.1.          ``e4_tb``, which reads back
+                                                                                                             every entry with the stream
+                                                                                                             running
+G5    E4 of release 1.1: a reset or a BIST run  Holds      After the reset or BIST ``tables_valid`` is       ``e4_tb`` on the 1.2 and the
+      in mid-stream, then LOAD and COMMIT with             clear, the live write gates open for the          1.1 sources, three seeds each
+      the stream running.                                  commit's 64 writes, and the last write sets the
+                                                           flag. The ``resets`` run starts such a commit
+                                                           but resets the core 20 cycles later, so the
+                                                           takeover at its end was reached only at the
+                                                           array. ``e4_tb`` reaches it after a reset in
+                                                           mid-stream, a reset in mid-commit, BIST of every
+                                                           macro and BIST of one live table. It compares
+                                                           every valid output with the committed tables,
+                                                           and fails on a valid output before the commit,
+                                                           on valid falling after the takeover began, and
+                                                           on a nonzero word with valid low. A flag set by
+                                                           the commit's first write passes eight partition
+                                                           runs and fails ``resets`` and ``e4_tb``.
+G6    March C- at speed on both ports through   Holds      While BIST runs, the multiplexer hands the        ``dpd_chain`` ``+test=bist``,
+      the gates.                                           engine's read and write enables to the gates, so  ``bist_drain`` and
+                                                           every March C- access opens its gate at the rate  ``state_rules``, ``dpd_array``
+                                                           of ``clk``. A gate that drops accesses ends BIST  ``+test=tap_bist``, ``e4_tb``,
+                                                           with ``bist_fail`` set.                           and the final-netlist BIST run
+                                                                                                             on the 1.2 layout
+G7    A gate held open, with its enable stuck   Gap,       An open gate changes no result, only the power.   The port clock check among the
+      at 1.                                     medium     With both enables of every wrapper at 1, all      1.2 bench runs, which must be
+                                                           nine partition runs and ``e4_tb`` pass, so only   seen to fail on ``gate_open``.
+                                                           a check of the port clocks against the enables    Not run in this review
+                                                           can catch it.
+G8    Scan shift and capture.                   Holds      In shift, SE opens every gate and each macro      Final-netlist scan run with
+                                                           sees every shift edge, as in release 1.1. In      capture on the 1.2 layout, and
+                                                           capture the gates follow the enables that the     the chain map compared with
+                                                           chains loaded, and the model ignores an edge      it. Not run in this review
+                                                           whose enable is low, so the captured read data
+                                                           equals that of release 1.1. Each new gate drives
+                                                           one macro pin and no flip-flop, so no chain
+                                                           crosses a new branch and no lockup latch is
+                                                           needed. The layout adds the ten gates and no
+                                                           flip-flop.
+G9    Clock-gating checks of the new enables    Holds,     The enable is the net of the macro's own enable   Sign-off timing of
+      at SS and FF.                             estimate   pin, which in the layout runs through the hold    ``dpd_chain-r12`` in every
+                                                           buffers that release 1.1 put in front of the      mode, and
+                                                           macro. The worst new gate has 210.5 ps of setup   ``r12-review-timing``
+                                                           at SS and 102.0 ps of hold at FF, in func and
+                                                           mbist alike.
+G10   Latency of the gated branches against     Holds,     The gate adds 9 to 16 ps at SS and 6 to 12 ps at  Sign-off hold at FF on the 1.2
+      the macros' data paths.                   estimate,  FF to every macro clock pin. This comes off the   layout, and
+                                                low        hold margin into the macro inputs, whose worst    ``r12-review-timing``
+                                                           value at FF falls from 20.1 to 10.2 ps (shadow
+                                                           table of tap 1), the partition's worst hold.
+                                                           Setup from the read data loses about 12 ps of
+                                                           475 ps.
+====  ========================================  =========  ================================================  ==============================
+
+
+The timing figures come from the partition's ECO layout of release 1.2 (the
+``6_final.def`` whose SHA-256 begins with ``66a2edd83859a1f1``) and from the
+final layout of release 1.1, both timed by ``r12-review-timing`` with the
+flow's parasitics at each corner's libraries. They are estimates, because
+the macro models are typical only and the flow's extraction is not the
+sign-off's. The 1.1 layout timed with the sign-off's parasitics gives a worst
+hold into the macro inputs of 18.7 ps at FF, against 20.1 ps below. The mbist
+mode gives the same figures as func. All figures are worst cases in ps over
+the five macros or the ten new gates.
+
+==================================  ==============  ==============  ==============  ==============
+Figure                              1.1 at SS       1.2 at SS       1.1 at FF       1.2 at FF
+==================================  ==============  ==============  ==============  ==============
+Clock arrival at the macro pins     218.0 to 225.8  230.0 to 240.0  115.3 to 121.9  122.0 to 129.9
+``rclk`` to ``wclk`` of one macro   0.7             1.6             0.6             1.6
+Setup into the macro inputs         106.1           114.1           440.1           446.4
+Hold into the macro inputs          98.8            85.5            20.1            10.2
+Setup from the read data            475.5           463.3           510.2           501.4
+Hold from the read data             160.5           166.2           164.2           171.5
+Setup of a new gate's enable                        210.5                           504.5
+Hold of a new gate's enable                         234.5                           102.0
+Partition, setup and hold           14.1, 27.1      14.1, 27.0      176.7, 10.2     176.7, 10.2
+==================================  ==============  ==============  ==============  ==============
+
+You run the review benches with
+``make -f eco/r12/review/review.mk r12-review-tests``. It builds ``e4_tb`` with
+Verilator on ``build/r12/src``, runs three seeds that must pass, and runs it
+on two faulted copies (``write_after_idle`` and ``flag_early``) that it must
+fail with BENCH FAIL. ``r12-review-eco1`` runs the same bench on the release
+1.1 sources, and ``r12-review-faults`` prints the outcome of every partition
+run and of ``e4_tb`` for each fault. ``r12-review-timing`` times a layout
+given as ``REVIEW_ODB`` or ``REVIEW_DEF`` with ``REVIEW_SPEF`` (or
+``REVIEW_SPEF_DIR`` holding ``SS.spef`` and ``FF.spef``), or a netlist given as
+``REVIEW_NETLIST`` with ideal clocks, and it fails when a session does not
+finish. The builds and logs go to ``build/review``.
+
+This review did not run the port clock check, the final-netlist scan and BIST
+runs, the four-state reset simulation or the sign-off timing of the 1.2
+layout. The rows that name them stay open until those runs pass on the 1.2
+layout.

@@ -6,6 +6,13 @@ HANDOFF_MODES := func shift capture mbist
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SESSIONS ?= 4
 
+# Modes with Liberty models: the functional mode always, the test modes where a release ships them
+HANDOFF_LIB_MODES := func
+HANDOFF_TEST_MODELS = $(filter-out func,$(HANDOFF_LIB_MODES))
+ifneq ($(filter-out $(HANDOFF_MODES),$(HANDOFF_LIB_MODES))$(filter-out $(HANDOFF_LIB_MODES),func),)
+$(error HANDOFF_LIB_MODES must hold func and modes of $(HANDOFF_MODES) alone, not "$(HANDOFF_LIB_MODES)")
+endif
+
 # Layouts, views, scan maps, sign-off runs and RTL that are handed off
 HANDOFF_CHAIN_LAYOUT := $(CHAIN_ECO)
 HANDOFF_ARRAY_LAYOUT := $(ARRAY_ECO)
@@ -38,7 +45,9 @@ HANDOFF_INPUTS := $(HANDOFF_LAYOUTS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDO
   $(foreach run,$(HANDOFF_CHAIN_SIGNOFF) $(HANDOFF_ARRAY_SIGNOFF),$(foreach corner,$(HANDOFF_CORNERS),$(run)/parasitics/$(corner).spef))
 
 # Views of each level
+# The functional models keep the names of the first releases, and a test mode's model carries its mode.
 handoff_level = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_TEST_MODELS),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))) \
   $(HANDOFF)/$(1)/signoff/report.json $(HANDOFF)/$(1)/signoff/summary.txt
 HANDOFF_FILES := $(call handoff_level,dpd_chain) $(call handoff_level,dpd_array) $(HANDOFF)/dpd_array/dpd_chain.spef \
@@ -112,6 +121,19 @@ $(HANDOFF)/dpd_array/dpd_array_%.lib: $(HANDOFF_WORK)/inputs.stamp $(HANDOFF)/dp
 $(HANDOFF)/dpd_array/dpd_array.lef: $(HANDOFF)/dpd_array/dpd_array_SS.lib
 	@test -s $@
 
+# Timing models of the test modes, one mode and corner a session, from the hand-off netlist and parasitics of the level
+# The array's are timed flat, with every partition's netlist and parasitics, so that their arcs are those of the read-back's own timing.
+define handoff_model
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: HANDOFF_ENV = $(HANDOFF_LIBS) HANDOFF_DESIGN=$(1) HANDOFF_CORNERS=$(3) HANDOFF_ROLE=model \
+  HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+  HANDOFF_PARTITION_SPEF=$(HANDOFF)/$(1)/dpd_chain.spef HANDOFF_LIBRARY=$(1)_$(2)_$(view_name_$(3)) HANDOFF_OUT=$$@
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: constraints/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
+  $(if $(filter dpd_array,$(1)),$(HANDOFF)/dpd_array/dpd_chain.spef) scripts/handoff_session.tcl
+	$$(call handoff_session,scripts/handoff_session.tcl,$(1)_$(2)_$(3)_model)
+endef
+$(foreach level,dpd_chain dpd_array,$(foreach mode,$(HANDOFF_TEST_MODELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_model,$(level),$(mode),$(corner))))))
+
 # Constraints of each mode and corner, resolved on the hand-off netlist
 HANDOFF_RESOLVE := scripts/handoff_sdc.py scripts/handoff_timer.py scripts/handoff_session.tcl
 
@@ -171,10 +193,13 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 handoff-views:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_SESSIONS) -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF)/MANIFEST.txt
 
-# Read-back: the hand-off's netlist, parasitics and constraints against the project's own constraints, and the abstracts' pins
+# Read-back: the hand-off's netlist, parasitics and constraints against the project's own constraints, the test modes'
+# models against the netlist, and the abstracts' pins
+# The functional models are the views that the top was signed off with, and the partition's were written by the flow from
+# its own parasitics, so they are not held to the sign-off's timing here.
 handoff-check: handoff-views
 	@echo "handoff: read-back of $(HANDOFF)"
 	@$(HANDOFF_LIBS) /usr/bin/time -f 'handoff: read-back took %e s' python3 scripts/handoff_check.py $(HANDOFF) --def dpd_chain=$(HANDOFF_CHAIN_LAYOUT)/6_final.def --def dpd_array=$(HANDOFF_ARRAY_LAYOUT)/6_final.def \
-	  --sessions $(HANDOFF_SESSIONS) --out $(HANDOFF)/work/readback.txt
+	  --sessions $(HANDOFF_SESSIONS)$(if $(HANDOFF_TEST_MODELS), --model $(HANDOFF_TEST_MODELS)) --out $(HANDOFF)/work/readback.txt
 
 handoff: handoff-check

@@ -24,17 +24,37 @@ foreach corner $corners {
   }
 }
 
+# Load a level's timing model, which the wrapper netlist instantiates in place of the level
+set model [expr {[info exists ::env(HANDOFF_MODEL)] ? $::env(HANDOFF_MODEL) : ""}]
+if {$model ne ""} {
+  if {[llength $corners] > 1} {
+    stop "a timing model is timed at its own corner alone"
+  }
+  read_liberty $model
+}
+
 # Link the netlist, in which every cell must have a view
 read_verilog $::env(HANDOFF_NETLIST)
 if {![link_design -no_black_boxes $design]} {
   stop "$design does not link from the libraries alone"
 }
-set partitions [get_cells -quiet -filter "ref_name == dpd_chain" *]
+set partitions {}
+if {$model eq ""} {
+  set partitions [get_cells -quiet -filter "ref_name == dpd_chain" *]
+}
 puts "handoff_session: linked $design with [llength $partitions] partitions"
 
-# Annotate the level's wires and those of every partition
+# Annotate the level's wires and those of every partition, where there are any
 # They are read before the constraints, so that the mean clock arrival counts the wires, and again after them, since a later load is timed wrongly until then.
+# A model in its wrapper has none: its arcs hold the level's wires.
+set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : ""}]
+if {$spef eq "" && $model eq ""} {
+  stop "no parasitics for the netlist"
+}
 proc read_parasitics {} {
+  if {$::spef eq ""} {
+    return
+  }
   puts "handoff_session: reading parasitics"
   read_spef $::env(HANDOFF_SPEF)
   foreach partition $::partitions {
@@ -48,7 +68,20 @@ read_parasitics
 # The project's own constraints get every clock propagated, as in the flow and the sign-off, and the hand-off's are taken as they stand.
 puts "handoff_session: reading constraints"
 set ::clock_tree_built 1
-if {[catch {read_sdc $::env(HANDOFF_SDC)} message]} {
+if {$role eq "model"} {
+  # Take the driving cells out of the constraints of a model, which would count them into every arc
+  set file [open $::env(HANDOFF_SDC)]
+  set constraints [read $file]
+  close $file
+  set dropped [regsub -all -line {^set_driving_cell .*$} $constraints {} constraints]
+  if {$dropped == 0 || [string first set_driving_cell $constraints] >= 0} {
+    stop "cannot take the driving cells out of $::env(HANDOFF_SDC)"
+  }
+  if {[catch {namespace eval :: $constraints} message]} {
+    stop "cannot read $::env(HANDOFF_SDC): $message"
+  }
+  puts "handoff_session: $dropped driving cells left out"
+} elseif {[catch {read_sdc $::env(HANDOFF_SDC)} message]} {
   stop "cannot read $::env(HANDOFF_SDC): $message"
 }
 if {$role ne "handoff"} {
@@ -56,6 +89,16 @@ if {$role ne "handoff"} {
 }
 puts "handoff_session: constraints read"
 read_parasitics
+
+# Write the level's timing model of this mode and corner
+if {$role eq "model"} {
+  if {[llength $corners] > 1} {
+    stop "a timing model is written with one corner loaded"
+  }
+  write_timing_model -library_name $::env(HANDOFF_LIBRARY) $::env(HANDOFF_OUT)
+  puts "handoff_session: wrote [file tail $::env(HANDOFF_OUT)] as library $::env(HANDOFF_LIBRARY)"
+  exit 0
+}
 
 # Write the constraints back, resolved, and time them too where one corner is loaded
 if {$role eq "write"} {

@@ -40,13 +40,13 @@ def run(settings, name, work):
     return status, log, time.time() - started
 
 
-def judge(name, status, log, work, timed=True, allowed=()):
+def judge(name, status, log, work, timed=True, allowed=(), phases=PHASES):
     """The session's result, or None, and the faults in its log: an error anywhere, a warning while reading parasitics or constraints."""
     faults = []
     if status != 0:
         faults.append("exit %s" % status)
     faults += [line.strip() for line in log.splitlines() if re.search(r"\bERROR\b|^Error", line)]
-    for start, end in PHASES:
+    for start, end in phases:
         if start not in log or log.count(start) != log.count(end):
             faults.append("the session never finished '%s'" % start.split(": ")[1])
         for part in re.findall(re.escape(start) + r"\n(.*?)" + re.escape(end), log, re.DOTALL):

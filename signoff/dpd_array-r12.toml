@@ -31,12 +31,12 @@ sdc = ["constraints/dpd_array_mbist.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/r12/src/rtl/mem/fakeregfile_64x64.sv"]
+model = ["build/r12/src/rtl/mem/fakeregfile_64x64.sv", "eco/r12/port_clock_check.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "build/dpd_chain/macros/fakeregfile_128x64.lef"
-model = ["build/r12/src/rtl/mem/fakeregfile_128x64.sv"]
+model = ["build/r12/src/rtl/mem/fakeregfile_128x64.sv", "eco/r12/port_clock_check.sv"]
 
 [[macro]]
 name = "dpd_chain"

@@ -7,10 +7,16 @@ synth = "build/r12/dpd_chain/synth.v"
 def = "build/dpd_chain/results/asap7/dpd_chain/r12/6_final.def"
 gds = "build/dpd_chain/results/asap7/dpd_chain/r12/6_final.gds"
 
-# The ECO starts from the released final layout
+# Release 1.2 starts from the released 1.1 final layout
 [frozen]
 start = "build/dpd_chain/results/asap7/dpd_chain/eco1/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the except list holds the five register files, whose ports move from their clock buffer to the new port clock gates, and the ten gates"
+except = ["gen_tap[0].u_live_memory.gen_table.u_macro", "gen_tap[0].u_live_memory.u_read_clock_gate.u_cell", "gen_tap[0].u_live_memory.u_write_clock_gate.u_cell",
+  "gen_tap[0].u_shadow_memory.gen_table.u_macro", "gen_tap[0].u_shadow_memory.u_read_clock_gate.u_cell", "gen_tap[0].u_shadow_memory.u_write_clock_gate.u_cell",
+  "gen_tap[1].u_live_memory.gen_table.u_macro", "gen_tap[1].u_live_memory.u_read_clock_gate.u_cell", "gen_tap[1].u_live_memory.u_write_clock_gate.u_cell",
+  "gen_tap[1].u_shadow_memory.gen_table.u_macro", "gen_tap[1].u_shadow_memory.u_read_clock_gate.u_cell", "gen_tap[1].u_shadow_memory.u_write_clock_gate.u_cell",
+  "u_delay_memory.gen_delay.u_macro", "u_delay_memory.u_read_clock_gate.u_cell", "u_delay_memory.u_write_clock_gate.u_cell"]
 
 [[mode]]
 name = "func"
@@ -30,12 +36,12 @@ sdc = ["constraints/dpd_chain_mbist.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/r12/src/rtl/mem/fakeregfile_64x64.sv"]
+model = ["build/r12/src/rtl/mem/fakeregfile_64x64.sv", "eco/r12/port_clock_check.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "build/dpd_chain/macros/fakeregfile_128x64.lef"
-model = ["build/r12/src/rtl/mem/fakeregfile_128x64.sv"]
+model = ["build/r12/src/rtl/mem/fakeregfile_128x64.sv", "eco/r12/port_clock_check.sv"]
 
 # Port budgets of the partition: the top's budget plus its own wire and buffers to the pin
 [[timing.port]]
@@ -98,6 +104,23 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the scan stitch puts where a chain crosses clock-gate branches or clocks"
 
+# Bounds on the change: the ten gates, and the nets of their clocks, enables and scan enable with what the router moved beside them
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
 [[goal]]                       # the setup margin of release 1.1
 figure = "setup_slack_ns"
 min = 0.010
@@ -110,4 +133,16 @@ max = 57.0
 [[fault]]
 name = "no_zeroing"
 build = "sh -c 'patch -p1 -d build/r12/src < eco/eco1/faults/no_zeroing.patch'"
+fails = "bench"
+
+# A read port's clock gate held open, which only the port clock check sees
+[[fault]]
+name = "enable_held"
+build = "sh -c 'patch -p1 -d build/r12/src < eco/r12/faults/enable_held.patch'"
+fails = "bench"
+
+# The first live table's write gate held shut through COMMIT, which the bench must catch
+[[fault]]
+name = "commit_gate_shut"
+build = "sh -c 'patch -p1 -d build/r12/src < eco/r12/faults/commit_gate_shut.patch'"
 fails = "bench"

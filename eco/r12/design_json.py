@@ -10,7 +10,6 @@ def main():
     parser = argparse.ArgumentParser(description="Point a level's design description at the release 1.2 copy of its sources")
     parser.add_argument("source", help="designs/NAME.json inside the copy")
     parser.add_argument("--copy", required=True, help="the copy, relative to the project's root")
-    parser.add_argument("--check", action="append", default=[], help="a bench file of release 1.2, relative to the project's root")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -30,16 +29,9 @@ def main():
     design["bench"]["data"] = [moved(name) for name in design["bench"].get("data", [])]
     design["model"] = moved(design["model"])
 
-    # Add the release's own bench checks after the testbench
-    for name in arguments.check:
-        if not Path(name).is_file():
-            raise SystemExit("design_json: the bench check %s does not exist" % name)
-        design["bench"]["files"].append(name)
-
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")
-    print("design_json: %s with %d sources from %s and %d bench checks" % (arguments.out, len(design["files"]), copy,
-                                                                          len(arguments.check)))
+    print("design_json: %s with %d sources from %s" % (arguments.out, len(design["files"]), copy))
 
 
 if __name__ == "__main__":

@@ -2,13 +2,12 @@
 
 R12 := $(BUILD)/r12
 R12_SRC := $(R12)/src
-R12_CHECKS_RTL := eco/r12/port_clock_check.sv
 
 .PHONY: r12-src r12-bench
 
 # Copy of the release 1.1 sources with the 1.2 patch on top, remade when a patch or a source changes
 $(BUILD)/stamps/r12.src: FORCE
-	@$(STAMP) $@ eco/eco1/design.patch eco/r12/design.patch eco/r12/design_json.py $(R12_CHECKS_RTL) $(ECO1_SOURCES)
+	@$(STAMP) $@ eco/eco1/design.patch eco/r12/design.patch eco/r12/design_json.py $(ECO1_SOURCES)
 
 $(R12_SRC)/.patched: $(BUILD)/stamps/r12.src
 	rm -rf $(R12_SRC)
@@ -17,8 +16,7 @@ $(R12_SRC)/.patched: $(BUILD)/stamps/r12.src
 	patch -p1 --quiet --no-backup-if-mismatch -d $(R12_SRC) < eco/eco1/design.patch
 	patch -p1 --quiet --no-backup-if-mismatch -d $(R12_SRC) < eco/r12/design.patch
 	for level in $(LEVELS); do \
-	  python3 eco/r12/design_json.py $(R12_SRC)/designs/$$level.json --copy $(R12_SRC) \
-	    $(foreach file,$(R12_CHECKS_RTL),--check $(file)) --out $(R12)/designs/$$level.json || exit 1; \
+	  python3 eco/r12/design_json.py $(R12_SRC)/designs/$$level.json --copy $(R12_SRC) --out $(R12)/designs/$$level.json || exit 1; \
 	done
 	touch $@
 
@@ -133,3 +131,12 @@ $(R12)/dpd_array-r12.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array-r12.toml
 # The layouts of release 1.2, both levels
 r12-layouts: r12-chain r12-views r12-abstract-check r12-array $(R12)/dpd_array/synth.v $(R12)/dpd_array-r12.toml
 include eco/r12/checks.mk
+
+# Sign-off runs of release 1.2, partition first, the top even when the partition fails, with the release bars
+.PHONY: r12-signoff-runs
+r12-signoff-runs:
+	@rm -f $(BUILD)/$@.failed
+	signoff run signoff/dpd_chain-r12.toml --release || touch $(BUILD)/$@.failed
+	signoff run $(R12)/dpd_array-r12.toml --release || touch $(BUILD)/$@.failed
+	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: a level failed"; exit 1; fi
+include eco/r12/review/review.mk
