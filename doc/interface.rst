@@ -413,3 +413,17 @@ The minimum lengths are given in the specification (Resets).
      - Keep ``tap_tms`` high while ``trst_n`` rises. The TAP then stays in
        Test-Logic-Reset with IDCODE selected, and the next scan reads
        32'h0D9DA001.
+
+Register-file clocks
+====================
+
+The partition's register files are clocked through one clock gate per port
+from release 1.2. A port's clock rises only in a cycle in which the port is
+read or written, by the stream, the commit sequencer, the register bus
+through LOAD or a BIST engine, and in every cycle of scan shift. Nothing at
+the ports changes: the stream latency stays 12 cycles, a sample is taken in
+every cycle, and every register and BIST result is that of release 1.1.
+The gates lower the partition's power from 65.99 mW to 42.83 mW while it
+streams without adapting, and from 62.71 mW to 45.21 mW on the sign-off's
+adapting workload (specification, Power and IR drop). Releases 1.0 and 1.1
+clocked both ports of every register file in every cycle.

@@ -410,241 +410,38 @@ checked at SS, 0.63 V, 100 C, and hold at SS and FF, with an uncertainty of
 The macro models are typical-only, so every margin on a path to or from a
 macro pin is an estimate until a corner model exists.
 
-Floorplan
-=========
-
-Partition outline
------------------
-
-The partition is a 2:1 rectangle, wider than tall, at a utilization of 52%
-that counts the macros and tap cells with the standard cells. Its outline is
-frozen at the numbers below, which the floorplan step writes for every build.
-
-==========================  ==============================================
-Item                        Value
-==========================  ==============================================
-Die                         146.016 x 73.008 um (10,660 um^2)
-Core                        x 1.080 to 144.936 um, y 1.080 to 71.820 um
-Macro halo                  1.08 um on every side
-==========================  ==============================================
-
-The floorplan step stops with an error when the synthesized netlist fills
-the core outside 52% +- 3 points. It counts every standard cell at its size
-after the scan swap, the five register files and the tap cells, and it also
-stops when the netlist holds other register files than the macro row's five.
-A netlist that fails needs a new outline, derived again as below.
-
-The outline was derived from the first synthesis with two taps (see the run
-record *First synthesis*), whose partition has 25,278 cells and 4,514
-flip-flops:
-
-* The standard cells take 3,667.9 um^2, and 3,997.0 um^2 once every
-  flip-flop is counted at the size of its scan equivalent (SDFH or SDFL for
-  DFFHQN and DFFLQN, and an AO22 and an inverter beside each flip-flop with
-  an asynchronous reset).
-* The five register files take 1,217.2 um^2: four 64x64 tables of
-  8.36 x 28.0 um and one 128x64 delay memory of 8.36 x 33.6 um.
-* The core stands 1.08 um in from every edge. Tap cells are estimated at two
-  a row plus one for every 25 um of row.
-* The core area ``(2h - 2 * 1.08) * (h - 2 * 1.08)`` of a die of ``2h`` by
-  ``h`` is set to the cell, macro and tap area over 0.52 and solved for
-  ``h``.
-* The height is taken on a 0.432 um grid, so that the width falls on the
-  placement sites and on the M3 and M5 tracks. Of the seven grid heights
-  nearest the solution, the one whose utilization lies nearest 52% is kept.
-
-This gives a height of 73.008 um and a core of 143.856 x 70.740 um, which
-262 rows of 2,664 sites fill exactly, with 53.5 um^2 of tap cells::
-
-    utilization = (3,997.0 + 1,217.2 + 53.5) / (143.856 * 70.740) = 51.8%
-
-You can repeat the derivation on a netlist with ``flow/derive_outline.py
-chain --netlist NETLIST``. The flow does not run it.
-
-Macro row and bus channel
+Register-file port clocks
 -------------------------
 
-The five macros stand upright in one row along the south edge. The delay
-memory and the two shadow tables are west of a vertical bus channel, near the
-feedback pins and the bin-update engine. The two live tables are east of it,
-near the interpolators and the output. The predistorter and the engine fill
-the northern half from west to east. A macro's signal pins lie on one long
-edge (M4), and every macro is oriented so that this edge faces the logic that
-it serves. The slots are frozen with the outline.
+From release 1.2 each port of every register file has its own clock gate in
+the memory wrapper (``u_read_clock_gate`` and ``u_write_clock_gate``). The
+gate's enable is the port's own enable after the BIST multiplexer
+(``macro_ren`` or ``macro_wen``), so the port's clock rises in exactly the
+cycles in which the port is accessed: a functional read or write, a commit
+sequencer's write, or a BIST engine's access. SE is on ``scan_en``, so the
+ports are clocked in every shift cycle. The macro acts on an edge only when
+the port's enable is high, so the gates change no result of the macro, only
+its clock power. Release 1.0 and 1.1 clocked both ports from ``clk`` in
+every cycle.
 
-==========  ==================  ===========  ==========  ==========
-Slot        Macro               Orientation  x (um)      Pins face
-==========  ==================  ===========  ==========  ==========
-delay       fakeregfile_128x64  R0           16.416      west
-shadow0     fakeregfile_64x64   MY           27.216      east
-shadow1     fakeregfile_64x64   R0           51.840      west
-live0       fakeregfile_64x64   MY           76.464      east
-live1       fakeregfile_64x64   R0           101.088     west
-==========  ==================  ===========  ==========  ==========
+In the layout each gate (``ICGx8DC``, SLVT) is placed at its port's clock pin
+and is fed from the register file's clock buffer of release 1.1. A port's
+clock pin loads the gate with 25 fF, so the strongest and fastest gate of
+the kit is used. The clock buffer now drives two small gate inputs in place
+of two port pins, so the macro's clock arrives only 9 to 16 ps later at SS
+and 6 to 12 ps later at FF than in release 1.1. The worst hold into a macro
+input at FF is then 10.2 ps, and the read data loses about 12 ps of its
+475 ps of setup slack (design review, Release 1.2, G10).
 
-Every macro stands at y = 1.152 um, which puts its M4 pins on the M4 tracks.
-The receive bus crosses in the channel from x = 61.344 to 75.384 um.
-
-The slots follow from the macro widths and three spacings, with every left
-edge rounded up to the 0.432 um grid:
-
-* The delay memory starts a 14.04 um pin gap and a 1.08 um halo in from the
-  core edge (16.2 um, rounded to 16.416 um).
-* Each macro takes its width of 8.36 um and a halo on either side. The two
-  tables of a pair face each other across one 14.04 um pin gap.
-* The channel starts at the shadow tables' east halo and is 14.04 um wide.
-  The receive bus needs 10.6 um of it, for 257 bits on M3 (pitch 0.036 um)
-  and M5 (pitch 0.048 um) at every second track, 24.3 bits per um.
-
-The row then ends 34.41 um short of the east core edge, and it reaches
-y = 35.832 um at the top of the delay memory's halo. The receive bus
-register stage (257 scan flip-flops, about 94 um^2) is kept over the
-channel at mid-height. The receive bus has its pins at the same x on the
-south and north edges, inside the channel. The commit wires cross the
-channel on the horizontal layers (M4 and M6). Three taps would need seven
-macros and a new outline.
-
-Top column and spine
---------------------
-
-The partitions are stacked in one column with ``u_chain0`` at the south, and
-the top's logic lies in a spine to the west of it. The column stands a port
-margin in from the east, south and north die edges, and the rows in that
-margin hold the top's port buffers for the stream outputs and both ends of
-the receive bus. These numbers are frozen, and the floorplan step writes them
-for every build.
-
-==========================  ==============================================
-Item                        Value
-==========================  ==============================================
-Die                         181.440 x 629.712 um (114,255 um^2)
-Core                        x 0 to 181.440 um, y 0 to 629.640 um
-Spine                       30.240 um
-Channel between partitions  5.040 um
-Port margin                 5.184 um
-Partition origin            x = 30.240 um, y = 5.184 + k * 78.048 um for
-                            ``u_chain<k>``, all in R0
-Hub                         y = 312.336 to 317.376 um
-==========================  ==============================================
-
-The floorplan step stops with an error when the partition abstract is not
-146.016 x 73.008 um, when the netlist holds other than eight partitions, or
-when the top's own cells after the scan swap, with their tap cells, fill more
-than 55% of the core outside the column (23,807.7 um^2). The spine is set by
-its wires and not by its cells, so no lower limit applies.
-
-The numbers were derived from the partition abstract and the top's
-synthesized netlist, which has 9,184 cells of 1,620.1 um^2 after the scan
-swap and fills 8.3% of that area:
-
-* The channel is the narrowest of 5 um or more on the M4 pitch of 0.048 um,
-  so that every partition's pins stay on the top's M4 tracks. The port
-  margin is 108 M4 and M5 tracks for the same reason.
-* The column is ``8 * 73.008 + 7 * 5.040 = 619.344`` um high, and the die
-  ``619.344 + 2 * 5.184 = 629.712`` um. The core holds the 2,332 whole rows
-  from the south edge.
-* The spine is sized from its routing demand. The abstract has 131 pins fed
-  from the spine (register request 44, response 34, feedback 33, BIST 16,
-  clock 1, reset 1, test 2). The busiest cross-section, beside the hub,
-  carries the wires of four partitions, 524 in all. On M5 (pitch 0.048 um)
-  and M7 (pitch 0.064 um) at every second track the spine carries 18.2
-  wires per um, so the wires need 28.75 um. The top's own cells would need a strip only
-  5.03 um wide beside the column at 52%.
-* The spine is the routing width plus a 1.08 um halo, rounded up to the
-  0.432 um grid, 30.240 um. The die is ``30.240 + 146.016 + 5.184 =
-  181.440`` um wide.
-
-You can repeat the derivation with ``flow/derive_outline.py array --netlist
-NETLIST --partition-lef LEF``.
-
-The hub is in the spine beside the channel between ``u_chain3`` and
-``u_chain4``, whose height it takes. ``clk`` enters there and reaches the
-eight partition clock pins through a balanced trunk. The trunk balances
-register to register. Each partition clock pin is reached early by that
-partition's own insertion delay, taken from its timing view, so that the
-partition's registers are clocked with the top's (an insertion delay of 150
-to 250 ps is expected at SS). The top's sign-off sees only its own
-registers, so the flat timing run of the whole hierarchy checks this balance.
-
-Routing and power grid
-----------------------
-
-Partitions route signals on M1 to M6 and bring out their supplies on M6
-straps. The top routes to M7 and builds its grid on M7 to M9. VDD and VSS
-each have their own bump array at 50 um pitch, and the VSS array is offset
-from the VDD array by 25 um in x and in y. Each bump is modelled as feed
-points on the M9 straps under its pad, one strap width apart. Over the
-181.440 x 629.712 um die this gives 36 bumps per rail. The partition's M5
-straps are 1.35 um and its M6 straps 1.8 um apart, and the top's M8 and M9
-straps are drawn at their maximum width of 2 um every 6 um, because the
-measured power (see Power and IR drop) is about three times the estimate.
-
-Port timing budgets
-===================
-
-A budget is the delay outside a level, counted from the mean clock arrival at
-that level's registers. The top's trunk balances register to register, so a
-partition's registers are clocked with the top's, and a partition budget is
-the top's budget plus the top's wire and buffer delay to the partition pin.
-The part left inside a level is the period less the uncertainty (25 ps) and
-the budget.
-
-=====================================  =======  ======  ====================================
-Top ports                              Budget   Inside  Reference
-=====================================  =======  ======  ====================================
-``s_axis_tx_*``                        325 ps   464 ps  ``clk``
-``m_axis_dac_*``                       365 ps   424 ps  ``clk``
-``s_axis_obs_*``                       365 ps   424 ps  ``clk``
-``rx_in_*``                            440 ps   349 ps  ``clk``
-``rx_out_*``                           405 ps   384 ps  ``clk``
-``s_axil_*``                           810 ps   793 ps  ``axil_aclk`` at the port
-``tap_*``                              8 ns             ``tck``, TDO launched on the falling edge
-All ports in shift and capture         4 ns             ``clk`` at 100 MHz
-=====================================  =======  ======  ====================================
-
-=====================================  =======  ======  ====================================
-Partition pins                         Budget   Inside  Top's share
-=====================================  =======  ======  ====================================
-``s_axis_tx_*``                        425 ps   364 ps  100 ps across the spine
-``m_axis_dac_*``                       415 ps   374 ps  50 ps to the east edge
-``rx_in_*``, maximum                   480 ps   309 ps  40 ps
-``rx_in_*``, minimum (hold)            -20 ps           Hold padding behind the pin
-``rx_out_*``                           445 ps   344 ps  40 ps
-Spine-fed pins, maximum                400 ps   389 ps  Spine register to the pin
-Spine-fed inputs, minimum (hold)       20 ps            Launched and fixed in the top
-Spine-fed outputs, minimum (hold)      -20 ps           Held by the top
-Scan and test pins, shift and capture  5 ns             1 ns
-=====================================  =======  ======  ====================================
-
-The spine-fed pins are ``rst_n``, ``fb_*``, ``reg_*`` and ``bist_*``.
-Between two partitions the receive bus leaves one through 344 ps and enters
-the next through 309 ps, which leaves 136 ps of the 789 ps for the 5 um
-channel and OCV. The spine-fed pins also have a minimum (hold) budget. A
-spine-fed input must not change earlier than 20 ps after the clock edge, and
-a spine-fed output must be held 20 ps after the edge at the pin (a minimum
-output delay of -20 ps). Hold is then fixed in the top, where the data is
-launched.
-
-Receive bus split
------------------
-
-The receive bus enters ``u_chain0`` from the south edge. The top's part of
-the path is the port's wire and buffer, and the partition's part runs from
-its south pin to the receive-bus register at mid-height. The split was first
-set at 40 ps for the top and 309 ps inside. The layouts showed that hold, not
-setup, decides it. With a minimum budget of 0 the partition padded the path
-only to its own hold margin, so the top's hold repair added two to three
-buffers (about 100 ps at SS) in front of every pin, and the top kept 7 ps of
-setup slack while the partition kept 73 ps.
-
-The minimum budget of ``rx_in_*`` is therefore -20 ps. The bus may change
-20 ps ahead of the mean clock edge, so the partition carries the hold padding
-behind its pin, where the path has room, and the top's share holds only the
-port's wire and buffer. The maximum budget stays at 480 ps, because the
-top's port wire and buffer take 27 ps of its 40 ps share at SS. The same
-reading of the other interfaces left their splits unchanged, since each kept
-at least 70 ps of setup slack at both levels. The slacks that result are
-given in the run record of the timing closure (``runs/closure.rst``).
+===================  ===================================  ===========================
+Port                 Clocked in                           Idle while streaming
+===================  ===================================  ===========================
+Live table, read     every cycle with tables read         no
+Live table, write    COMMIT writes, BIST                  yes
+Shadow table, read   ADAPT, LOAD read-back, COMMIT, BIST  yes
+Shadow table, write  ADAPT, LOAD, BIST                    yes
+Loop-delay memory    its read and write cycles, BIST      in about half of the cycles
+===================  ===================================  ===========================
 
 Power and IR drop
 =================
@@ -749,6 +546,38 @@ in the partition, draw 62.70 mW a partition and 508.17 mW for the array, with
 the same register-file figures (39.39 mW a partition). Their drop is 0.318%
 and 0.304% in the partition and 1.171% and 0.820% at the top. The grids were
 not changed for them.
+
+Release 1.2 power
+-----------------
+
+The kit's view of a register file charges 1.345 pJ on every edge of a port's
+clock whatever its enable, which is 3.3 mW a port at 1228.8 MHz. With the
+port clock gates of release 1.2, a port draws that power only in its access
+cycles. The table gives the partition's power from the sign-off's power
+check (typical corner, with ``macro_mw``) on two workloads: the sign-off's
+own workload, which adapts and commits, and a streaming workload with a
+full-scale sample in every cycle, tables valid and no ADAPT, LOAD or COMMIT
+(``eco/r12/stream_tb.sv``). The register-file figures rest on the
+typical-only view and are estimates.
+
+======================================  ===========  ===========  ===========  ===========
+Part, mW                                1.1 peak     1.2 peak     1.1 stream   1.2 stream
+======================================  ===========  ===========  ===========  ===========
+Ten register-file port clock pins       33.05        15.55        33.05        9.91
+Register files, other pins              0.75         0.75         0.73         0.73
+``macro_mw`` added                      5.60         5.60         5.60         5.60
+Clock tree and gates                    3.15         3.15         3.15         3.11
+Standard cells of the units             20.17        20.17        23.47        23.47
+Partition                               62.71        45.21        65.99        42.83
+======================================  ===========  ===========  ===========  ===========
+
+In operation seven chains stream and one adapts. The array then draws
+7 x 42.83 + 45.21 mW and the top's own cells, against 7 x 65.99 + 62.71 mW
+and the top's cells in release 1.1. The README gives the totals with the
+top's figure of the sign-off run. The bin-update engine keeps 9.96 mW of the
+streaming figure, because its pipeline runs on the reference and feedback in
+every cycle whether or not it adapts. Release 1.2 does not gate it (the
+release 1.2 record gives the reason).
 
 Memory taps and macro count
 ===========================

@@ -59,3 +59,17 @@ dpd_chain-eco1,setup_slack_ns,0.017816
 dpd_chain-eco1,synth_cells,25285
 dpd_chain-eco1,timed_endpoints,39136
 dpd_chain-eco1,wire_length_um,164993
+dpd_chain-r12,bench_tx_latency_cycles,12
+dpd_chain-r12,bench_tx_samples_per_cycle,1
+dpd_chain-r12,cell_area_um2,4416.09
+dpd_chain-r12,core_area_um2,10176.4
+dpd_chain-r12,die_area_um2,10660.3
+dpd_chain-r12,excepted_endpoints,0
+dpd_chain-r12,exceptions,8
+dpd_chain-r12,hold_slack_ns,0.008798
+dpd_chain-r12,period_ns,0.8138
+dpd_chain-r12,power_mw,45.2121
+dpd_chain-r12,setup_slack_ns,0.017816
+dpd_chain-r12,synth_cells,25149
+dpd_chain-r12,timed_endpoints,39176
+dpd_chain-r12,wire_length_um,165190
