@@ -5,57 +5,55 @@ Release 1.2 gates the read and the write clock of every register file in the
 memory wrapper (``macro_rclk`` and ``macro_wclk``, from ``u_read_clock_gate``
 and ``u_write_clock_gate``). The testbench of release 1.1 runs unchanged on
 the 1.2 RTL, with every run of its list. One new check,
-``eco/r12/port_clock_check.sv``, is listed after the testbench in both 1.2
-design descriptions, so it runs in every bench run of the partition and of
-the array.
+``eco/r12/port_clock_check.sv``, is bound to the register-file models, which
+the ``[[macro]]`` entries of both 1.2 configurations list with it. It
+therefore runs in every bench, gate-level and mutant run of the partition
+and of the array, on each port of the five or 40 register files.
 
 The port clock check
 --------------------
 
-In every cycle in which ``scan_en`` is low, each port's clock must rise once
-if the register file's enable pin (``ren_in`` or ``wen_in``) is high at that
-rising edge of ``clk``, and must not rise if it is low. Every access reaches
-the register file through these two pins: the functional read or write, the
-commit sequencer's write and the BIST engine's access. The testbench checks
-that the accesses are right, and this check holds each gate to them. A gate
-held open shows as an edge with the enable low, and a gate held shut as an
-enable with no edge.
+Every access reaches a register file through its enable pins (``ren_in``,
+``wen_in``): the functional read or write, the commit sequencer's write and
+the BIST engine's access. The testbench checks that the accesses are right,
+and this check holds each gate to them. A port's clock must rise in every
+cycle whose rising edge finds the port's enable high, and in no other. The
+model sees no free clock, so the check works from the enable's own edges and
+from the period that every bench run is given (``+period_ns``):
 
-One check instance is bound into each register-file model, so the partition
-has five and the array 40. The mutant check reads the RTL through Yosys and
-flattens it, so the memory wrapper is gone in the mutant runs while the
-register files stay instances with their own pins. A second instance, bound
-into the testbench top, takes the free ``clk`` and ``scan_en`` and triggers
-every check on the falling edge of ``clk``, where the enables are stable. It
-counts the checks at the fourth edge and fails the run unless it finds 5 or
-40. A check that compared no cycle fails the run at its end.
+- a clock edge while the enable is low (the value that the gate latched)
+  fails, which is a gate held open;
+- while the enable is high, more than 1.5 periods without a clock edge
+  fails, which is a gate held shut inside a burst;
+- the enable falling at an instant with no clock edge fails, which is a gate
+  held shut in the last or only cycle of a burst.
 
-===========================================================  =========================================
-Message                                                      Cause
-===========================================================  =========================================
-``rclk rose 1 times in a cycle with ren_in 0``               read gate open without a read
-``wclk rose 0 times in a cycle with wen_in 1``               write gate shut during a write
-``N register files checked, M expected``                     a bind missed some register files
-``no cycle was checked``                                     the free clock did not reach the check
-===========================================================  =========================================
+Edges at time 0 are not judged, since the clock starts from an unknown
+value there. The model has no ``scan_en``, so the check cannot leave scan
+shift aside. No RTL bench run raises ``scan_en``, and the sign-off's
+gate-level runs hold it at 0.
 
-Sign-off verdicts
------------------
+=================================================  ==================================
+Message                                            Cause
+=================================================  ==================================
+``clock edge with the enable low``                 gate open without an access
+``enable high for T with no clock edge``           gate shut inside a burst
+``enable fell at T without a clock edge``          gate shut in a burst's last cycle
+``no +period_ns``                                  the run gave no period
+=================================================  ==================================
 
-The bench check accepts the new file at both levels. The design check
-refuses it, because it counts every ``bind`` of the bench as reaching inside
-the design:
+The first form of the check was bound into the testbench's top and took the
+free ``clk`` and ``scan_en`` from there. The sign-off's design check refuses
+any ``bind`` in a bench file as reaching inside the design
+(``fail bench/inside: 4 places where the bench reaches inside the design``),
+so that form was dropped. Its first trial of the model-bound form took the
+period as exact and counted edges over a burst. The bench clock's period is
+rounded to the picosecond, so 6,431 access cycles gave 6,429 edges at the
+``workload`` run's end, and the check now times the gaps between edges
+instead.
 
-.. code-block:: text
-
-   FAIL  design       13 of 14 items passed
-           fail bench/inside: 4 places where the bench reaches inside the design:
-           eco/r12/port_clock_check.sv:87 bind fakeregfile_64x64, ... :94 bind fakeregfile_128x64,
-           ... :101 bind dpd_chain_tb, ... :107 bind dpd_array_tb
-
-Both 1.2 configurations therefore fail ``design`` for as long as the check is
-bound from the bench. This is open. A check of the gated clocks needs the
-register files' pins, which no port of either level shows.
+With the model-bound check, ``--only design,bench`` passes at both levels
+(14 of 14 design items, 12 of 12 and 14 of 14 bench items).
 
 Planted faults
 --------------
@@ -65,8 +63,11 @@ Each fault is a patch on ``build/r12/src`` in ``eco/r12/faults/``, and
 1.1's ``no_zeroing``. The faults check planted each in a copy of the project
 and passed with 3 of 3 caught. You run it alone with ``signoff run
 signoff/dpd_chain-r12.toml --only faults --out FOLDER``, and the folder must
-be a spare one, because every run empties its folder first. The runs without the check used a scratch copy whose design
-description leaves the check out.
+be a spare one, because every run empties its folder first. The verdicts of
+the table come from the first, bench-bound form of the check, and the runs
+without the check used a scratch copy that leaves the check out. With the
+model-bound form the faults check again caught 3 of 3, alone and in the
+whole sign-off run of ``dpd_chain-r12``.
 
 =====================  ====================================================  ===============================  =====================
 Fault                  Change                                                With the check                   Without the check
@@ -116,11 +117,11 @@ branches of the state entry in ``dpd_table_control.sv`` (193, 204), the
 register-bus hold in ``axil_slave.sv`` (100) and the cleared start mask in
 ``bist_controller.sv`` (55).
 
-In every mutant run the check found its 5 or 40 register files, but in two
-runs that ended before the fourth edge (partition mutant 109, ``reg_ack``
-stuck at 1, and array mutant 28, which hung). Every caught mutant
-failed on a testbench message or a hang, and none on the port clock check or
-a build error. The draw hit no enable of the new gates at either level.
+With the first form of the check, every caught mutant failed on a
+testbench message or a hang, and none on the port clock check or a build
+error. The draw hit no enable of the new gates at either level. The whole
+sign-off run of ``dpd_chain-r12`` with the model-bound check gave the same
+partition figures (29 of 30, 19 of 20).
 
 =================  ======================================================================  ==========================
 Survivor           Place                                                                   Status
@@ -157,7 +158,6 @@ repeats, 8 s to 15 s, is larger than the difference.
 Not checked
 -----------
 
-The check has not run in the gate-level check of the sign-off, on the 1.2
-synthesized or final netlist. No bench run raises ``scan_en``, so the
-exemption for scan shift was exercised only in a scratch bench, which is not
-kept. The faults were planted at the partition only.
+The check has no exemption for scan shift, which no run of the sign-off
+needs. The final-netlist scan simulation uses the plain register-file models
+and does not run it. The faults were planted at the partition only.

@@ -31,6 +31,22 @@ dpd_array-eco1,synth_cells,9176
 dpd_array-eco1,timed_endpoints,35178
 dpd_array-eco1,tx_msps,1228.8
 dpd_array-eco1,wire_length_um,184424
+dpd_array-r12,bench_tx_latency_cycles,12
+dpd_array-r12,bench_tx_samples_per_cycle,1
+dpd_array-r12,cell_area_um2,2160.71
+dpd_array-r12,core_area_um2,114242
+dpd_array-r12,die_area_um2,114255
+dpd_array-r12,excepted_endpoints,1832
+dpd_array-r12,exceptions,28
+dpd_array-r12,hold_slack_ns,0.013485
+dpd_array-r12,max_delays_ns,0.8138
+dpd_array-r12,period_ns,0.8138
+dpd_array-r12,power_mw,368.284
+dpd_array-r12,setup_slack_ns,0.030286
+dpd_array-r12,synth_cells,9176
+dpd_array-r12,timed_endpoints,35178
+dpd_array-r12,tx_msps,1228.8
+dpd_array-r12,wire_length_um,184424
 dpd_chain,bench_tx_latency_cycles,12
 dpd_chain,bench_tx_samples_per_cycle,1
 dpd_chain,cell_area_um2,4408

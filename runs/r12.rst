@@ -1,0 +1,150 @@
+Release 1.2: register-file port clocks gated to their accesses
+==============================================================
+
+Release 1.2 lowers the partition's power without changing its function at
+the ports, its latency, outline, pins or margins. The kit's view of a
+register file charges 1.345 pJ on every edge of ``rclk`` and of ``wclk``,
+whatever ``ren_in`` and ``wen_in`` are, and releases 1.0 and 1.1 clock both
+ports of all five register files from the free-running ``clk``. That is
+33.05 mW of the partition's 62.71 mW. Release 1.2 puts a clock gate on each
+port, open in exactly the cycles in which the port is accessed. It is an ECO
+on the routed release 1.1 partition of commit c9caeb0, and the top keeps its
+released layout. This record gives the breakdown that sized the change, the
+change, the layout route and why, the figures, and what failed on the way.
+
+Where the power goes
+--------------------
+
+The partition's power was split by part with the sign-off's own power check
+on two workloads, the sign-off's workload and a streaming workload (a
+full-scale sample in every cycle, tables valid, no ADAPT, LOAD or COMMIT).
+The method, the streaming testbench and the full tables are in
+`r12_power.rst <r12_power.rst>`_. In short, on release 1.1:
+
+====================================  ========  =========
+Part, mW                              Peak      Streaming
+====================================  ========  =========
+Ten register-file port clock pins     33.05     33.05
+Register files, other pins             0.75      0.73
+``macro_mw`` added                     5.60      5.60
+Clock tree and gates                   3.15      3.15
+Bin-update engine                      7.05      9.96
+Predistorter                           7.39      8.35
+Receive stage                          2.13      2.13
+Other units and wrappers               3.60      3.03
+Partition                             62.71     65.99
+====================================  ========  =========
+
+The streaming figure is the higher one, because the sign-off's workload
+spends part of its run loading and reading back tables with the stream
+stopped. On the stream, eight of the ten port clocks run for nothing: both
+ports of the shadow tables and the live tables' write ports are idle, and the
+loop-delay memory is accessed in half of the cycles. Gating the ports was
+estimated to save 17.5 mW at the peak and 23.1 mW on the stream, enough for
+both goals alone. The next part is the bin-update engine (9.96 mW on the
+stream), whose pipeline runs on the reference and the feedback in every
+cycle. The commit sequencer (0.04 mW) and the register bank (0.27 mW) would
+not pay for a gate.
+
+The change
+----------
+
+``eco/r12/design.patch`` adds two ``clock_gate`` instances to
+``dpd_memory_wrapper.sv``, applied by make over the release 1.1 sources in
+``build/r12/src``. Each gate's enable is the port's enable after the BIST
+multiplexer (``macro_ren``, ``macro_wen``), which already carries the
+functional access, the commit sequencer's write and the BIST engine's access.
+Its SE is on ``scan_en``. The macro acts on an edge only when its port's
+enable is high, so the function is that of release 1.1, which the release
+1.1 testbenches confirm on the 1.2 RTL with every run of their lists.
+Synthesis of the 1.2 sources gives 25,149 cells (release 1.1: 25,285, the
+difference being synthesis noise; the ten gates are there).
+
+The bin-update engine was not gated. Gating it outside ADAPT changes what
+its pipeline holds when a block starts, which needs its own review and
+tests, and moves its 1,705 flip-flops to a new branch of the clock tree,
+which the routed 1.1 tree cannot take as an ECO. That is a new layout of the
+partition and a new chain map, which this release does not make. It is
+listed as open in the README with its figure.
+
+Layout route
+------------
+
+The clock tree needed ten new cells, each driving one pin, and no flip-flop
+moves to a gated branch. So release 1.2 is an ECO on the routed release 1.1
+database (``eco/r12/gates.tcl``), and the outline, pins, pin order,
+placement and the whole tree above the register files stay as released. In
+release 1.1 each register file's two clock pins hang on a
+``clock_macro_buffer_N`` (BUFx16f). The ECO puts a gate between that buffer
+and each pin, places it at the pin with every released cell locked, connects
+SE to the nearest net of the ``scan_en`` buffer tree and ENA to the net of
+the port's enable pin, routes the 28 touched nets again, and repairs each
+mode in a session of its own with the release 1.1 repair script. The
+partition's abstract (LEF) is byte-equal to release 1.1's, so the top keeps
+its netlist, placement and routing and is signed off with the new partition
+views, and its GDS is merged again with the new partition's.
+
+Three attempts came before the one that was kept. Each was judged on the
+flow's routed timing before the first repair session (hold at the worse of
+the slow and fast corners).
+
+=======================================  ===========  ==========  ========================
+Attempt                                  Setup, slow  Hold        Repair
+=======================================  ===========  ==========  ========================
+ICGx1 (synthesized cell) on the buffer   14.1 ps      -68.5 ps    1,803 hold buffers
+ICGx8DC, RVT, in place of the buffer      7.2 ps       4.4 ps     82 hold buffers
+ICGx8DC, RVT, on the buffer              14.1 ps       4.9 ps     359 hold buffers
+ICGx8DC, SLVT, on the buffer (kept)      14.1 ps      10.1 ps     none
+=======================================  ===========  ==========  ========================
+
+A port's clock pin loads its gate with 25 fF. The single-strength gate of the
+synthesized netlist took 190 ps at SS with a 290 ps slew, which moved the
+macros' clock so late that their input hold failed by 69 ps at SS. Feeding
+the strongest gate from the buffer's input instead of its output kept the
+macros' latency, but rerouted a leaf net of the released tree and cost 7 ps of
+setup elsewhere. On the buffer's output the regular-threshold gate left a
+macro input 4.9 ps of hold at FF, under the flow's margin of 5 ps, and the
+repair then buffered hundreds of macro inputs. The low-threshold gate is
+5 ps faster at FF, and no repair was needed. The ten gates move the SLVT
+share by a negligible amount.
+
+Figures
+-------
+
+The figures come from the whole sign-off runs of ``signoff/dpd_chain-r12.toml``
+and ``signoff/dpd_array-r12.toml`` with ``--record`` on 2026-12-24, on the
+layouts of commit 2a01182 and the checks of commit 1aa3fbc.
+
+=========================================  ============  ============  ============
+Figure                                     Goal or bar   1.1           1.2
+=========================================  ============  ============  ============
+Partition setup slack at SS, every mode    >= 10 ps      +17.8 ps      +17.8 ps
+Partition hold slack, SS and FF            >= 0          +9.8 ps       +8.8 ps
+Partition power, sign-off workload         <= 57.0 mW    62.71 mW      45.21 mW
+Partition power, streaming workload        <= 46.2 mW    65.99 mW      42.83 mW
+Cells added, removed, resized              10, 0, 0      n/a           10, 0, 0
+Cells moved, nets routed again             0, 40         n/a           0, 32
+Mutants caught, all and control            85%, 70%      29/30, 19/20  29/30, 19/20
+Line and branch coverage                   90%           99.6%, 99.1%  99.6%, 99.1%
+=========================================  ============  ============  ============
+
+The streaming goal is 70% of release 1.1's 65.99 mW on the same workload and
+method. The worst hold is now at a shadow table's data input at FF, 1 ps
+below release 1.1's worst, since the gates add 6 to 12 ps at FF to the
+macros' clock (design review, Release 1.2, G10).
+
+What failed or went unchecked
+-----------------------------
+
+The first form of the port clock check was bound into the testbench's top and
+the memory wrappers, and the sign-off's design check refused it as a bench
+that reaches inside the design. The check is now bound to the register-file
+models that the ``[[macro]]`` entries of the 1.2 configurations name, and it
+needs no free clock (`r12_bench.rst <r12_bench.rst>`_). It cannot see
+``scan_en``, which no RTL bench run and no gate-level run of the sign-off
+raises.
+
+The first ECO runs in the working build re-ran the release 1.0 and 1.1
+partition stages, since a new checkout gives every source a new date. The
+layouts came out byte-equal to the release build of commit c9caeb0, but the
+1.1 partition's GDS was written again with new structure dates.
