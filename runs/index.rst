@@ -36,6 +36,12 @@ Partition, ECO of release 1.1  ECO, sign-off      17.8      0       9.8      0  
 Top, ECO partition views       sign-off           30.2      0       13.5     0         0      2,161       eco1.rst
 Release 1.1 trial, 7d81e4b     release, ECO only  30.2      0       9.8      0         0      2,161       eco1.rst
 Release 1.1, clean clone       sign-off, release  30.2 ‡    0       9.8      0         0      2,161       eco1.rst
+Partition 1.2, ICGx1 gates     ECO, unrepaired    14.1      0       -68.5    n/a       n/a    n/a         r12.rst
+Partition 1.2, gate as buffer  ECO, unrepaired    7.2       0       4.4      n/a       n/a    n/a         r12.rst
+Partition 1.2, RVT ICGx8DC     ECO, unrepaired    14.1      0       4.9      n/a       n/a    n/a         r12.rst
+Partition 1.2, SLVT ICGx8DC    ECO, sign-off      17.8      0       8.8      0         0      4,416       r12.rst
+Top, 1.2 partition views       sign-off           30.3      0       13.5     0         0      2,161       r12.rst
+Array 1.2, flat timing         flat STA           14.1      0       9.8      n/a       n/a    n/a         r12.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 ‡ The top's slack; the partition's is 17.8 ps, and flat timing gives 14.1 ps.

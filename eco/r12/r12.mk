@@ -140,3 +140,8 @@ r12-signoff-runs:
 	signoff run $(R12)/dpd_array-r12.toml --release || touch $(BUILD)/$@.failed
 	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: a level failed"; exit 1; fi
 include eco/r12/review/review.mk
+
+# Layout picture of the 1.2 partition, committed under runs/
+.PHONY: r12-pictures
+r12-pictures: $(R12_CHAIN)/6_final.def
+	python3 scripts/layout_picture.py $< runs/dpd_chain_r12_routed.png --lef $(CHAIN_MACRO_LEF) --routing --resolution 0.3
