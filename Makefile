@@ -35,6 +35,8 @@ include scripts/final_sims.mk
 include scripts/handoff.mk
 include eco/eco1/eco.mk
 include eco/r12/r12.mk
+include eco/r12/power.mk
+include eco/r12/handoff.mk
 
 # Synthesize before a layout stamp reads the netlist
 $(BUILD)/stamps/dpd_chain.layout: $(BUILD)/dpd_chain/synth.v
@@ -88,35 +90,90 @@ views: $(CHAIN_VIEWS)/dpd_chain.lef
 $(ARRAY_WORK)/dpd_array.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array.toml
 	printf 'include = ["signoff/dpd_array.toml", "%s"]\n' $(ARRAY_WORK)/bumps.toml > $@
 
-# Whole sign-off of release 1.0 and of the release 1.1 ECO, one sign-off run at a time, partition first, with the own checks of both releases beside them; every step runs and any failure fails the target
-# The own checks of the two releases run one after the other, because side by side their flat timing sessions and a sign-off run exhausted the memory (runs/eco1.rst, Release build).
-# The placed DEFs are made first, since the own checks of both releases read them side by side
-signoff: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml eco1-layouts $(ECO1)/dpd_array-eco1.toml \
-  $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
-	@rm -f $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory -k -j2 signoff-runs own-checks || touch $(BUILD)/signoff.failed
-	@if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: a level or a check failed"; exit 1; fi
+# Releases that make signoff builds and signs off, oldest first
+# Each ECO starts from the routed layouts of the release before it.
+RELEASES ?= 1.0 1.1 1.2
 
-# The ECO's runs use the release bars, since release 1.1 is declared on them
-.PHONY: signoff-runs release-checks own-checks
+.PHONY: signoff-runs sim-builds release-checks $(foreach release,$(RELEASES),signoff-$(release) layouts-$(release) \
+  signoff-runs-$(release) sim-builds-$(release) own-checks-$(release))
+
+# Layouts and run configurations of each release
+# The placed DEFs come with every release, since the level measurements of each release read them.
+layouts-1.0: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
+layouts-1.1: eco1-layouts $(ECO1)/dpd_array-eco1.toml $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
+layouts-1.2: r12-layouts $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
+
+# Sign-off runs of each release, partition first, the top even when the partition fails
+# The ECO releases take the release bars, since they are declared on them.
+signoff-runs-1.0:
+	@rm -f $(BUILD)/$@.failed
+	signoff run signoff/dpd_chain.toml || touch $(BUILD)/$@.failed
+	signoff run $(ARRAY_WORK)/dpd_array.toml || touch $(BUILD)/$@.failed
+	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: a level failed"; exit 1; fi
+
+signoff-runs-1.1:
+	@rm -f $(BUILD)/$@.failed
+	signoff run signoff/dpd_chain-eco1.toml --release || touch $(BUILD)/$@.failed
+	signoff run $(ECO1)/dpd_array-eco1.toml --release || touch $(BUILD)/$@.failed
+	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: a level failed"; exit 1; fi
+
+signoff-runs-1.2:
+	$(MAKE) --no-print-directory r12-signoff-runs
+
+# Sign-off runs of every release in turn, since only one whole sign-off may run at a time
 signoff-runs:
-	@rm -f $(BUILD)/signoff-runs.failed
-	signoff run signoff/dpd_chain.toml || touch $(BUILD)/signoff-runs.failed
-	signoff run $(ARRAY_WORK)/dpd_array.toml || touch $(BUILD)/signoff-runs.failed
-	signoff run signoff/dpd_chain-eco1.toml --release || touch $(BUILD)/signoff-runs.failed
-	signoff run $(ECO1)/dpd_array-eco1.toml --release || touch $(BUILD)/signoff-runs.failed
-	@if [ -f $(BUILD)/signoff-runs.failed ]; then echo "signoff-runs: a level failed"; exit 1; fi
+	@rm -f $(BUILD)/$@.failed
+	@$(foreach release,$(RELEASES),$(MAKE) --no-print-directory signoff-runs-$(release) || touch $(BUILD)/$@.failed;)
+	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: a level failed"; exit 1; fi
 
-# Own checks of both releases, in turn
-own-checks:
-	@rm -f $(BUILD)/own-checks.failed
-	$(MAKE) --no-print-directory release-checks || touch $(BUILD)/own-checks.failed
-	$(MAKE) --no-print-directory eco1-checks || touch $(BUILD)/own-checks.failed
-	@if [ -f $(BUILD)/own-checks.failed ]; then echo "own-checks: a check failed"; exit 1; fi
+# Own checks of each release
+own-checks-1.0: release-checks
+own-checks-1.1: eco1-checks
+own-checks-1.2: r12-checks
 
-# Own checks of release 1.0
+# Own checks of release 1.0, one after the other, since the measurements read the flat timing run
+RELEASE_OWN_CHECKS := xcheck chain-check array-check flat-timing measure scan-false-path scan-sim bist-sim
+
 release-checks:
-	$(MAKE) --no-print-directory -k xcheck chain-check array-check flat-timing measure scan-false-path scan-sim bist-sim
+	@rm -f $(BUILD)/$@.failed
+	@$(foreach check,$(RELEASE_OWN_CHECKS),$(MAKE) --no-print-directory $(check) || touch $(BUILD)/$@.failed;)
+	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: a check failed"; exit 1; fi
+	@echo "$@: every check passed"
+
+# Final-netlist simulation binaries, built one after the other ahead of the own checks
+# The own checks then find them current. A release without an entry here builds its binaries in its own checks.
+SIM_BUILDS_1.0 := finalsim-builds
+SIM_BUILDS_1.1 := eco1-sim-builds
+SIM_BUILDS_1.2 := r12-sim-builds
+
+$(foreach release,$(RELEASES),sim-builds-$(release)): sim-builds-%:
+	$(if $(SIM_BUILDS_$*),$(MAKE) --no-print-directory -j1 $(SIM_BUILDS_$*),@echo "$@: left to the own checks")
+
+sim-builds:
+	@rm -f $(BUILD)/$@.failed
+	@$(foreach release,$(RELEASES),$(MAKE) --no-print-directory sim-builds-$(release) || touch $(BUILD)/$@.failed;)
+	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: a build failed"; exit 1; fi
+
+# Job slots of make signoff
+# The sign-off runs hold one slot, in turn, and the simulation builds and own checks share the others. A build also
+# waits for its lock, so beside a sign-off run there are at most one build (9.8 GB) and three flat timing sessions
+# (4.2 GB each), 22.4 GB. A whole run of the top took 21.4 GB, so 3.2 GB of the 47 GB stay free (runs/r12_buildtime.rst).
+SIGNOFF_SLOTS := 5
+
+# Reverse a list
+reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+
+# Build, sign off and check one release, for example make signoff-1.1
+$(foreach release,$(RELEASES),signoff-$(release)): signoff-%: layouts-%
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_SLOTS) signoff-runs-$* sim-builds-$* own-checks-$* \
+	  || { echo "$@: a level or a check failed"; exit 1; }
+
+# Build, sign off and check every release
+# Every step runs, and any failure fails the target. The layouts come first, and the own checks then start newest first.
+signoff: $(foreach release,$(RELEASES),layouts-$(release))
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_SLOTS) signoff-runs sim-builds \
+	  $(foreach release,$(call reverse,$(RELEASES)),own-checks-$(release)) \
+	  || { echo "signoff: a level or a check failed"; exit 1; }
 
 # Run a check of the project's own: a failure that signoff/pending lists stays open, and a listed check that passes must lose its row
 define own_check
@@ -131,7 +188,7 @@ define own_check
 endef
 
 # Continuous integration
-test: bench eco1-bench model floorplan-test eqcheck early
+test: bench eco1-bench r12-bench-ci model floorplan-test eqcheck early
 	$(call own_check,placed_dpd_chain,chain-placed-check)
 	$(call own_check,floorplan_dpd_chain,chain-check)
 	$(call own_check,xcheck_dpd_array,xcheck)

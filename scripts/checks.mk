@@ -14,8 +14,10 @@ FLAT_INPUTS := $(CHAIN_FINAL_DIR)/6_final.v $(CHAIN_FINAL_DIR)/6_final.spef $(AR
 .PHONY: flat-timing measure
 
 # Flat timing of the array, one session for each mode and corner
+# The slow corner's sessions come first, since they take longest.
 FLAT_DIR := $(CHECKS_DIR)/flat
-FLAT_LOGS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log))
+FLAT_LOGS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(FLAT_DIR)/$(mode)_$(corner).log))
+FLAT_THREADS := 4
 
 $(FLAT_DIR)/%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(foreach mode,$(CHECK_MODES),constraints/dpd_array_$(mode).sdc)
 	@mkdir -p $(FLAT_DIR)
@@ -25,14 +27,17 @@ $(FLAT_DIR)/%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(foreach mode,$(CHECK
 	  FLAT_SDC=constraints/dpd_array_$(word 1,$(subst _, ,$*)).sdc \
 	  FLAT_CHAIN_NETLIST=$(CHAIN_FINAL_DIR)/6_final.v FLAT_CHAIN_SPEF=$(CHAIN_FINAL_DIR)/6_final.spef \
 	  FLAT_ARRAY_NETLIST=$(ARRAY_FINAL_DIR)/6_final.v FLAT_ARRAY_SPEF=$(ARRAY_FINAL_DIR)/6_final.spef \
-	  sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.out 2>&1 \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.out 2>&1 \
 	  || { grep '^flat_timing:' $(FLAT_DIR)/$*.out | tail -3; exit 1; }
 	@mv $(FLAT_DIR)/$*.out $@
 	@grep '^flat_timing: $(word 1,$(subst _, ,$*)) ' $@
 
 # Run the sessions side by side, and fail when any of them fails
+# Under the job server of a calling make the sessions take its free slots, so the own checks of all releases share one
+# memory budget. Run alone, the target runs FLAT_SESSIONS at once.
 flat-timing:
-	@$(MAKE) --no-print-directory -k -j$(FLAT_SESSIONS) -f $(firstword $(MAKEFILE_LIST)) $(FLAT_LOGS) \
+	@$(MAKE) --no-print-directory -k $(if $(findstring jobserver,$(MAKEFLAGS)),,-j$(FLAT_SESSIONS)) \
+	  -f $(firstword $(MAKEFILE_LIST)) $(FLAT_LOGS) \
 	  || { echo "flat timing: FAILED"; exit 1; }
 	@echo "flat timing: passed in every mode and corner"
 

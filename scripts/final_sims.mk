@@ -11,22 +11,32 @@ FINALSIM_MEMORY := rtl/mem
 FINALSIM_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_2*.lib*)))
 FINALSIM_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-FINALSIM_VERILATOR := verilator --binary --timing --x-initial unique --x-assign unique -j 4 --build-jobs 4 \
+
+# Compile outside the calling make's job server, with a fixed count of compilers
+# Verilator gives its make no -j under a job server, and in make signoff the C++ then compiled one file at a time.
+# The builds of every release take turns on one lock, since an array build holds 9.8 GB (runs/r12_buildtime.rst).
+FINALSIM_JOBS := 8
+FINALSIM_LOCK := $(BUILD)/finalsim.lock
+FINALSIM_VERILATOR := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+  verilator --binary --timing --x-initial unique --x-assign unique -j $(FINALSIM_JOBS) --build-jobs $(FINALSIM_JOBS) \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-COMBDLY --quiet-exit
 FINALSIM_RUN := +verilator+rand+reset+2 +verilator+seed+7
 FINALSIM_OTHER_START := +verilator+rand+reset+2 +verilator+seed+8
 FINALSIM_PATTERN := +pattern_seed=1
 
-.PHONY: scan-sim bist-sim
+.PHONY: scan-sim bist-sim finalsim-builds
+
+# Build the three binaries ahead of the runs
+finalsim-builds: $(FINALSIM)/scan_chain/Vscan_shift_tb $(FINALSIM)/scan_array/Vscan_shift_tb $(FINALSIM)/bist/Vbist_final_tb
 
 # Cell models from the typical Liberty files
 $(FINALSIM)/cells.v: $(FINALSIM_LIBERTY) $(FINALSIM_LEF)
 	mkdir -p $(FINALSIM)
 	yosys -q -p "$(foreach lib,$(FINALSIM_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp"
 	@# The clock gate's state table is not read from Liberty, so its model is written here
-	for vt in R L SL; do \
-	  printf 'module ICGx1_ASAP7_75t_%s(GCLK, ENA, SE, CLK);\n  output GCLK;\n  input ENA, SE, CLK;\n  reg enable;\n  always @* if (!CLK) enable = ENA | SE;\n  assign GCLK = CLK & enable;\nendmodule\n' $$vt >> $@.tmp; \
-	done
+	for vt in R L SL; do for size in x1 x2 x2p67DC x3 x4 x4DC x5 x5p33DC x6p67DC x8DC; do \
+	  printf 'module ICG%s_ASAP7_75t_%s(GCLK, ENA, SE, CLK);\n  output GCLK;\n  input ENA, SE, CLK;\n  reg enable;\n  always @* if (!CLK) enable = ENA | SE;\n  assign GCLK = CLK & enable;\nendmodule\n' $$size $$vt >> $@.tmp; \
+	done; done
 	@# Netlists written straight from a layout hold fillers, decaps and taps, which have no Liberty, so they get empty modules
 	awk '/^MACRO/ {name = $$2} /CLASS CORE (SPACER|WELLTAP)/ {printf "module %s();\nendmodule\n", name}' $(FINALSIM_LEF) >> $@.tmp
 	mv $@.tmp $@
@@ -42,7 +52,7 @@ scan-sim: scan-sim-chain scan-sim-array
 $(FINALSIM)/scan_chain/Vscan_shift_tb: $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_SCAN_TB)
 	mkdir -p $(@D)
 	@echo "scan-sim: building the partition ($(FINALSIM_CHAIN_NETLIST))"
-	/usr/bin/time -f "scan-sim: partition build %e s, %M kB" \
+	flock $(FINALSIM_LOCK) /usr/bin/time -f "scan-sim: partition build %e s, %M kB" \
 	  $(FINALSIM_VERILATOR) --top-module scan_shift_tb --Mdir $(@D) \
 	  $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_MEMORY)/fakeregfile_64x64.sv $(FINALSIM_MEMORY)/fakeregfile_128x64.sv \
 	  $(FINALSIM_SCAN_TB) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
@@ -57,7 +67,7 @@ $(FINALSIM)/scan_array/Vscan_shift_tb: $(FINALSIM)/cells.v $(FINALSIM)/partition
   $(FINALSIM)/scan_array/top_probes.svh $(FINALSIM_SCAN_TB)
 	mkdir -p $(@D)
 	@echo "scan-sim: building the array ($(FINALSIM_ARRAY_NETLIST) with eight partitions)"
-	/usr/bin/time -f "scan-sim: array build %e s, %M kB" \
+	flock $(FINALSIM_LOCK) /usr/bin/time -f "scan-sim: array build %e s, %M kB" \
 	  $(FINALSIM_VERILATOR) --top-module scan_shift_tb --Mdir $(@D) -DARRAY_LEVEL +incdir+$(@D) $(FINALSIM)/partitions.vlt \
 	  $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) \
 	  $(FINALSIM_MEMORY)/fakeregfile_64x64.sv $(FINALSIM_MEMORY)/fakeregfile_128x64.sv $(FINALSIM_SCAN_TB) > $(@D)/build.log 2>&1 \
@@ -141,7 +151,7 @@ $(FINALSIM)/bist/fakeregfile_64x64.sv: $(FINALSIM_MEMORY)/fakeregfile_64x64.sv
 $(FINALSIM)/bist/Vbist_final_tb: $(FINALSIM)/cells.v $(FINALSIM)/partitions.vlt $(FINALSIM)/bist/fakeregfile_64x64.sv \
   $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) $(FINALSIM_BIST_TB)
 	@echo "bist-sim: building the array with the register-file models"
-	/usr/bin/time -f "bist-sim: build %e s, %M kB" \
+	flock $(FINALSIM_LOCK) /usr/bin/time -f "bist-sim: build %e s, %M kB" \
 	  $(FINALSIM_VERILATOR) --top-module bist_final_tb --Mdir $(@D) $(FINALSIM)/partitions.vlt \
 	  $(FINALSIM_BIST_TB) $(FINALSIM)/cells.v $(FINALSIM_CHAIN_NETLIST) $(FINALSIM_ARRAY_NETLIST) \
 	  $(FINALSIM)/bist/fakeregfile_64x64.sv $(FINALSIM_MEMORY)/fakeregfile_128x64.sv > $(@D)/build.log 2>&1 \

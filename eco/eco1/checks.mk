@@ -61,6 +61,11 @@ eco1-check-scan_sim:
 eco1-check-bist_sim:
 	$(call own_check,eco1_bist_sim,-f scripts/final_sims.mk bist-sim $(ECO1_SIM_VARIABLES))
 
+# Simulation binaries of the ECO layouts, built ahead of the checks
+.PHONY: eco1-sim-builds
+eco1-sim-builds: $(ECO1_SRC)/.patched
+	$(MAKE) --no-print-directory -f scripts/final_sims.mk finalsim-builds $(ECO1_SIM_VARIABLES)
+
 # Floorplan of the routed levels, the top with the ECO partition's abstract
 eco1-chain-check:
 	python3 scripts/check_floorplan.py dpd_chain $(ECO1_CHAIN_LAYOUT)/6_final.def --routed

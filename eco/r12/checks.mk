@@ -61,6 +61,11 @@ r12-check-scan_sim:
 r12-check-bist_sim:
 	$(call own_check,r12_bist_sim,-f scripts/final_sims.mk bist-sim $(R12_SIM_VARIABLES))
 
+# Simulation binaries of the 1.2 layouts, built ahead of the checks
+.PHONY: r12-sim-builds
+r12-sim-builds: $(R12_SRC)/.patched
+	$(MAKE) --no-print-directory -f scripts/final_sims.mk finalsim-builds $(R12_SIM_VARIABLES)
+
 # Floorplan of the routed levels, the top with the 1.2 partition's abstract
 r12-chain-check:
 	python3 scripts/check_floorplan.py dpd_chain $(R12_CHAIN_LAYOUT)/6_final.def --routed
