@@ -327,8 +327,7 @@ Hold of a new gate's enable                         234.5                       
 Partition, setup and hold           14.1, 27.1      14.1, 27.0      176.7, 10.2     176.7, 10.2
 ==================================  ==============  ==============  ==============  ==============
 
-You run the review benches with
-``make -f eco/r12/review/review.mk r12-review-tests``. It builds ``e4_tb`` with
+You run the review benches with ``make r12-review-tests``. It builds ``e4_tb`` with
 Verilator on ``build/r12/src``, runs three seeds that must pass, and runs it
 on two faulted copies (``write_after_idle`` and ``flag_early``) that it must
 fail with BENCH FAIL. ``r12-review-eco1`` runs the same bench on the release
@@ -343,3 +342,12 @@ This review did not run the port clock check, the final-netlist scan and BIST
 runs, the four-state reset simulation or the sign-off timing of the 1.2
 layout. The rows that name them stay open until those runs pass on the 1.2
 layout.
+
+The runs that these rows name were made after the review, on the 1.2 layout
+that it timed. The port clock check now runs in every bench run of both
+levels, and the sign-off's faults check caught ``enable_held``, a read gate
+held open (G7). The whole sign-off runs of both levels passed, with hold at
+FF of +8.8 ps in the partition and +9.8 ps in flat timing (G9, G10). The
+final-netlist scan run of all 68 chains with capture, the chain map traced
+from the 1.2 netlists and the BIST run of all 40 macros passed (G6, G8), as
+did the four-state reset simulation (release 1.2 record, runs/r12.rst).

@@ -133,6 +133,60 @@ method. The worst hold is now at a shadow table's data input at FF, 1 ps
 below release 1.1's worst, since the gates add 6 to 12 ps at FF to the
 macros' clock (design review, Release 1.2, G10).
 
+Own checks
+----------
+
+``make r12-checks`` ran the release 1.0 checks on the 1.2 layouts in the
+working build on 2026-12-24, with the 1.2 sources and the release 1.1
+testbenches. The two simulations ran again after the fix below and passed,
+each with its bad inputs caught.
+
+=====================================  ========================================================
+Check                                  Result
+=====================================  ========================================================
+Four-state reset simulation            passed
+Floorplan of both routed levels        passed, the top with the 1.2 partition's abstract
+Flat timing, four modes, SS and FF     passed: setup +14.1 ps, hold +9.8 ps (1.1: +14.1, +9.8)
+Level measurements                     25 figures passed, SLVT 12.9% and 11.8%
+Scan-input false-path proof            passed
+Chain map of the 1.2 netlists          equal to ``handoff/scan_chains.txt``
+Final-netlist scan simulation          68 chains shifted, 2,565 top flops and the receive bits captured
+Final-netlist BIST simulation          all 40 macros started in one run through the TAP, done and passing
+=====================================  ========================================================
+
+The partition's chains are those of release 1.1, since the ECO adds no
+flip-flop and no gate drives one, so no chain crosses a new branch and no
+lockup latch was needed. The final-netlist simulations first failed to
+build, because their cell models held a clock gate of the synthesized size
+only (``ICGx1``). The models now cover every ICG of the kit.
+
+Hand-off
+--------
+
+``make handoff-r12`` built the 1.2 views in ``build/handoff-r12`` and read
+them back in 34 min 38 s: the 48 SDC sessions within 2 ps and the 18
+Liberty models of the shift, capture and mbist modes within 2 ps of the
+netlist (`r12_handoff.rst <r12_handoff.rst>`_). The manifest names the
+commit that the views were built from. In the working build that tree held
+uncommitted records, which the manifest says.
+
+Release runs
+------------
+
+Both 1.2 configurations then gave SIGNOFF PASS with ``--release`` in the
+working build on 2026-12-24, with the locked limits compared (``lock``), the
+recorded figures compared (``record``) and every goal met: ``dpd_chain-r12``
+with 31 checks passed, and ``dpd_array-r12`` with 31 passed and the faults
+check not applicable at the top (``build/signoff-release/``). The
+configurations were those of commit 1aa3fbc. The streaming goal cannot be a
+goal of these configurations, whose workload is the sign-off's, so the own
+check ``power_stream`` of ``make r12-checks`` runs the streaming power of
+both releases and holds release 1.2 to 70% of release 1.1 (64.9%).
+
+The release build, a fresh clone with an empty ``build/`` that passes the
+whole ``make signoff`` of the three releases and ``make handoff``, has not
+been run, so release 1.2 is not declared.
+
 What failed or went unchecked
 -----------------------------
 

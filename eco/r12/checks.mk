@@ -19,7 +19,7 @@ R12_SIM_VARIABLES = BUILD=$(BUILD) FINALSIM=$(R12_FINALSIM) FINALSIM_CHAIN_NETLI
   FINALSIM_MEMORY=$(R12_SRC)/rtl/mem
 
 R12_OWN_CHECKS := xcheck floorplan_dpd_chain floorplan_dpd_array flat_timing measure scan_false_path chain_map scan_sim \
-  bist_sim
+  bist_sim power_stream
 
 .PHONY: r12-checks $(foreach check,$(R12_OWN_CHECKS),r12-check-$(check)) r12-chain-check r12-array-check r12-measure \
   r12-chain-map
@@ -60,6 +60,17 @@ r12-check-scan_sim:
 
 r12-check-bist_sim:
 	$(call own_check,r12_bist_sim,-f scripts/final_sims.mk bist-sim $(R12_SIM_VARIABLES))
+
+# Streaming power of releases 1.1 and 1.2 on the same workload and method, against the goal of 70%
+.PHONY: r12-check-power_stream
+r12-check-power_stream:
+	$(call own_check,r12_power_stream,r12-power-stream-goal)
+
+.PHONY: r12-power-stream-goal
+r12-power-stream-goal:
+	$(MAKE) --no-print-directory r12-power-stream POWER_RELEASE=eco1
+	$(MAKE) --no-print-directory r12-power-stream POWER_RELEASE=r12
+	$(MAKE) --no-print-directory r12-power-goal
 
 # Simulation binaries of the 1.2 layouts, built ahead of the checks
 .PHONY: r12-sim-builds

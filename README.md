@@ -10,6 +10,92 @@ path's 256-bit bus passes through every partition from south to north.
 
 ![dpd_array](runs/dpd_array_routed.png)
 
+## Release 1.2
+
+Release 1.2 lowers the partition's power by gating the clock of each port of
+each register file to the cycles in which the port is accessed. The kit's
+view of a register file charges a port's clock edges whatever its enable, and
+releases 1.0 and 1.1 clock both ports of all five register files in every
+cycle. The function at the ports, the latency, the outline, the pins and the
+margins are those of release 1.1. The partition's layout is an ECO on the
+routed release 1.1 database that adds ten clock gates and nothing else, and
+the top keeps its released netlist, placement and routing and is signed off
+with the new partition views ([runs/r12.rst](runs/r12.rst)).
+
+**Release 1.2 is not declared.** Both 1.2 configurations,
+`signoff/dpd_chain-r12.toml` and `signoff/dpd_array-r12.toml`, gave SIGNOFF
+PASS in whole runs with `--record` in the working build on 2026-12-24, on
+the layouts of commit 2a01182 and the checks of commit 1aa3fbc, and then
+with `--release`, the locked limits and the recorded figures compared
+([runs/r12.rst](runs/r12.rst), Release runs). The figures below come from
+those runs and from the own checks of the 1.2 layouts in the same build. The
+release build, a fresh clone with an empty `build/` that passes the whole
+`make signoff` of releases 1.0, 1.1 and 1.2 and `make handoff`, has not been
+run, and release 1.2 is declared only after it.
+
+| Target | Limit or goal | `dpd_chain` 1.2 | `dpd_array` 1.2 |
+|---|---|---|---|
+| Power, sign-off workload | partition at most 57.0 mW | 45.21 mW (1.1: 62.71) | 368.3 mW (1.1: 508.3) |
+| Power, streaming workload | at most 70% of 1.1 | 42.83 mW, 64.9% (1.1: 65.99) | |
+| Power in operation, seven chains streaming and one adapting | (no limit) | | 351.6 mW (1.1: 531.2) |
+| Core clock, setup at SS in every mode | slack >= 10 ps | +17.8 ps | +30.3 ps (partitions by their views); flat +14.1 ps |
+| Hold at SS and FF in every mode, clock-gating checks included | slack >= 0 | +8.8 ps | +13.5 ps; flat +9.8 ps |
+| Static IR drop at peak power | 0.4% partition, 2.0% top | 0.178% (1.1: 0.318%) | 0.940% (1.1: 1.171%) |
+| SLVT share | at most 32% | 12.9% | 11.8% |
+| Throughput, stream latency | 1 sample per cycle, 12 cycles | 1.0, 12 | 1.0 per chain, 12 |
+| Scan chains | 68, lengths within 2% | 8, map of release 1.0 | 4, map of release 1.0; 68 in the chain-map trace |
+| Mutants caught (all, control) | 85%, 70% | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 98.7% |
+| Cells added, removed, resized (goal) | at most 10, 0, 0 | 10, 0, 0 | 0, 0, 0 |
+| Cells moved, nets routed again (goal) | 0, at most 40 | 0, 32 | DEF equal to release 1.0 byte for byte |
+
+The streaming workload is a full-scale sample in every cycle with tables
+valid and no ADAPT, LOAD or COMMIT (`eco/r12/stream_tb.sv`), measured with the
+sign-off's power check on a configuration that differs from the partition's
+only in the workload (`eco/r12/power_config.py`). The figure in operation is
+seven times the partition's streaming figure, once its sign-off figure, and
+the top's own cells (6.59 mW). The power breakdown by part before and after is
+in [runs/r12_power.rst](runs/r12_power.rst) and the specification (Power and
+IR drop, Release 1.2 power). The register-file figures rest on the kit's
+typical-only view and are estimates.
+
+Closed in release 1.2:
+- The breakdown of the 1.1 partition's power by part on both workloads,
+  from the sign-off's power check (`make r12-power-breakdown`).
+- The port clock gates as a patch of the 1.1 sources (`eco/r12/design.patch`),
+  with their SE on `scan_en`.
+- A port clock check in every bench run of both levels, bound to the
+  register-file models, which fails a gate held open or held shut, and the
+  planted faults `enable_held`, `commit_gate_shut` and `no_zeroing`, all
+  caught ([runs/r12_bench.rst](runs/r12_bench.rst)).
+- The review of the change case by case, with a new partition test of the
+  E4 case ([doc/design_review.rst](doc/design_review.rst), Release 1.2).
+- The partition's ECO stage, each mode repaired in a session of its own, and
+  the top signed off with the new views and GDS.
+- The own checks on the 1.2 layouts (`make r12-checks`), all passed in the
+  working build: the four-state reset simulation, the floorplans, flat timing
+  in every mode at SS and FF, the level measurements, the scan-input
+  false-path proof, the chain map traced from the 1.2 netlists, the
+  final-netlist scan run of all 68 chains with capture and the BIST run of all
+  40 macros in one parallel run.
+- Hand-off Liberty models of the shift, capture and mbist modes at each
+  corner for release 1.2, read back against the project's own timing
+  (`make handoff-r12`). In the working build the 1.2 views passed
+  their read-back: 48 SDC sessions and 18 test-mode models within 2 ps
+  ([runs/r12_handoff.rst](runs/r12_handoff.rst)).
+
+Open in release 1.2:
+- The bin-update engine is not gated. It draws 9.96 mW of the 42.83 mW
+  streaming figure, because its pipeline runs in every cycle whether or not
+  it adapts. Gating it moves its 1,705 flip-flops to a new branch of the
+  clock tree, which needs a new layout of the partition, a new chain map and
+  its own review.
+- The port clock check cannot leave scan shift aside, since the register-file
+  model has no `scan_en`. No run of the sign-off raises `scan_en`.
+- The release build of three releases and the declaration of release 1.2.
+
+## Release 1.1
+
 Release 1.1 holds `m_axis_dac_tdata` at zero in every cycle in which
 `m_axis_dac_tvalid` is low, because the DAC interface takes a word in every
 cycle and has no valid input. It is an ECO on the routed release 1.0
@@ -55,6 +141,8 @@ so the top's frozen check starts from the released netlist, and make
 compares the top's DEF with the release byte for byte.
 
 ## Status
+
+Release 1.2 is not declared (see Release 1.2 above).
 
 **Release 1.1 is declared: commit c9caeb0.** A fresh clone of that commit
 with an empty `build/` passed `make signoff` as a whole on 2026-12-24: the
@@ -112,11 +200,15 @@ Open:
   mode in a session of its own.
 - The hand-off's Liberty models cover the functional mode only
   ([runs/handoff.rst](runs/handoff.rst)).
-- In `make signoff`, the final-netlist simulations' Verilator builds run
-  under the job server of `make -j2` with one compiler process at a time: the
-  release 1.0 array scan build took 67 minutes there, and a whole clean
-  `make signoff` 4 h 14 min with the ECO's simulation builds made
-  beside it (runs/eco1.rst, Release build).
+- In the release build of commit c9caeb0, the final-netlist simulations'
+  Verilator builds ran under the job server of `make -j2` with one compiler
+  process at a time, and the whole `make signoff` of two releases took
+  4 h 14 min with three binaries built beside it. The build rules now run
+  those builds outside the job server with eight jobs, one at a time, and
+  run the releases' checks side by side. A whole `make signoff` of three
+  releases is expected to take 3 to 4 hours, from the step times
+  measured, but none has run on the new rules yet
+  ([runs/r12_buildtime.rst](runs/r12_buildtime.rst)).
 - The register files have only a typical view and no layout, so their
   power, drop and pin margins are estimates, and the GDS holds empty cells of
   their names. The DRC deck ran on the share of windows that the sign-off
@@ -166,26 +258,36 @@ The test command, which CI runs on every landing, is
     make test
 
 It runs the testbenches and mutants of both levels, for release 1.0 and on
-the patched sources of release 1.1, the reference model's self-test, the
-floorplan step on both netlists and on bad copies that it must refuse, the
-partition's flow through placement with its checks, the equivalence proof of
-that netlist, early sign-off of both levels and the floorplan check.
+the patched sources of release 1.1, the testbenches of both levels on the
+release 1.2 sources (their mutants run in the 1.2 sign-off runs), the
+reference model's self-test, the floorplan step on both netlists and on bad
+copies that it must refuse, the partition's flow through placement with its
+checks, the equivalence proof of that netlist, early sign-off of both levels
+and the floorplan check.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS, then the
-release 1.1 ECO on its layouts (`make eco1-layouts`), and runs the whole
-sign-off of each configuration, one at a time: `dpd_chain`, `dpd_array`,
-then `dpd_chain-eco1` and `dpd_array-eco1` with the release bars
-(`--release`). Beside them it runs the project's own checks on both
-releases: the four-state reset simulation, the floorplan checks, flat timing,
-the level measurements, the proof for the hold false paths to scan inputs,
-and the final-netlist scan and BIST simulations, and for release 1.1 the
-comparison of the chain map with the ECO netlists. The checks that the
-sign-off command does not make are the project's own scripts, and each was
-seen to fail on a bad input.
+release 1.1 ECO on its layouts and the release 1.2 ECO on those, and runs the
+whole sign-off of each configuration, one at a time: `dpd_chain`,
+`dpd_array`, then `dpd_chain-eco1`, `dpd_array-eco1`, `dpd_chain-r12` and
+`dpd_array-r12` with the release bars (`--release`). Beside them it builds
+the final-netlist simulation binaries, one at a time with eight compiler
+jobs each, and runs the project's own checks on every release, newest first:
+the four-state reset simulation, the floorplan checks, flat timing, the level
+measurements, the proof for the hold false paths to scan inputs, and the
+final-netlist scan and BIST simulations, and for releases 1.1 and 1.2 the
+comparison of the chain map with their netlists. `make signoff-1.0`,
+`make signoff-1.1` and `make signoff-1.2` build, sign off and check one
+release and the layouts it starts from. The build rules and the time that
+they are expected to take are in [runs/r12_buildtime.rst](runs/r12_buildtime.rst).
+The checks that the sign-off command does not make are the project's own
+scripts, and each was seen to fail on a bad input.
 
 `make handoff`, run after `make signoff`, builds the hand-off views of
-release 1.0 in `build/handoff/`, and `make handoff-eco1` those of release
-1.1 in `build/handoff-eco1/`: the GDS, the LEF, Liberty at SS, TT and FF, the
+release 1.0 in `build/handoff/`, `make handoff-eco1` those of release 1.1 in
+`build/handoff-eco1/`, and `make handoff-r12` those of release 1.2 in
+`build/handoff-r12/`: the GDS, the LEF, Liberty at SS, TT and FF (for release
+1.2 of every mode, with the shift, capture and mbist models read back
+against the project's timing), the
 netlist, the sign-off's SPEF, one self-contained SDC for each mode and
 corner with every budget resolved to a number, the map of all 68 scan chains,
 the TAP code table, the sign-off reports and a manifest with the size, sha256
@@ -209,6 +311,7 @@ platform. `build/` may be a link to a folder elsewhere.
 | constraints/ | SDC of each level and mode |
 | flow/ | floorplan, power grid, scan, clock tree, routing and ECO scripts |
 | eco/eco1/ | release 1.1: the patch of RTL, model and testbenches, the ECO stage's scripts, its make rules and its planted fault |
+| eco/r12/ | release 1.2: the RTL patch, the ECO stage, the port clock check, the streaming power bench and breakdown, the review tests, its make rules and planted faults |
 | tools/ | everything that names a specific tool |
 | signoff/ | sign-off configuration, locked limits and the open items (`pending`) |
 | doc/ | specification, interface, design review, integration notes |
