@@ -183,6 +183,23 @@ goal of these configurations, whose workload is the sign-off's, so the own
 check ``power_stream`` of ``make r12-checks`` runs the streaming power of
 both releases and holds release 1.2 to 70% of release 1.1 (64.9%).
 
+The verdict lines of the two runs, partition first::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 251 s
+    PASS  slack        72 of 72 items passed, 354 s
+    PASS  power        3 of 3 items passed, 1442 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpd_chain-r12: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 81 s
+    PASS  slack        78 of 78 items passed, 200 s
+    PASS  power        4 of 4 items passed, 642 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dpd_array-r12: 31 passed; not applicable: antenna, rebuilt, faults
+
 The release build, a fresh clone with an empty ``build/`` that passes the
 whole ``make signoff`` of the three releases and ``make handoff``, has not
 been run, so release 1.2 is not declared.
