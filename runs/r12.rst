@@ -139,7 +139,8 @@ Own checks
 ``make r12-checks`` ran the release 1.0 checks on the 1.2 layouts in the
 working build on 2026-12-24, with the 1.2 sources and the release 1.1
 testbenches. The two simulations ran again after the fix below and passed,
-each with its bad inputs caught.
+each with its bad inputs caught. The streaming power check was added later
+and ran alone. It fails when its goal is set to 60%.
 
 =====================================  ========================================================
 Check                                  Result
@@ -152,6 +153,7 @@ Scan-input false-path proof            passed
 Chain map of the 1.2 netlists          equal to ``handoff/scan_chains.txt``
 Final-netlist scan simulation          68 chains shifted, 2,565 top flops and the receive bits captured
 Final-netlist BIST simulation          all 40 macros started in one run through the TAP, done and passing
+Streaming power against the goal       passed: 42.83 mW, 64.9% of release 1.1's 65.99 mW (goal 70%)
 =====================================  ========================================================
 
 The partition's chains are those of release 1.1, since the ECO adds no
@@ -199,6 +201,12 @@ The verdict lines of the two runs, partition first::
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS dpd_array-r12: 31 passed; not applicable: antenna, rebuilt, faults
+
+A fresh clone of commit 0e98981 with an empty ``build/`` rebuilt the layouts
+of the three releases (``make layouts-1.0 layouts-1.1 layouts-1.2``) in
+16 min 41 s on this machine. Every final DEF of both levels and releases, the
+1.2 partition's netlist, abstract and fast view are byte-equal to those of
+the working build, so the 1.0 and 1.1 layouts stay those of their releases.
 
 The release build, a fresh clone with an empty ``build/`` that passes the
 whole ``make signoff`` of the three releases and ``make handoff``, has not

@@ -76,8 +76,8 @@ Closed in release 1.2:
   working build: the four-state reset simulation, the floorplans, flat timing
   in every mode at SS and FF, the level measurements, the scan-input
   false-path proof, the chain map traced from the 1.2 netlists, the
-  final-netlist scan run of all 68 chains with capture and the BIST run of all
-  40 macros in one parallel run.
+  final-netlist scan run of all 68 chains with capture, the BIST run of all
+  40 macros in one parallel run, and the streaming power against its goal.
 - Hand-off Liberty models of the shift, capture and mbist modes at each
   corner for release 1.2, read back against the project's own timing
   (`make handoff-r12`). In the working build the 1.2 views passed
@@ -92,7 +92,10 @@ Open in release 1.2:
   its own review.
 - The port clock check cannot leave scan shift aside, since the register-file
   model has no `scan_en`. No run of the sign-off raises `scan_en`.
-- The release build of three releases and the declaration of release 1.2.
+- The release build of three releases and the declaration of release 1.2. A
+  fresh clone of commit 0e98981 rebuilt the layouts of all three releases
+  byte-equal to the working build's in 17 minutes, but the whole
+  `make signoff` and `make handoff` of a fresh clone have not run.
 
 ## Release 1.1
 
