@@ -175,6 +175,18 @@ signoff: $(foreach release,$(RELEASES),layouts-$(release))
 	  $(foreach release,$(call reverse,$(RELEASES)),own-checks-$(release)) \
 	  || { echo "signoff: a level or a check failed"; exit 1; }
 
+# Hand-off views of each release, each in its own folder: build/handoff, build/handoff-eco1 and build/handoff-r12
+handoff-1.1: handoff-eco1
+handoff-1.2: handoff-r12
+
+# Hand-off views of every release in turn, each built and read back after make signoff; any failure fails the target
+.PHONY: handoff $(foreach release,$(RELEASES),handoff-$(release))
+handoff:
+	@rm -f $(BUILD)/$@.failed
+	@$(foreach release,$(RELEASES),$(MAKE) --no-print-directory handoff-$(release) || touch $(BUILD)/$@.failed;)
+	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: the views of a release failed"; exit 1; fi
+	@echo "$@: the views of releases $(RELEASES) were built and read back"
+
 # Run a check of the project's own: a failure that signoff/pending lists stays open, and a listed check that passes must lose its row
 define own_check
 	@if $(MAKE) --no-print-directory $(2); then \

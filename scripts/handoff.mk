@@ -53,7 +53,7 @@ handoff_level = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(foreach co
 HANDOFF_FILES := $(call handoff_level,dpd_chain) $(call handoff_level,dpd_array) $(HANDOFF)/dpd_array/dpd_chain.spef \
   $(HANDOFF)/scan_chains.txt $(HANDOFF)/tap_codes.rst $(HANDOFF)/README.rst
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff-1.0 handoff-views handoff-check
 
 # Time a step of the hand-off
 HANDOFF_TIMED = /usr/bin/time -f 'handoff: $(patsubst $(HANDOFF)/%,%,$@) took %e s'
@@ -202,4 +202,5 @@ handoff-check: handoff-views
 	@$(HANDOFF_LIBS) /usr/bin/time -f 'handoff: read-back took %e s' python3 scripts/handoff_check.py $(HANDOFF) --def dpd_chain=$(HANDOFF_CHAIN_LAYOUT)/6_final.def --def dpd_array=$(HANDOFF_ARRAY_LAYOUT)/6_final.def \
 	  --sessions $(HANDOFF_SESSIONS)$(if $(HANDOFF_TEST_MODELS), --model $(HANDOFF_TEST_MODELS)) --out $(HANDOFF)/work/readback.txt
 
-handoff: handoff-check
+# Views of release 1.0
+handoff-1.0: handoff-check

@@ -103,7 +103,7 @@ eco1-chain-map:
 
 # Views of release 1.1 from the ECO layouts, views and sign-off runs, with the scan maps and committed views of 1.0
 handoff-eco1: $(ECO1_SRC)/.patched
-	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff-eco1 HANDOFF_CHAIN_LAYOUT=$(ECO1_CHAIN_LAYOUT) \
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(BUILD)/handoff-eco1 HANDOFF_CHAIN_LAYOUT=$(ECO1_CHAIN_LAYOUT) \
 	  HANDOFF_ARRAY_LAYOUT=$(ECO1_ARRAY_LAYOUT) HANDOFF_CHAIN_VIEWS=$(ECO1_PARTITION_VIEWS) \
 	  HANDOFF_CHAIN_SIGNOFF=$(BUILD)/signoff/dpd_chain-eco1 HANDOFF_ARRAY_SIGNOFF=$(BUILD)/signoff/dpd_array-eco1 \
 	  HANDOFF_RTL=$(ECO1_SRC)/rtl

@@ -18,7 +18,7 @@ R12_HANDOFF_ARRAY_MAP := $(ARRAY_RESULTS)/scan_chains.map
 
 # Views of release 1.2 from its layouts, partition views and sign-off runs, with Liberty models of every mode
 handoff-r12: $(R12_HANDOFF_SOURCES)/.patched
-	$(MAKE) --no-print-directory handoff HANDOFF=$(R12_HANDOFF) HANDOFF_CHAIN_LAYOUT=$(R12_HANDOFF_CHAIN_LAYOUT) \
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(R12_HANDOFF) HANDOFF_CHAIN_LAYOUT=$(R12_HANDOFF_CHAIN_LAYOUT) \
 	  HANDOFF_ARRAY_LAYOUT=$(R12_HANDOFF_ARRAY_LAYOUT) HANDOFF_CHAIN_VIEWS=$(R12_HANDOFF_VIEWS) \
 	  HANDOFF_CHAIN_MAP=$(R12_HANDOFF_CHAIN_MAP) HANDOFF_ARRAY_MAP=$(R12_HANDOFF_ARRAY_MAP) \
 	  HANDOFF_CHAIN_SIGNOFF=$(R12_HANDOFF_CHAIN_SIGNOFF) HANDOFF_ARRAY_SIGNOFF=$(R12_HANDOFF_ARRAY_SIGNOFF) \
