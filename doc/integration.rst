@@ -334,8 +334,12 @@ handed over during a core reset is dropped. The full instruction table is in
 Hand-off views
 ==============
 
-``make handoff`` builds the hand-off views of both levels in
-``build/handoff/``: the GDS, the LEF, Liberty at SS, TT and FF, the netlist,
+``make handoff`` builds the hand-off views of both levels of every release,
+one release after the other: release 1.0 in ``build/handoff/``, release 1.1
+in ``build/handoff-eco1/`` and release 1.2 in ``build/handoff-r12/``
+(``make handoff-1.0``, ``handoff-1.1`` and ``handoff-1.2`` build one). Each
+holds the GDS, the LEF, Liberty at SS, TT and FF (for release 1.2 of the
+shift, capture and mbist modes too), the netlist,
 the SPEF, one SDC for each mode and corner, the scan chain map, the table of
 TAP instruction codes, the sign-off reports and a manifest with the size,
 sha256 and commit of every file. Its read-back check times the hand-off

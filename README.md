@@ -285,10 +285,12 @@ they are expected to take are in [runs/r12_buildtime.rst](runs/r12_buildtime.rst
 The checks that the sign-off command does not make are the project's own
 scripts, and each was seen to fail on a bad input.
 
-`make handoff`, run after `make signoff`, builds the hand-off views of
-release 1.0 in `build/handoff/`, `make handoff-eco1` those of release 1.1 in
-`build/handoff-eco1/`, and `make handoff-r12` those of release 1.2 in
-`build/handoff-r12/`: the GDS, the LEF, Liberty at SS, TT and FF (for release
+`make handoff`, run after `make signoff`, builds and reads back the hand-off
+views of every release in turn: `make handoff-1.0` those of release 1.0 in
+`build/handoff/`, `make handoff-1.1` (also named `handoff-eco1`) those of
+release 1.1 in `build/handoff-eco1/`, and `make handoff-1.2` (also named
+`handoff-r12`) those of release 1.2 in `build/handoff-r12/`. A failed release
+fails `make handoff` after the others have run. Each holds the GDS, the LEF, Liberty at SS, TT and FF (for release
 1.2 of every mode, with the shift, capture and mbist models read back
 against the project's timing), the
 netlist, the sign-off's SPEF, one self-contained SDC for each mode and
