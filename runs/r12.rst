@@ -223,6 +223,16 @@ needs no free clock (`r12_bench.rst <r12_bench.rst>`_). It cannot see
 ``scan_en``, which no RTL bench run and no gate-level run of the sign-off
 raises.
 
+In shift mode the flat timing of the 1.2 layouts counts 1,376 clock pins that
+see no clock edge, 40 more than in 1.1 and than in capture mode (1,336, the
+clock-gated registers of `flat_timing.rst <flat_timing.rst>`_). The 40 are the
+``rclk`` pins of the 40 register files (``build/r12/checks/flat``, the arrival
+files of ``shift_SS`` in 1.1 and 1.2 compared). Shift mode holds ``scan_en``
+at 1 by case analysis, and OpenSTA passes no rising edge through a clock gate
+whose SE is held at 1, so the project's flat timing does not time the
+register files' read ports in shift mode. The sign-off times them, and its
+slack check passed in every mode at both levels.
+
 The first ECO runs in the working build re-ran the release 1.0 and 1.1
 partition stages, since a new checkout gives every source a new date. The
 layouts came out byte-equal to the release build of commit c9caeb0, but the
