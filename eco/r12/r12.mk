@@ -136,7 +136,10 @@ $(R12)/dpd_array-r12.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array-r12.toml
 	printf 'include = ["signoff/dpd_array-r12.toml", "%s"]\n' $(ARRAY_WORK)/bumps.toml > $@
 
 # The layouts of release 1.2, both levels
-r12-layouts: r12-chain r12-views r12-abstract-check r12-array $(R12)/dpd_array/synth.v $(R12)/dpd_array-r12.toml
+# The 1.2 netlists of both levels come with them, since the configurations' files.synth name them, though the partition's
+# layout is an ECO that never reads its own.
+r12-layouts: r12-chain r12-views r12-abstract-check r12-array $(R12)/dpd_chain/synth.v $(R12)/dpd_array/synth.v \
+  $(R12)/dpd_array-r12.toml
 include eco/r12/checks.mk
 
 # Sign-off runs of release 1.2, partition first, the top even when the partition fails, with the release bars
