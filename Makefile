@@ -156,23 +156,32 @@ sim-builds:
 
 # Job slots of make signoff
 # The sign-off runs hold one slot, in turn, and the simulation builds and own checks share the others. A build also
-# waits for its lock, so beside a sign-off run there are at most one build (9.8 GB) and three flat timing sessions
-# (4.2 GB each), 22.4 GB. A whole run of the top took 21.4 GB, so 3.2 GB of the 47 GB stay free (runs/r12_buildtime.rst).
-SIGNOFF_SLOTS := 5
+# waits for its lock, so beside a sign-off run there are at most one build (3.3 GB) and four flat timing sessions
+# (4.2 GB each), 20.1 GB, and five sessions (21.0 GB) once the builds have ended. A whole run of the top took 21.4 GB,
+# so about 4.6 GB of the 47 GB stay free at its peak (runs/r12_buildtime.rst).
+SIGNOFF_SLOTS := 6
+
+# The simulation builds and own checks run at a lower priority than the sign-off runs, which are the longest path
+# In the release build of commit 1408769 they shared the processors equally, and the sign-off runs took up to twice
+# their time on an idle machine (runs/r12_buildtime.rst).
+CHECK_NICE := nice -n 10
+
+niced-%:
+	$(CHECK_NICE) $(MAKE) --no-print-directory $*
 
 # Reverse a list
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 
 # Build, sign off and check one release, for example make signoff-1.1
 $(foreach release,$(RELEASES),signoff-$(release)): signoff-%: layouts-%
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_SLOTS) signoff-runs-$* sim-builds-$* own-checks-$* \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_SLOTS) signoff-runs-$* niced-sim-builds-$* niced-own-checks-$* \
 	  || { echo "$@: a level or a check failed"; exit 1; }
 
 # Build, sign off and check every release
 # Every step runs, and any failure fails the target. The layouts come first, and the own checks then start newest first.
 signoff: $(foreach release,$(RELEASES),layouts-$(release))
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_SLOTS) signoff-runs sim-builds \
-	  $(foreach release,$(call reverse,$(RELEASES)),own-checks-$(release)) \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_SLOTS) signoff-runs niced-sim-builds \
+	  $(foreach release,$(call reverse,$(RELEASES)),niced-own-checks-$(release)) \
 	  || { echo "signoff: a level or a check failed"; exit 1; }
 
 # Hand-off views of each release, each in its own folder: build/handoff, build/handoff-eco1 and build/handoff-r12

@@ -208,9 +208,13 @@ of the three releases (``make layouts-1.0 layouts-1.1 layouts-1.2``) in
 1.2 partition's netlist, abstract and fast view are byte-equal to those of
 the working build, so the 1.0 and 1.1 layouts stay those of their releases.
 
-The release build, a fresh clone with an empty ``build/`` that passes the
-whole ``make signoff`` of the three releases and ``make handoff``, has not
-been run, so release 1.2 is not declared.
+A fresh clone of commit 1408769 ran the whole ``make signoff`` of the three
+releases until its machine was shut down after 4 h 28 min. The runs of
+releases 1.0 and 1.1 passed with their recorded figures, and
+``dpd_chain-r12`` failed on the missing 1.2 netlist, which commit 9b74c59
+now builds with the 1.2 layouts (`r12_buildtime.rst <r12_buildtime.rst>`_,
+Release build of commit 1408769). Release 1.2 is declared only after a
+fresh clone passes the whole ``make signoff`` and ``make handoff``.
 
 What failed or went unchecked
 -----------------------------

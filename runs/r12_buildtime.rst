@@ -258,3 +258,150 @@ What was not run
   so its first minutes are not in the figure.
 - The time of a whole release build on these rules rests on the step times
   above, not on a run.
+
+Release build of commit 1408769
+-------------------------------
+
+A fresh clone of commit 1408769 with an empty ``build/`` ran ``make signoff``
+of the three releases from 22:42 UTC on 2026-12-24, with ``make handoff`` to
+follow. The machine was shut down at about 03:10 UTC, before the build
+ended, so the build neither passed nor failed as a whole. Its folder was lost
+with the machine. The figures below come from its log as it was read during
+the run.
+
+The layouts of the three releases were built by 22:58, in 16 minutes. All
+ten final and placed DEFs were byte-equal to those of the working build.
+
+==========================================  ==============  ============  =======
+Sign-off run                                Verdict         Ended (UTC)   Minutes
+==========================================  ==============  ============  =======
+``dpd_chain``                               SIGNOFF PASS    23:16         18
+``dpd_array``                               SIGNOFF PASS    00:16         60
+``dpd_chain-eco1``, ``--release``           SIGNOFF PASS    00:38         22
+``dpd_array-eco1``, ``--release``           SIGNOFF PASS    01:46         68
+``dpd_chain-r12``, ``--release``            SIGNOFF FAIL    02:14         28
+``dpd_array-r12``, ``--release``            not known       still running at 02:54
+==========================================  ==============  ============  =======
+
+- Every figure of the four runs that passed equals ``runs/signoff.csv`` to
+  the recorded digits.
+- ``dpd_chain-r12`` failed gatesim (the synthesized netlist's run only), size,
+  equiv and record on one cause. The error read "files.synth: there is no
+  file build/r12/dpd_chain/synth.v". The 1.2 layouts start from the routed
+  1.1 database, so no rule of ``make signoff`` built the 1.2 RTL's netlist
+  that the configuration names. The working build held it from earlier work.
+  Its other 27 checks passed. Commit 9b74c59 makes ``r12-layouts`` depend on
+  that netlist.
+- The netlist was then built by hand in the clone at 02:30
+  (``make build/r12/dpd_chain/synth.v``, 11 s). It was byte-equal to the
+  working build's. No run of the clone read it before the machine stopped.
+- ``make handoff-1.0`` (876 s) and ``make handoff-1.1`` (908 s) were run by
+  hand beside the build. Both ended with exit code 0. ``make handoff-1.2``
+  did not run.
+
+Own checks seen to pass before the stop:
+
+- the four-state reset simulations and the floorplan checks of all three
+  releases;
+- flat timing of every session that ended, on every release. The four
+  sessions at SS of each release took 30 to 53 minutes each. On 1.2,
+  ``func`` at SS gave setup +14.1 ps, and hold at FF was +10.2 ps in
+  ``func`` and +9.8 ps in ``shift``.
+
+The simulation builds ran one at a time on their lock:
+
+====================  ========  ========  ================================
+Build                 1.0       1.1       1.2
+====================  ========  ========  ================================
+Partition scan        355 s     434 s     487 s
+Array scan            2,064 s   1,785 s   2,126 s
+BIST                  2,450 s   3,073 s   started 02:30, not ended
+====================  ========  ========  ================================
+
+The machine's load average stayed between 24 and 30 on 15 cores. The peak
+memory, sampled each minute, was 42.7 GB at 23:33.
+
+The expected 3 h 23 min was wrong. After 4 h 12 min the build still had the
+last top run, a BIST build and the 1.2 checks that follow it to go. Read
+from the log, the causes were these:
+
+- The processors were oversubscribed, and the sign-off runs, which are the
+  longest path, took 1.5 to 2.3 times as long as in the runs that the
+  estimate used (partition 18 to 28 minutes against 12 to 20, top 60 to 68
+  against 29 to 49).
+- The flat timing sessions took four threads each. Alone, that costs 2.7
+  times the processor time for 1.5 times the speed. On a machine with no
+  idle core it only takes time from the other steps.
+- The nine simulation builds went one at a time, and under this load they
+  took about 4 h 20 min together. That is longer than the sign-off runs.
+- The two streaming power runs of release 1.2 come last in its own checks,
+  after the BIST build.
+
+Build rules of the second release build
+---------------------------------------
+
+The machine that ran the build of commit 1408769 was replaced, so every step
+below was measured again on its successor (15 cores, 47 GB), which has the
+same tools. The layouts of the three releases were built again in a new
+``build/`` (``make layouts-1.0 layouts-1.1 layouts-1.2``) in 6 min 44 s on an
+idle machine, against 16 minutes in the release build of commit 1408769 and
+16 min 41 s for commit 0e98981.
+
+Every measurement in this section ran on those layouts, under
+``build/meas-*`` and ``/var/cache/barbet-dpd/meas``, with at most one other
+step beside it.
+
+=============================================  ==========  ==========
+Step, release 1.0 layouts                      ``-Os``     ``-O0``
+=============================================  ==========  ==========
+Partition scan build, ``-j 8``                 72 s        44 s
+Partition scan run                             0.15 s      0.45 s
+Array scan build, ``-j 8``                     500 s       261 s
+Array scan build, Verilator's translation      192 s       203 s
+Array scan build, compiler                     290 s       42 s
+Array scan build, peak resident size           3.3 GB      3.3 GB
+``scan-sim-array``, all six runs               13 s        50 s
+=============================================  ==========  ==========
+
+The two array binaries gave the same ``pass.log`` line for line but for the
+name of their folder, and both passed ``scan-sim-array`` with every bad
+input caught. The peak of 3.3 GB is that of Verilator alone (``time %M``),
+not the sum over the compilers.
+
+Flat timing was tried in laypnr as well as in sta. ``func`` at FF took 27 s
+and 1.4 GB in laypnr against 670 s and 4.1 GB in sta, both on one thread.
+The verdict was the same (hold +10.2 ps), but laypnr counted 81,511
+endpoints against sta's 81,378 and gave a latest clock arrival of 228.6 ps
+against 228.7 ps. Its timer is not sta's, so it would not reproduce the
+recorded figures of releases 1.0 and 1.1, and the flat timing stays in sta.
+
+The build rules change as follows. No rule that reaches synthesis, a flow
+stage, a sign-off configuration or a testbench changes.
+
+==========================  ==================================  ============================================
+Rule                        Before                              After
+==========================  ==================================  ============================================
+Simulation builds' C++      Verilator's default, ``-Os``        ``-O0`` (``FINALSIM_OPT``, passed as
+                                                                ``OPT_FAST`` and ``OPT_GLOBAL``)
+Flat timing sessions        ``-threads 4``                      ``-threads 1``
+Priority of the own checks  that of the sign-off runs           ``nice -n 10`` (``CHECK_NICE``), for the
+and simulation builds                                           simulation builds and every own check
+``make signoff`` job slots  5                                   6, since a build now holds 3.3 GB
+==========================  ==================================  ============================================
+
+The rules live in ``scripts/final_sims.mk`` (``FINALSIM_OPT``),
+``scripts/checks.mk`` (``FLAT_THREADS``) and the ``Makefile``
+(``CHECK_NICE``, the ``niced-%`` rule and ``SIGNOFF_SLOTS``).
+
+Under ``-j6`` the sign-off runs hold one slot and the simulation builds one,
+and the own checks of each release hold one each. One slot is left for a
+further flat session, and a second comes free when the builds end. So at most
+five steps run beside a sign-off run, of which at most one is a build:
+
+==================================================  ==============  =========
+Steps beside a sign-off run                         Own checks      With the
+                                                                    top's run
+==================================================  ==============  =========
+One build (3.3 GB) and four flat sessions (4.2 GB)  20.1 GB         41.5 GB
+Five flat sessions, after the builds                21.0 GB         42.4 GB
+==================================================  ==============  =========

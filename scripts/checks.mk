@@ -17,7 +17,9 @@ FLAT_INPUTS := $(CHAIN_FINAL_DIR)/6_final.v $(CHAIN_FINAL_DIR)/6_final.spef $(AR
 # The slow corner's sessions come first, since they take longest.
 FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_LOGS := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(FLAT_DIR)/$(mode)_$(corner).log))
-FLAT_THREADS := 4
+# One thread a session: four threads took 2.7 times the processor time for 1.5 times the speed, and the sessions run
+# beside the sign-off runs on a machine with no idle core (runs/r12_buildtime.rst)
+FLAT_THREADS := 1
 
 $(FLAT_DIR)/%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(foreach mode,$(CHECK_MODES),constraints/dpd_array_$(mode).sdc)
 	@mkdir -p $(FLAT_DIR)

@@ -15,10 +15,14 @@ FINALSIM_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 # Compile outside the calling make's job server, with a fixed count of compilers
 # Verilator gives its make no -j under a job server, and in make signoff the C++ then compiled one file at a time.
 # The builds of every release take turns on one lock, since an array build holds 9.8 GB (runs/r12_buildtime.rst).
+# The C++ is compiled without optimization: the array scan build took 261 s at -O0 against 500 s at -Os, and its six
+# runs 50 s against 13 s, with the same results (runs/r12_buildtime.rst, Build rules of the second release build).
 FINALSIM_JOBS := 8
 FINALSIM_LOCK := $(BUILD)/finalsim.lock
-FINALSIM_VERILATOR := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+FINALSIM_OPT ?= -O0
+FINALSIM_VERILATOR = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
   verilator --binary --timing --x-initial unique --x-assign unique -j $(FINALSIM_JOBS) --build-jobs $(FINALSIM_JOBS) \
+  -MAKEFLAGS "OPT_FAST=$(FINALSIM_OPT) OPT_GLOBAL=$(FINALSIM_OPT)" \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-COMBDLY --quiet-exit
 FINALSIM_RUN := +verilator+rand+reset+2 +verilator+seed+7
 FINALSIM_OTHER_START := +verilator+rand+reset+2 +verilator+seed+8

@@ -92,10 +92,15 @@ Open in release 1.2:
   its own review.
 - The port clock check cannot leave scan shift aside, since the register-file
   model has no `scan_en`. No run of the sign-off raises `scan_en`.
-- The release build of three releases and the declaration of release 1.2. A
-  fresh clone of commit 0e98981 rebuilt the layouts of all three releases
-  byte-equal to the working build's in 17 minutes, but the whole
-  `make signoff` and `make handoff` of a fresh clone have not run.
+- The release build of three releases and the declaration of release 1.2.
+  A fresh clone of commit 1408769 ran `make signoff` from 22:42 UTC on
+  2026-12-24 until its machine was shut down at about 03:10. The sign-off
+  runs of releases 1.0 and 1.1 passed with their recorded figures, and
+  `dpd_chain-r12` failed because no rule built the 1.2 RTL's netlist that its
+  configuration names (fixed in commit 9b74c59). After 4 h 12 min the build
+  still had the last top run and the last 1.2 checks to go, so it was over the
+  four hours of the target ([runs/r12_buildtime.rst](runs/r12_buildtime.rst),
+  Release build of commit 1408769).
 
 ## Release 1.1
 
@@ -203,15 +208,12 @@ Open:
   mode in a session of its own.
 - The hand-off's Liberty models cover the functional mode only
   ([runs/handoff.rst](runs/handoff.rst)).
-- In the release build of commit c9caeb0, the final-netlist simulations'
-  Verilator builds ran under the job server of `make -j2` with one compiler
-  process at a time, and the whole `make signoff` of two releases took
-  4 h 14 min with three binaries built beside it. The build rules now run
-  those builds outside the job server with eight jobs, one at a time, and
-  run the releases' checks side by side. A whole `make signoff` of three
-  releases is expected to take 3 to 4 hours, from the step times
-  measured, but none has run on the new rules yet
-  ([runs/r12_buildtime.rst](runs/r12_buildtime.rst)).
+- In the release build of commit 1408769 the steps beside the sign-off runs
+  took the processors from them. The build rules now compile the
+  final-netlist simulations without optimization, run flat timing on one
+  thread a session and run every own check at a lower priority than the
+  sign-off runs ([runs/r12_buildtime.rst](runs/r12_buildtime.rst), Build
+  rules of the second release build).
 - The register files have only a typical view and no layout, so their
   power, drop and pin margins are estimates, and the GDS holds empty cells of
   their names. The DRC deck ran on the share of windows that the sign-off
