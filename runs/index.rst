@@ -43,6 +43,7 @@ Partition 1.2, SLVT ICGx8DC    ECO, sign-off      17.8      0       8.8      0  
 Top, 1.2 partition views       sign-off           30.3      0       13.5     0         0      2,161       r12.rst
 Array 1.2, flat timing         flat STA           14.1      0       9.8      n/a       n/a    n/a         r12.rst
 Release build, 1408769         stopped, 4 of 6    30.2 ‡    0       9.8      0         0      2,161       r12_buildtime.rst
+Release 1.2, clean clone       sign-off, release  30.3 ‡    0       8.8      0         0      2,161       r12_buildtime.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 ‡ The top's slack; the partition's is 17.8 ps, and flat timing gives 14.1 ps.

@@ -213,8 +213,16 @@ releases until its machine was shut down after 4 h 28 min. The runs of
 releases 1.0 and 1.1 passed with their recorded figures, and
 ``dpd_chain-r12`` failed on the missing 1.2 netlist, which commit 9b74c59
 now builds with the 1.2 layouts (`r12_buildtime.rst <r12_buildtime.rst>`_,
-Release build of commit 1408769). Release 1.2 is declared only after a
-fresh clone passes the whole ``make signoff`` and ``make handoff``.
+Release build of commit 1408769).
+
+A fresh clone of commit d2580a6 with an empty ``build/`` then passed the
+whole ``make signoff`` of the three releases in 2 h 24 min on 2026-12-25,
+with nothing done by hand. Both 1.2 runs gave SIGNOFF PASS with
+``--release`` and the lock compared, and so did those of 1.0 and 1.1. Every
+figure equals ``runs/signoff.csv``, and every own check passed. ``make
+handoff`` then built and read back the views of the three releases. Release
+1.2 is commit d2580a6 (`r12_buildtime.rst <r12_buildtime.rst>`_, Release
+build of commit d2580a6).
 
 What failed or went unchecked
 -----------------------------

@@ -9,6 +9,10 @@ a second make (Release 1.1 ECO, section Release build). On the same rules
 release 1.2 would have added its own checks after those of 1.1, at least 86
 minutes, for about 5 h 45 min.
 
+The sections below follow in the order of the work. The release build of
+commit d2580a6, on the build rules of the section "Build rules of the second
+release build", took 2 h 24 min for the three releases (last section).
+
 Running the sign-off
 --------------------
 
@@ -405,3 +409,133 @@ Steps beside a sign-off run                         Own checks      With the
 One build (3.3 GB) and four flat sessions (4.2 GB)  20.1 GB         41.5 GB
 Five flat sessions, after the builds                21.0 GB         42.4 GB
 ==================================================  ==============  =========
+
+Own checks of release 1.2 in a new build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own checks of release 1.2 had never run in a build that held nothing
+but the layouts. On the new rules, and before a whole release build,
+``make -k -j6 niced-sim-builds-1.2 niced-own-checks-1.2`` ran in the working
+build, which held only the layouts of the three releases. It passed every
+check in 2,300 s (38 min), from 03:34:45 to 04:13 UTC on 2026-12-25. No sign-off run ran beside it
+until 04:00, when the release build below started.
+
+=====================================  ==================================
+Step                                   Time
+=====================================  ==================================
+Flat sessions at SS, five at once      16 to 21 min each
+Flat sessions at FF                    6 to 12 min each
+Partition scan build                   48 s
+Array scan build                       270 s
+BIST build                             394 s (translation 355 s)
+Streaming power runs, 1.1 and 1.2      ended 04:10:35 and 04:13:03
+=====================================  ==================================
+
+The flat figures equal those of the working build's earlier run: ``func``
+at SS setup +14.1 ps, hold at FF +10.2 ps in ``func`` and +9.8 ps in
+``shift`` and ``capture``, and 1,376 clock pins without an edge in shift
+mode. The streaming power came to 42.83 mW against 65.99 mW, 64.9%. The
+peak memory, sampled every 30 s, was 27.4 GB, with five flat sessions and
+the array scan build.
+
+Release build of commit d2580a6
+-------------------------------
+
+A fresh clone of commit d2580a6 with an empty ``build/``
+(``/var/cache/barbet-dpd/rel15-build``) ran ``make signoff`` from 03:59:50
+to 06:24:03 UTC on 2026-12-25, and then ``make handoff``. Nothing was done
+by hand in the clone. ``make signoff`` ended with exit code 0 after
+8,654 s, **2 h 24 min**, against the target of four hours. For its first 13
+minutes the two streaming power runs of the rehearsal above (``-j 4`` each)
+shared the machine with it, at nice 10.
+
+===========================================  ===========  =======
+Step                                         UTC          Minutes
+===========================================  ===========  =======
+Layouts of the three releases                03:59-04:07  7
+``dpd_chain`` sign-off                       04:07-04:15  8
+``dpd_array`` sign-off                       04:15-04:36  20
+``dpd_chain-eco1`` sign-off, ``--release``   04:36-04:44  8
+``dpd_array-eco1`` sign-off, ``--release``   04:44-05:03  19
+``dpd_chain-r12`` sign-off, ``--release``    05:03-05:11  8
+``dpd_array-r12`` sign-off, ``--release``    05:11-05:31  20
+Simulation builds, nine in turn              04:07-05:42  95
+Flat timing, 24 sessions                     04:07-06:16  129
+Own checks of 1.0 end                        06:07
+Own checks of 1.1 end                        06:14
+Own checks of 1.2 end, power last            06:24
+===========================================  ===========  =======
+
+Every sign-off run gave SIGNOFF PASS: ``dpd_chain`` 29 checks,
+``dpd_array`` 30, and each ECO and 1.2 configuration 31 with ``--release``,
+so the lock was compared. The 90 figures of ``runs/signoff.csv`` were
+compared with the six ``report.json`` files at the recorded digits, and
+all were equal. Every own check of the three releases passed. Among them:
+
+- the four-state reset simulations;
+- the floorplans;
+- flat timing in four modes at SS and FF, 24 sessions;
+- the level measurements;
+- the scan-input false-path proofs;
+- the chain maps of 1.1 and 1.2;
+- the final-netlist scan runs (68 chains, with capture);
+- the BIST runs (40 macros, one parallel run);
+- the streaming power of 1.2, at 42.83 mW against 65.99 mW, or 64.9%.
+
+The sign-off runs took 83 minutes together. The estimate from idle runs was
+157 minutes, and the build of commit 1408769 took more than 196 minutes for
+five of them. With the own checks at nice 10 the sign-off runs kept the
+processors that they asked for. The flat sessions then took 40 to 60
+minutes each at SS while the runs went on, and 6 to 20 minutes after them.
+The flat timing, at most five sessions at a time under the job slots, was
+the longest path of the own checks.
+
+The simulation builds took 104 to 424 s for a partition and 472 to 1,497 s
+for an array. The spread comes from the priority: a build that ran beside
+a top's sign-off run waited for processors. All nine ended at 05:42, 34
+minutes before the last flat session.
+
+The peak memory, sampled each minute, was 39.6 GB at 04:20, during the
+``dpd_array`` run, with five flat sessions and the 1.0 array scan build
+beside it. The load average peaked at 26.0 on 15 cores.
+
+``make handoff`` followed in the same clone from 06:24:03 to 06:46:38
+(1,355 s) and ended with exit code 0. Each of the three releases' views
+passed its read-back, and each manifest names commit d2580a6 with a clean
+work tree:
+
+::
+
+  handoff_check: PASS, 48 sessions within 2.0 ps, abstracts match their layouts; record in build/handoff/work/readback.txt
+  handoff_check: PASS, 48 sessions within 2.0 ps, abstracts match their layouts; record in build/handoff-eco1/work/readback.txt
+  handoff_check: PASS, 48 sessions within 2.0 ps, 18 models within 2.0 ps of the netlist, abstracts match their layouts; record in build/handoff-r12/work/readback.txt
+  handoff: the views of releases 1.0 1.1 1.2 were built and read back
+
+The verdicts of the six sign-off runs, from the log of ``make signoff``:
+
+::
+
+  SIGNOFF PASS dpd_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dpd_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS dpd_chain-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS dpd_array-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS dpd_chain-r12: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS dpd_array-r12: 31 passed; not applicable: antenna, rebuilt, faults
+
+The 1.2 figures of the build: the partition's setup slack +17.8 ps, hold
++8.8 ps and power 45.21 mW; the top's setup slack +30.3 ps, hold +13.5 ps and
+power 368.3 mW.
+
+What this build does not show:
+
+- The layouts were compared byte for byte only with the working build on
+  the new machine, not with the builds of the releases, whose folders are
+  gone. The ten final and placed DEFs of the clone equal those that the
+  working build made from commit 9b74c59 earlier that day. The release
+  build of commit 1408769 compared its DEFs the same way with the working
+  build on the old machine. No commit since then changes a flow rule.
+  The sign-off figures of 1.0 and 1.1 equal their records.
+- The memory was sampled once a minute, so a shorter peak can be missed.
+- Only one build ran on these rules, on a machine that did nothing else
+  after the first 13 minutes. The four hours hold for this machine and
+  this load.

@@ -22,16 +22,23 @@ routed release 1.1 database that adds ten clock gates and nothing else, and
 the top keeps its released netlist, placement and routing and is signed off
 with the new partition views ([runs/r12.rst](runs/r12.rst)).
 
-**Release 1.2 is not declared.** Both 1.2 configurations,
+**Release 1.2 is commit d2580a6.** Both 1.2 configurations,
 `signoff/dpd_chain-r12.toml` and `signoff/dpd_array-r12.toml`, gave SIGNOFF
 PASS in whole runs with `--record` in the working build on 2026-12-24, on
 the layouts of commit 2a01182 and the checks of commit 1aa3fbc, and then
 with `--release`, the locked limits and the recorded figures compared
 ([runs/r12.rst](runs/r12.rst), Release runs). The figures below come from
-those runs and from the own checks of the 1.2 layouts in the same build. The
-release build, a fresh clone with an empty `build/` that passes the whole
-`make signoff` of releases 1.0, 1.1 and 1.2 and `make handoff`, has not been
-run, and release 1.2 is declared only after it.
+those runs and from the own checks of the 1.2 layouts in the same build.
+
+The release build of commit d2580a6, a fresh clone with an empty `build/`
+and nothing done by hand, passed the whole `make signoff` of releases 1.0,
+1.1 and 1.2 in 2 h 24 min on 2026-12-25. All six sign-off runs gave
+SIGNOFF PASS, those of 1.1 and 1.2 with `--release` and the lock compared.
+Their 90 figures equal `runs/signoff.csv` at the recorded digits, and every
+own check of the three releases passed. `make handoff` then built and read
+back the views of all three releases in 23 minutes
+([runs/r12_buildtime.rst](runs/r12_buildtime.rst), Release build of commit
+d2580a6).
 
 | Target | Limit or goal | `dpd_chain` 1.2 | `dpd_array` 1.2 |
 |---|---|---|---|
@@ -84,6 +91,15 @@ Closed in release 1.2:
   their read-back: 48 SDC sessions and 18 test-mode models within 2 ps
   ([runs/r12_handoff.rst](runs/r12_handoff.rst)).
 
+- A whole `make signoff` of the three releases within four hours: 2 h 24 min
+  for commit d2580a6. The final-netlist simulations compile without
+  optimization, flat timing runs one thread a session, and the simulation
+  builds and own checks run at a lower priority than the sign-off runs. An
+  earlier release build, of commit 1408769, was over four hours when its
+  machine was shut down. Its `dpd_chain-r12` run failed because no rule built
+  the 1.2 netlist that the configuration names, and commit 9b74c59 fixed that
+  ([runs/r12_buildtime.rst](runs/r12_buildtime.rst)).
+
 Open in release 1.2:
 - The bin-update engine is not gated. It draws 9.96 mW of the 42.83 mW
   streaming figure, because its pipeline runs in every cycle whether or not
@@ -92,15 +108,6 @@ Open in release 1.2:
   its own review.
 - The port clock check cannot leave scan shift aside, since the register-file
   model has no `scan_en`. No run of the sign-off raises `scan_en`.
-- The release build of three releases and the declaration of release 1.2.
-  A fresh clone of commit 1408769 ran `make signoff` from 22:42 UTC on
-  2026-12-24 until its machine was shut down at about 03:10. The sign-off
-  runs of releases 1.0 and 1.1 passed with their recorded figures, and
-  `dpd_chain-r12` failed because no rule built the 1.2 RTL's netlist that its
-  configuration names (fixed in commit 9b74c59). After 4 h 12 min the build
-  still had the last top run and the last 1.2 checks to go, so it was over the
-  four hours of the target ([runs/r12_buildtime.rst](runs/r12_buildtime.rst),
-  Release build of commit 1408769).
 
 ## Release 1.1
 
@@ -150,7 +157,14 @@ compares the top's DEF with the release byte for byte.
 
 ## Status
 
-Release 1.2 is not declared (see Release 1.2 above).
+**Release 1.2 is declared: commit d2580a6.** A fresh clone of that commit
+with an empty `build/` passed `make signoff` of releases 1.0, 1.1 and 1.2 as
+a whole on 2026-12-25, in 2 h 24 min, and then `make handoff`. All six
+sign-off runs gave SIGNOFF PASS, the ECO and 1.2 configurations with
+`--release` and the locked limits compared. Every figure equals
+`runs/signoff.csv`, every own check of the three releases passed, and the
+views of all three releases were built and read back
+([runs/r12_buildtime.rst](runs/r12_buildtime.rst)).
 
 **Release 1.1 is declared: commit c9caeb0.** A fresh clone of that commit
 with an empty `build/` passed `make signoff` as a whole on 2026-12-24: the
@@ -208,12 +222,6 @@ Open:
   mode in a session of its own.
 - The hand-off's Liberty models cover the functional mode only
   ([runs/handoff.rst](runs/handoff.rst)).
-- In the release build of commit 1408769 the steps beside the sign-off runs
-  took the processors from them. The build rules now compile the
-  final-netlist simulations without optimization, run flat timing on one
-  thread a session and run every own check at a lower priority than the
-  sign-off runs ([runs/r12_buildtime.rst](runs/r12_buildtime.rst), Build
-  rules of the second release build).
 - The register files have only a typical view and no layout, so their
   power, drop and pin margins are estimates, and the GDS holds empty cells of
   their names. The DRC deck ran on the share of windows that the sign-off
@@ -274,16 +282,18 @@ and the floorplan check.
 release 1.1 ECO on its layouts and the release 1.2 ECO on those, and runs the
 whole sign-off of each configuration, one at a time: `dpd_chain`,
 `dpd_array`, then `dpd_chain-eco1`, `dpd_array-eco1`, `dpd_chain-r12` and
-`dpd_array-r12` with the release bars (`--release`). Beside them it builds
+`dpd_array-r12` with the release bars (`--release`). Beside them, at a lower priority (`nice -n 10`), it builds
 the final-netlist simulation binaries, one at a time with eight compiler
-jobs each, and runs the project's own checks on every release, newest first:
+jobs each and the C++ unoptimized, and runs the project's own checks on
+every release, newest first:
 the four-state reset simulation, the floorplan checks, flat timing, the level
 measurements, the proof for the hold false paths to scan inputs, and the
 final-netlist scan and BIST simulations, and for releases 1.1 and 1.2 the
 comparison of the chain map with their netlists. `make signoff-1.0`,
 `make signoff-1.1` and `make signoff-1.2` build, sign off and check one
-release and the layouts it starts from. The build rules and the time that
-they are expected to take are in [runs/r12_buildtime.rst](runs/r12_buildtime.rst).
+release and the layouts it starts from. The build rules, and the 2 h 24 min that
+the whole target took for commit d2580a6, are in
+[runs/r12_buildtime.rst](runs/r12_buildtime.rst).
 The checks that the sign-off command does not make are the project's own
 scripts, and each was seen to fail on a bad input.
 
