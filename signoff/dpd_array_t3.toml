@@ -1,0 +1,97 @@
+include = "signoff/dpd_array_t3.limits.toml"
+name = "dpd_array_t3"
+design = "build/t3/designs/dpd_array_t3.json"
+
+[files]
+synth = "build/t3/dpd_array_t3/synth.v"
+def = "build/t3/dpd_array_t3/results/asap7/dpd_array_t3/eco/6_final.def"
+gds = "build/t3/dpd_array_t3/results/asap7/dpd_array_t3/eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_array_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_array_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dpd_array_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dpd_array_mbist.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/t3/src/rtl/mem/fakeregfile_64x64.sv", "eco/r12/port_clock_check.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/t3/dpd_chain_t3/macros/fakeregfile_128x64.lef"
+model = ["build/t3/src/rtl/mem/fakeregfile_128x64.sv", "eco/r12/port_clock_check.sv"]
+
+[[macro]]
+name = "dpd_chain_t3"
+lef = "build/t3/dpd_chain_t3/views/dpd_chain_t3.lef"
+gds = "build/t3/dpd_chain_t3/results/asap7/dpd_chain_t3/eco/6_final.gds"
+lib = { slow = "build/t3/dpd_chain_t3/views/dpd_chain_t3_slow.lib", typical = "build/t3/dpd_chain_t3/views/dpd_chain_t3_typical.lib", fast = "build/t3/dpd_chain_t3/views/dpd_chain_t3_fast.lib" }
+report = "build/signoff/dpd_chain_t3/report.json"
+
+# Scan pins in the functional modes, idle but timed like the stream pins beside them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.325]
+output_ns = [0.0, 0.325]
+
+# Asynchronous inputs and the crossings between tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func", "mbist"]
+reason = "outside reset pins, each sampled by a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "mbist"]
+reason = "the TAP reset of IEEE 1149.1 clears the TAP flip-flops at once and is released with TMS high, which holds Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_toggle"]
+modes = ["func", "mbist"]
+reason = "BIST start request from the TAP, a toggle into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.start_mask", "u_tap.start_armed"]
+modes = ["func", "mbist"]
+reason = "start mask and its armed flag, held by the TAP from one toggle to the next and loaded on clk only at the synchronized toggle edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.status_done", "u_bist.status_fail", "u_bist.status_refused"]
+modes = ["func", "mbist"]
+reason = "BIST status levels, one two-flop synchronizer on tck for each bit; done rises only after fail has settled"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitch puts where a chain crosses clock-gate branches or clocks"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte-address bits below it are ignored"
