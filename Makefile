@@ -38,6 +38,7 @@ include eco/r12/r12.mk
 include eco/r12/power.mk
 include eco/r12/handoff.mk
 include eco/t3/t3.mk
+include eco/t3/flow.mk
 
 # Synthesize before a layout stamp reads the netlist
 $(BUILD)/stamps/dpd_chain.layout: $(BUILD)/dpd_chain/synth.v
