@@ -94,7 +94,7 @@ $(ARRAY_WORK)/dpd_array.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array.toml
 
 # Releases that make signoff builds and signs off, oldest first
 # Each ECO starts from the routed layouts of the release before it.
-RELEASES ?= 1.0 1.1 1.2
+RELEASES ?= 1.0 1.1 1.2 1.3
 
 .PHONY: signoff-runs sim-builds release-checks $(foreach release,$(RELEASES),signoff-$(release) layouts-$(release) \
   signoff-runs-$(release) sim-builds-$(release) own-checks-$(release))
@@ -104,6 +104,7 @@ RELEASES ?= 1.0 1.1 1.2
 layouts-1.0: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
 layouts-1.1: eco1-layouts $(ECO1)/dpd_array-eco1.toml $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
 layouts-1.2: r12-layouts $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
+layouts-1.3: t3-layouts
 
 # Sign-off runs of each release, partition first, the top even when the partition fails
 # The ECO releases take the release bars, since they are declared on them.
@@ -122,6 +123,9 @@ signoff-runs-1.1:
 signoff-runs-1.2:
 	$(MAKE) --no-print-directory r12-signoff-runs
 
+signoff-runs-1.3:
+	$(MAKE) --no-print-directory t3-signoff-runs
+
 # Sign-off runs of every release in turn, since only one whole sign-off may run at a time
 signoff-runs:
 	@rm -f $(BUILD)/$@.failed
@@ -132,6 +136,7 @@ signoff-runs:
 own-checks-1.0: release-checks
 own-checks-1.1: eco1-checks
 own-checks-1.2: r12-checks
+own-checks-1.3: t3-checks
 
 # Own checks of release 1.0, one after the other, since the measurements read the flat timing run
 RELEASE_OWN_CHECKS := xcheck chain-check array-check flat-timing measure scan-false-path scan-sim bist-sim
@@ -179,6 +184,10 @@ $(foreach release,$(RELEASES),signoff-$(release)): signoff-%: layouts-%
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_SLOTS) signoff-runs-$* niced-sim-builds-$* niced-own-checks-$* \
 	  || { echo "$@: a level or a check failed"; exit 1; }
 
+# The derivative alone, from an empty build
+.PHONY: signoff-t3
+signoff-t3: signoff-1.3
+
 # Build, sign off and check every release
 # Every step runs, and any failure fails the target. The layouts come first, and the own checks then start newest first.
 signoff: $(foreach release,$(RELEASES),layouts-$(release))
@@ -187,16 +196,18 @@ signoff: $(foreach release,$(RELEASES),layouts-$(release))
 	  || { echo "signoff: a level or a check failed"; exit 1; }
 
 # Hand-off views of each release, each in its own folder: build/handoff, build/handoff-eco1 and build/handoff-r12
+# The derivative's views come with its release.
+HANDOFF_RELEASES ?= 1.0 1.1 1.2
 handoff-1.1: handoff-eco1
 handoff-1.2: handoff-r12
 
 # Hand-off views of every release in turn, each built and read back after make signoff; any failure fails the target
-.PHONY: handoff $(foreach release,$(RELEASES),handoff-$(release))
+.PHONY: handoff $(foreach release,$(HANDOFF_RELEASES),handoff-$(release))
 handoff:
 	@rm -f $(BUILD)/$@.failed
-	@$(foreach release,$(RELEASES),$(MAKE) --no-print-directory handoff-$(release) || touch $(BUILD)/$@.failed;)
+	@$(foreach release,$(HANDOFF_RELEASES),$(MAKE) --no-print-directory handoff-$(release) || touch $(BUILD)/$@.failed;)
 	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: the views of a release failed"; exit 1; fi
-	@echo "$@: the views of releases $(RELEASES) were built and read back"
+	@echo "$@: the views of releases $(HANDOFF_RELEASES) were built and read back"
 
 # Run a check of the project's own: a failure that signoff/pending lists stays open, and a listed check that passes must lose its row
 define own_check

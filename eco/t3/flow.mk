@@ -168,3 +168,16 @@ t3-pictures: $(T3_CHAIN_PLACED_DEF) $(T3_ARRAY_PLACED_DEF) $(T3_CHAIN_FINAL) $(T
 	  --resolution 0.3
 	python3 scripts/layout_picture.py $(T3_ARRAY_FINAL) runs/dpd_array_t3_routed.png --lef $(T3_CHAIN_VIEWS)/dpd_chain_t3.lef \
 	  --routing --resolution 0.4
+
+# The derivative's layouts, with the netlists and placed DEFs that its configurations and checks read
+.PHONY: t3-layouts t3-signoff-runs
+t3-layouts: $(T3_CHAIN_FINAL) $(T3_CHAIN_GDS) $(T3_CHAIN_VIEWS)/dpd_chain_t3.lef $(T3_ARRAY_FINAL) $(T3)/dpd_array_t3.toml \
+  $(T3_CHAIN_PLACED_DEF) $(T3_ARRAY_PLACED_DEF) $(T3)/dpd_chain_t3/synth.v $(T3)/dpd_array_t3/synth.v
+
+# Sign-off runs of the derivative, partition first, the top even when the partition fails
+# The top's configuration reads the partition's report, so the partition's run comes first.
+t3-signoff-runs:
+	@rm -f $(BUILD)/$@.failed
+	signoff run signoff/dpd_chain_t3.toml || touch $(BUILD)/$@.failed
+	signoff run $(T3)/dpd_array_t3.toml || touch $(BUILD)/$@.failed
+	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: a level failed"; exit 1; fi
