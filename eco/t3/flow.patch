@@ -1,3 +1,22 @@
+diff -ruN '--exclude=__pycache__' fbase/flow/dpd_array_t3/pdn.tcl fsrc/flow/dpd_array_t3/pdn.tcl
+--- fbase/flow/dpd_array_t3/pdn.tcl
++++ fsrc/flow/dpd_array_t3/pdn.tcl
+@@ -6,11 +6,13 @@
+ set_voltage_domain -name CORE -power VDD -ground VSS
+ 
+ # Spine rails and straps, as in the partition
+-# Start the M5 straps 1.38 um in, as the partition's do, since the via stacks of straps at the die's edge meet the west pins' M4 ends.
++# Start the M5 straps 2.676 um in, which keeps the phase that the releases' straps have against the partition column
++# (1.38 um plus the 1.296 um by which the spine widened). The receive-bus pins at the south and north edges stand in
++# line with the partitions' bus pins, and at another phase the straps' via stacks met two of them on M3.
+ define_pdn_grid -name core -voltage_domains CORE
+ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.38
++add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.676
+ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+ 
+ # Mesh over the whole die, where M7 reaches the partitions' M6 pins and M8 and M9 spread the bumps' current
 diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain_t3/backend.mk fsrc/flow/dpd_chain_t3/backend.mk
 --- fbase/flow/dpd_chain_t3/backend.mk
 +++ fsrc/flow/dpd_chain_t3/backend.mk
@@ -64,9 +83,9 @@ diff -ruN '--exclude=__pycache__' fbase/flow/floorplan.py fsrc/flow/floorplan.py
 -ARRAY_DIE = (181.440, 629.712)
 -ARRAY_CORE = (0.0, 0.0, 181.440, 629.640)
 -SPINE = 30.240
-+ARRAY_DIE = (206.496, 726.480)
-+ARRAY_CORE = (0.0, 0.0, 206.496, 726.300)
-+SPINE = 31.104
++ARRAY_DIE = (206.928, 726.480)
++ARRAY_CORE = (0.0, 0.0, 206.928, 726.300)
++SPINE = 31.536
  PARTITION_CHANNEL = 5.040
  PORT_MARGIN = 5.184
 -HUB = (312.336, 317.376)
