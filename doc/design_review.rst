@@ -351,3 +351,117 @@ FF of +8.8 ps in the partition and +9.8 ps in flat timing (G9, G10). The
 final-netlist scan run of all 68 chains with capture, the chain map traced
 from the 1.2 netlists and the BIST run of all 40 macros passed (G6, G8), as
 did the four-state reset simulation (release 1.2 record, runs/r12.rst).
+
+Release 1.3
+===========
+
+Release 1.3 is the three-tap derivative. Each partition holds three live and
+three shadow tables beside the delay memory, seven register files in all and
+56 in the array. Its RTL is that of release 1.2 with ``DPD_NUM_TAPS`` set to
+3, the levels renamed ``dpd_chain_t3`` and ``dpd_array_t3``, and the IDCODE
+version raised to 1. The RTL was reviewed as it stands at three taps by
+working the cases below through it, each with a directed test on the patched
+copy and, where it adds confidence, a planted fault that the test must catch.
+No case fails in the RTL. T12 was a fault of the partition bench, and T13
+concerns the documents. The timing figures are estimates from the flow's
+parasitics at SS on the first layouts of the derivative (the partition's
+``6_final.def`` whose SHA-256 begins with ``0a115e90aafd8301`` and the top's
+whose SHA-256 begins with ``56a61cf28bfb98bc``), because the register files
+have a typical view only and the flow's extraction is not the sign-off's.
+
+====  ========================================  =========  ==================================================  ==================================
+Id    Case                                      Severity   Fix or reason for none                              Covered by
+====  ========================================  =========  ==================================================  ==================================
+T1    Shadow window of the third tap at both    None       None needed. Tap 2 answers at 0xC00 to 0xDFC in     ``t3_chain_tb +test=window``, two
+      ends (bins 0 and 63) and just past it,               LOAD and is refused outside LOAD. The fourth tap's  seeds, and the faults
+      at 0xE00 to 0xFFC, which would be a                  window is refused with ``reg_err`` and zero data    ``fourth_window_open``,
+      fourth tap's window. A refused write                 on read and write, writes nothing to any tap, and   ``holding_unguarded`` and
+      between SHADOW_LO and SHADOW_HI.                     leaves the holding register alone. CHAIN_INFO       ``last_tap_dropped``
+                                                           reads 0xD9C00703.
+T2    LOAD and COMMIT with the stream running,  None       None needed. Outputs stay exact on the live tables  ``t3_chain_tb +test=takeover``,
+      a bin's old and new entries never mixed              while the shadow is loaded. With every tap of       two seeds, and the faults
+      in any of the three taps.                            every sample in one bin (0, 1, 31, 62, 63 and one   ``live_write_stagger`` and
+                                                           at random), each output is all old or all new and   ``last_bin_last_tap``
+                                                           switches once. With random samples every output
+                                                           fits a watermark of new bins that only rises from
+                                                           bin 0 to 64.
+T3    Read-modify-write with forwarding on      None       None needed. After A A A, A B A, A B C A, A B C D   ``t3_chain_tb +test=rmw`` at
+      each tap: A A A, A B A, A B C A, A B C D             A and nine other sequences placed on one tap at a   ``LOOP_DELAY`` 24, 6 and 256, and
+      A and others, a saturating bin and                   time, the shadow equals the sequential formula      the faults
+      random traffic with gaps.                            (specification, Number formats), checked after      ``last_tap_third_forward`` (caught
+                                                           each tap's group. Every tap met updates to its bin  in tap 2's group only) and
+                                                           1, 2 and 3 cycles earlier (103 to 136, 48 to 67     ``tap_lines_two``
+                                                           and 40 to 49 times), and 74 updates saturated a
+                                                           gain.
+T4    Tap sum at full scale with all three      None       None needed. The largest tap sum is 3 x 2^29        ``t3_chain_tb +test=full_scale``
+      gains at their extremes, rounding at the             (1,610,612,736). The 33-bit sum cannot wrap, while  and the faults ``sum_no_guard``
+      half step, and saturation.                           a 31-bit one wraps at 2^30, which two taps already  and ``round_half_down``
+                                                           reach. 532 sums at a half step and 512 just below
+                                                           it round as specified.
+T5    Stream latency and the loop-delay         None       None needed. No stage count depends on              Every output of the review
+      alignment at three taps.                             ``NUM_TAPS``, so the latency stays 12 cycles and    benches, checked 12 edges after
+                                                           ``LOOP_DELAY`` = 19 + ``D_obs`` still holds.        its input, and ``+test=rmw``,
+                                                           Isolated samples leave exactly 12 edges after       which pairs each reference with
+                                                           acceptance, and tap ``m`` of an update takes the    the feedback ``LOOP_DELAY`` edges
+                                                           reference of ``m`` cycles earlier.                  later
+T6    E4: tables committed after a reset or     None       None needed. The release 1.2 bench passes           ``e4_t3_tb``, three seeds, and the
+      BIST with the stream running.                        unchanged on the three-tap partition, BIST of all   faults ``write_after_idle`` and
+                                                           seven macros and of the last live table included.   ``flag_early``
+T7    March C- of all 56 macros in one run and  None       None needed. BIST_START is 56 bits and BIST_STATUS  ``t3_array_tb`` and the fault
+      of each macro alone through the TAP, and             120 bits between TDI and TDO. All 56 macros finish  ``mask_width_two_tap``. The
+      the widths of the start mask and the                 without fail in one run. Each macro started alone   final-netlist BIST run on the
+      status register.                                     is seen running alone and then done. Refused        derivative's layout is not part of
+                                                           starts of chains 0 and 7 show in status bits 112    this review
+                                                           and 119. The final-netlist BIST bench keeps 40
+                                                           macros and the old IDCODE in the sources, and is
+                                                           corrected where the own checks copy it.
+T8    Power and static IR in mbist mode, with   None,      None needed. A partition in mbist is estimated at   Estimate only. The sign-off IR run
+      all 56 macros running.                    estimate   61.5 mW: 14 ports clocked in five of six cycles at  covers the functional workload
+                                                           3.3 mW a port (38.6 mW), other macro pins 1.1 mW,   only
+                                                           8.0 mW of ``macro_mw`` and 13.9 mW for flip-flop
+                                                           clocks and engines. The array draws about 499 mW
+                                                           against a functional peak of about 481 mW, 1.04
+                                                           times, which lies inside the factor of 1.25 of the
+                                                           IR requirement.
+T9    Scan balance with 6,052 flip-flops in     None       None needed. The stitch cuts equal flip-flop        Chain maps of the first layouts of
+      the partition and 2,821 in the top.                  counts. The partition's chains hold 756 and 757     both levels
+                                                           flip-flops with 0 to 10 lockup latches, and the
+                                                           top's 705 and 706 with 2 to 4, against 2% of 15
+                                                           and 14.
+T10   Receive bus and spine pipelines beside    None,      None needed. The worst spine path has 69.3 ps       ``t3-review-timing``. Hold at FF
+      partitions 85.104 um tall, in a column    estimate   (111.2 ps in release 1.2), the receive bus between  and the flat timing of the
+      716.1 um high.                                       partitions 256.7 ps (309.8 ps), ``rx_in`` into      derivative are not part of this
+                                                           ``u_chain0`` 71.8 ps (29.9 ps) and ``u_chain7`` to  review
+                                                           ``rx_out`` 32.0 ps (90.9 ps).
+T11   Tap sum of three products in one cycle.   Low,       No design change. Timed with ideal clocks and no    ``t3-review-timing``, and the
+                                                estimate   wires, the tap sum's slack falls from 90.2 ps at    sign-off timing of every new
+                                                           two taps to 33.8 ps, the lowest of the datapath     layout of the derivative
+                                                           groups. On the first routed partition it has 20.1
+                                                           ps, against 11.9 ps for the complex multiply.
+T12   The partition bench ran from the          High       Fixed in the derivative's bench patch, which reads  ``t3-review-bench``, in which the
+      repository root, where the vectors are               the vectors of the patched copy and refuses a set   workload run must fail on
+      the two-tap set. The third tap's tables              whose recorded tap count differs. Before it, the    ``last_tap_dropped``
+      loaded as zero, the missing-vector check             workload, carrier-change and full-scale runs
+      could not fire in a two-state simulator,             passed a partition that drops its third tap.
+      and only the shadow comparisons failed.
+T13   The port and register guide gives the     Low        Needed: the derivative's values in *Ports and       Open
+      two-tap values.                                      registers*, which are CHAIN_INFO 0xD9C00703,
+                                                           ARRAY_INFO 0xD9DA3883, IDCODE 0x1D9DA001,
+                                                           BIST_START 56 bits, BIST_STATUS 120 bits and the
+                                                           shadow window 0x800 to 0xDFF.
+====  ========================================  =========  ==================================================  ==================================
+
+You run the review benches with ``make t3-review-tests``. It builds the three
+benches with Verilator on ``build/t3/src`` and runs them with the seeds and
+loop delays named above. It then runs each planted fault of
+``eco/t3/review/faults/``, and the two E4 faults of release 1.2, on a copy of
+its own with the test that must fail on it, and runs the partition bench on
+``last_tap_dropped``. ``make t3-review-timing`` times the spine, receive-bus
+and datapath paths of the layouts named by ``T3_REVIEW_ARRAY_LAYOUT`` and
+``T3_REVIEW_CHAIN_LAYOUT`` (by default the derivative's ECO results) and of
+release 1.2. The builds and logs go to ``build/t3/review``.
+
+This review did not run the sign-off of the derivative, its flat timing, its
+final-netlist scan and BIST runs, hold at FF, or any IR run. T8 rests on the
+release 1.2 power measurements scaled by macro and cell count, and T10 and
+T11 rest on the first layouts, which are still changing.

@@ -427,3 +427,35 @@ The gates lower the partition's power from 65.99 mW to 42.83 mW while it
 streams without adapting, and from 62.71 mW to 45.21 mW on the sign-off's
 adapting workload (specification, Power and IR drop). Releases 1.0 and 1.1
 clocked both ports of every register file in every cycle.
+
+Three-tap derivative
+====================
+
+The derivative of release 1.3, ``dpd_array_t3`` with eight ``dpd_chain_t3``
+partitions, has the ports, pins, timing and register behaviour given above,
+with three taps in place of two. The values that follow the tap count change
+as the table shows. Everything else on this page applies unchanged.
+
+==============================  ================  ==================
+Item                            Two taps          Three taps
+==============================  ================  ==================
+ARRAY_INFO                      0xD9DA2882        0xD9DA3883
+CHAIN_INFO                      0xD9C00502        0xD9C00703
+Shadow window, taps 0 to 2      0x800 to 0xBFF    0x800 to 0xDFF
+Offsets refused with SLVERR     0xC00 to 0xFFF    0xE00 to 0xFFF
+Partition ``bist_start``,       5 bits            7 bits
+``bist_done``, ``bist_fail``
+TAP IDCODE                      32'h0D9DA001      32'h1D9DA001
+                                (version 0)       (version 1)
+TAP BIST_START length           40                56
+TAP BIST_STATUS length          88                120
+BIST_STATUS fields              [39:0] done,      [55:0] done,
+                                [79:40] fail,     [111:56] fail,
+                                [87:80] refused   [119:112] refused
+==============================  ================  ==================
+
+Macro ``i = 7 k + j`` of chain ``k`` is the loop-delay memory for ``j`` = 0,
+the shadow table of tap ``j - 1`` for ``j`` = 1 to 3 and the live table of
+tap ``j - 4`` for ``j`` = 4 to 6. The shadow table of tap 2 is written and
+read at 0xC00 + 8 ``b`` (SHADOW_LO) and 0xC04 + 8 ``b`` (SHADOW_HI) for bin
+``b``, in LOAD only, like those of taps 0 and 1.

@@ -591,6 +591,7 @@ covers the BIST start mask, the TAP status register, the partition's
 ``bist_*`` pins and the macro row. With three taps the array would hold 56
 macros.
 
+
 Resets
 ======
 
@@ -702,3 +703,116 @@ With about 4,000 flip-flops per partition and 3,000 in the top, a partition
 chain holds about 500 flip-flops (2% is 10) and a top chain about 750 (2% is
 15). A pattern then shifts in about 750 cycles, 7.5 us at 100 MHz. These are
 estimates until the scan insertion reports the counts.
+
+Three-tap derivative
+====================
+
+Release 1.3 is a derivative of release 1.2 with three memory taps, as the
+requirements allow. It keeps the function of release 1.2 (the DAC word held
+at zero while its valid is low, and the register files' port clock gates),
+every clock, mode, port budget, pin side, test rule and margin. Its levels
+are named ``dpd_chain_t3`` and ``dpd_array_t3`` so that their views can sit
+in one library with those of the releases, and the instances, clocks, modes
+and ports keep their names. The RTL is that of release 1.2 with
+``DPD_NUM_TAPS`` set to 3 in ``dpd_pkg``, the two level names, and IDCODE
+version 1. Every width that follows the tap count is derived from it.
+
+What the third tap changes
+--------------------------
+
+===============================  ====================  ====================
+Item                             Release 1.2           Release 1.3
+===============================  ====================  ====================
+Register files in a partition    5                     7
+Register files in the array      40                    56
+Partition ``bist_*`` pins        5 bits each           7 bits each
+TAP BIST_START length            40                    56
+TAP BIST_STATUS length           88                    120
+CHAIN_INFO                       0xD9C00502            0xD9C00703
+ARRAY_INFO                       0xD9DA2882            0xD9DA3883
+IDCODE                           32'h0D9DA001          32'h1D9DA001
+Shadow window of a chain         0x800 to 0xBFF        0x800 to 0xDFF
+Stream latency                   12 cycles             12 cycles
+===============================  ====================  ====================
+
+The third tap has its own live and shadow table and its own read-modify-write
+loop in the bin-update engine, with the bypass of the other taps. The commit
+sequencer writes bin ``b`` of all three live tables at one edge, and all
+three live tables are read in one cycle, so no output sample mixes a bin's
+old and new entries in any tap. The stream latency stays 12 cycles, because
+the taps are read together and summed in one stage, and the loop delay is
+set from that figure as before.
+
+Register map and TAP
+--------------------
+
+The shadow window of a chain holds tap ``m`` at byte offset
+``0x800 + 0x200 m``, with bin ``b`` at ``+ 8 b`` (SHADOW_LO) and ``+ 8 b + 4``
+(SHADOW_HI). Tap 2 therefore lies at 0xC00 to 0xDFF. The offsets 0xE00 to
+0xFFF, which a fourth tap would take, are refused with SLVERR in every state,
+like any offset outside the registers and the taps present. BIST macro ``i``
+is ``i = 7 k + j`` for chain ``k``, with ``j`` 0 for the loop-delay memory,
+1 to 3 for the shadow tables of taps 0 to 2 and 4 to 6 for their live
+tables. BIST_STATUS holds done in [55:0], fail in [111:56] and refused per
+chain in [119:112].
+
+Tap sum and rounding
+--------------------
+
+Each tap product is at most 2^29 in magnitude (a gain of -32768 times a
+sample of -8192, in both terms of a component), and is carried as 31 bits.
+Three products sum to at most 3 x 2^29, which the 33-bit tap sum holds with
+one guard bit to spare, so the sum never wraps. Rounding and saturation are
+unchanged: ``y_c = sat16((S_c + 2048) >>> 12)``. With all three gains at an
+extreme and full-scale samples, the rounded sum reaches about 3 x 2^17 and the
+output saturates to -32768 or 32767.
+
+Outline and floorplan
+---------------------
+
+The partition outline follows the rule of release 1.0: a 2:1 rectangle whose
+core holds the standard cells after scan, the register files and the tap
+cells at 52% utilization. The first synthesis of the derivative gives 34,658
+cells, 5,499.5 um2 after scan, and the seven register files take 1,685.4 um2.
+The die is 170.208 x 85.104 um (14,485 um2) with a core of 168.048 x 82.890 um
+at 52.1%. The seven register files stand in one row along the south edge, in
+data-flow order as in release 1.0.
+
+============  ===========  ===================  ===================
+Slot          Orientation  Release 1.2 x (um)   Release 1.3 x (um)
+============  ===========  ===================  ===================
+Delay memory  R0           16.416               16.416
+Shadow 0      MY           27.216               27.216
+Shadow 1      R0           51.840               51.840
+Shadow 2      MY                                62.640
+Bus channel                61.344 to 75.384     72.144 to 86.184
+Live 0        MY           76.464               87.264
+Live 1        R0           101.088              111.888
+Live 2        MY                                122.688
+============  ===========  ===================  ===================
+
+The third shadow table stands just west of the bus channel with its pins to
+the east, beside the bin-update engine. The third live table stands back to
+back with the second, its pins to the east toward the interpolators and the
+output stage, and leaves 37 um to the east edge. The receive bus crosses in
+the channel as before, with its register stage at mid-height.
+
+The top's column holds the eight taller partitions with 5.04 um channels:
+8 x 85.104 + 7 x 5.04 = 716.112 um. The spine is sized from its routing demand
+as before: 137 spine-fed pins a partition, 548 wires across the hub, need
+30.06 um of M5 and M7 tracks at half their capacity, and with the halo the
+spine is 31.536 um. The die is 206.928 x 726.480 um (150,328 um2), with the
+hub between y 360.720 and 365.760 um and the port margin of 5.184 um. The top's
+M5 straps keep the phase that they have against the partition column in the
+releases, because the receive-bus pins at the south and north edges stand in
+line with the partitions' bus pins.
+
+Power and IR drop
+-----------------
+
+The register files add 2 x 1.2 mW to the partition's ``macro_mw`` (8.0 mW in
+all), and the third tap adds its interpolator, multiplier, update term and
+accumulator, about 37% more standard cells. The peak workload and the split
+of the IR-drop limit (0.4% inside a partition and 2.0% above it) are those of
+the releases. The run records give the measured figures of each level; the
+register-file figures rest on their typical-only view and are estimates.

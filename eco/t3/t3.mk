@@ -3,7 +3,7 @@
 T3 := $(BUILD)/t3
 T3_SRC := $(T3)/src
 T3_LEVELS := dpd_chain_t3 dpd_array_t3
-T3_PATCHES := eco/eco1/design.patch eco/r12/design.patch eco/t3/design.patch
+T3_PATCHES := eco/eco1/design.patch eco/r12/design.patch eco/t3/design.patch eco/t3/bench.patch
 
 .PHONY: t3-src t3-synth
 
@@ -42,3 +42,4 @@ $(T3)/%/synth.v: $(BUILD)/stamps/t3.%.synth
 	@cat $(@D)/vt.txt
 
 t3-synth: $(foreach level,$(T3_LEVELS),$(T3)/$(level)/synth.v)
+include eco/t3/review/review.mk

@@ -1,0 +1,11 @@
+--- a/rtl/chain/dpd_predistorter.sv
++++ b/rtl/chain/dpd_predistorter.sv
+@@ -140,7 +140,7 @@
+   always_comb begin
+     tap_sum_i = '0;
+     tap_sum_q = '0;
+-    for (int m = 0; m < NUM_TAPS; m++) begin
++    for (int m = 0; m < NUM_TAPS - 1; m++) begin
+       tap_sum_i = tap_sum_i + SUM_WIDTH'(signed'(product_e9[m][30:0]));
+       tap_sum_q = tap_sum_q + SUM_WIDTH'(signed'(product_e9[m][61:31]));
+     end
