@@ -40,6 +40,7 @@ include eco/r12/handoff.mk
 include eco/t3/t3.mk
 include eco/t3/flow.mk
 include eco/t3/flat.mk
+include eco/t3/f2.mk
 
 # Synthesize before a layout stamp reads the netlist
 $(BUILD)/stamps/dpd_chain.layout: $(BUILD)/dpd_chain/synth.v

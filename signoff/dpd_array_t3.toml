@@ -25,12 +25,12 @@ sdc = ["constraints/dpd_array_mbist.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/t3/src/rtl/mem/fakeregfile_64x64.sv", "eco/r12/port_clock_check.sv"]
+model = ["build/t3/src/rtl/mem/fakeregfile_64x64.sv", "eco/r12/port_clock_check.sv", "eco/t3/clock_gate_check.sv", "eco/t3/clock_gate_levels.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "build/t3/dpd_chain_t3/macros/fakeregfile_128x64.lef"
-model = ["build/t3/src/rtl/mem/fakeregfile_128x64.sv", "eco/r12/port_clock_check.sv"]
+model = ["build/t3/src/rtl/mem/fakeregfile_128x64.sv", "eco/r12/port_clock_check.sv", "eco/t3/clock_gate_check.sv", "eco/t3/clock_gate_levels.sv"]
 
 [[macro]]
 name = "dpd_chain_t3"
@@ -95,3 +95,21 @@ reason = "lockup latches that the scan stitch puts where a chain crosses clock-g
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte-address bits below it are ignored"
+
+# Every BIST engine's clock gate held open by its test enable, which only the clock gate check sees
+[[fault]]
+name = "bist_gate_open"
+build = "sh -c 'patch -p1 -d build/t3/src < eco/t3/faults/bist_gate_open.patch'"
+fails = "bench"
+
+# The tap sum left at two taps, which the bench must catch against the three-tap model vectors
+[[fault]]
+name = "third_tap_dropped"
+build = "sh -c 'patch -p1 -d build/t3/src < eco/t3/faults/third_tap_dropped.patch'"
+fails = "bench"
+
+# The last macro's BIST done dropped at the hub, which the all-macro BIST run of the bench must catch
+[[fault]]
+name = "last_bist_done_ignored"
+build = "sh -c 'patch -p1 -d build/t3/src < eco/t3/faults/last_bist_done_ignored.patch'"
+fails = "bench"

@@ -25,12 +25,12 @@ sdc = ["constraints/dpd_chain_mbist.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/t3/src/rtl/mem/fakeregfile_64x64.sv", "eco/r12/port_clock_check.sv"]
+model = ["build/t3/src/rtl/mem/fakeregfile_64x64.sv", "eco/r12/port_clock_check.sv", "eco/t3/clock_gate_check.sv", "eco/t3/clock_gate_levels.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "build/t3/dpd_chain_t3/macros/fakeregfile_128x64.lef"
-model = ["build/t3/src/rtl/mem/fakeregfile_128x64.sv", "eco/r12/port_clock_check.sv"]
+model = ["build/t3/src/rtl/mem/fakeregfile_128x64.sv", "eco/r12/port_clock_check.sv", "eco/t3/clock_gate_check.sv", "eco/t3/clock_gate_levels.sv"]
 
 # Port budgets of the partition: the top's budget plus its own wire and buffers to the pin
 [[timing.port]]
@@ -109,4 +109,16 @@ fails = "bench"
 [[fault]]
 name = "commit_gate_shut"
 build = "sh -c 'patch -p1 -d build/t3/src < eco/r12/faults/commit_gate_shut.patch'"
+fails = "bench"
+
+# Every BIST engine's clock gate held open by its test enable, which only the clock gate check sees
+[[fault]]
+name = "bist_gate_open"
+build = "sh -c 'patch -p1 -d build/t3/src < eco/t3/faults/bist_gate_open.patch'"
+fails = "bench"
+
+# The tap sum left at two taps, which the bench must catch against the three-tap model vectors
+[[fault]]
+name = "third_tap_dropped"
+build = "sh -c 'patch -p1 -d build/t3/src < eco/t3/faults/third_tap_dropped.patch'"
 fails = "bench"
