@@ -224,7 +224,7 @@ define own_check
 endef
 
 # Continuous integration
-test: bench eco1-bench r12-bench-ci model floorplan-test eqcheck early
+test: bench eco1-bench r12-bench-ci t3-bench-ci model floorplan-test eqcheck early
 	$(call own_check,placed_dpd_chain,chain-placed-check)
 	$(call own_check,floorplan_dpd_chain,chain-check)
 	$(call own_check,xcheck_dpd_array,xcheck)
