@@ -89,3 +89,17 @@ dpd_chain-r12,setup_slack_ns,0.017816
 dpd_chain-r12,synth_cells,25149
 dpd_chain-r12,timed_endpoints,39176
 dpd_chain-r12,wire_length_um,165190
+dpd_chain_t3,bench_tx_latency_cycles,12
+dpd_chain_t3,bench_tx_samples_per_cycle,1
+dpd_chain_t3,cell_area_um2,6043.57
+dpd_chain_t3,core_area_um2,13929.5
+dpd_chain_t3,die_area_um2,14485.4
+dpd_chain_t3,excepted_endpoints,0
+dpd_chain_t3,exceptions,8
+dpd_chain_t3,hold_slack_ns,0.009895
+dpd_chain_t3,period_ns,0.8138
+dpd_chain_t3,power_mw,59.9751
+dpd_chain_t3,setup_slack_ns,0.015159
+dpd_chain_t3,synth_cells,34651
+dpd_chain_t3,timed_endpoints,52152
+dpd_chain_t3,wire_length_um,236531
