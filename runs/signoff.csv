@@ -47,6 +47,22 @@ dpd_array-r12,synth_cells,9176
 dpd_array-r12,timed_endpoints,35178
 dpd_array-r12,tx_msps,1228.8
 dpd_array-r12,wire_length_um,184424
+dpd_array_t3,bench_tx_latency_cycles,12
+dpd_array_t3,bench_tx_samples_per_cycle,1
+dpd_array_t3,cell_area_um2,2461.02
+dpd_array_t3,core_area_um2,150292
+dpd_array_t3,die_area_um2,150329
+dpd_array_t3,excepted_endpoints,2472
+dpd_array_t3,exceptions,28
+dpd_array_t3,hold_slack_ns,0.018655
+dpd_array_t3,max_delays_ns,0.8138
+dpd_array_t3,period_ns,0.8138
+dpd_array_t3,power_mw,486.921
+dpd_array_t3,setup_slack_ns,0.049708
+dpd_array_t3,synth_cells,9826
+dpd_array_t3,timed_endpoints,37290
+dpd_array_t3,tx_msps,1228.8
+dpd_array_t3,wire_length_um,198071
 dpd_chain,bench_tx_latency_cycles,12
 dpd_chain,bench_tx_samples_per_cycle,1
 dpd_chain,cell_area_um2,4408
