@@ -41,6 +41,7 @@ include eco/t3/t3.mk
 include eco/t3/flow.mk
 include eco/t3/flat.mk
 include eco/t3/f2.mk
+include eco/t3/checks.mk
 
 # Synthesize before a layout stamp reads the netlist
 $(BUILD)/stamps/dpd_chain.layout: $(BUILD)/dpd_chain/synth.v
@@ -165,10 +166,11 @@ sim-builds:
 
 # Job slots of make signoff
 # The sign-off runs hold one slot, in turn, and the simulation builds and own checks share the others. A build also
-# waits for its lock, so beside a sign-off run there are at most one build (3.3 GB) and four flat timing sessions
-# (4.2 GB each), 20.1 GB, and five sessions (21.0 GB) once the builds have ended. A whole run of the top took 21.4 GB,
-# so about 4.6 GB of the 47 GB stay free at its peak (runs/r12_buildtime.rst).
-SIGNOFF_SLOTS := 6
+# waits for its lock, so beside a sign-off run there are at most one build (3.3 GB) and three flat timing sessions,
+# and four sessions once the builds have ended. A session of the derivative takes 5.5 GB against 4.2 GB for the
+# releases', so four of them and a whole run of the top (21.4 GB) leave about 3.6 GB of the 47 GB free. Six slots,
+# as for three releases (runs/r12_buildtime.rst), would allow five such sessions and more memory than the machine has.
+SIGNOFF_SLOTS := 5
 
 # The simulation builds and own checks run at a lower priority than the sign-off runs, which are the longest path
 # In the release build of commit 1408769 they shared the processors equally, and the sign-off runs took up to twice
