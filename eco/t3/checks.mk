@@ -44,9 +44,10 @@ T3_SIM_VARIABLES = FINALSIM_LOCK=$(abspath $(FINALSIM_LOCK)) FINALSIM_MEMORY=src
   FINALSIM_SCAN_TB=scripts/tb/scan_shift_tb.sv FINALSIM_BIST_TB=scripts/tb/bist_final_tb.sv
 T3_FINALSIM := checks/finalsim
 
-T3_OWN_CHECKS := xcheck floorplan_dpd_chain floorplan_dpd_array flat_timing measure scan_false_path scan_sim bist_sim power
+# The power check reads the sign-off runs' reports, so t3-signoff-runs runs it after them
+T3_OWN_CHECKS := xcheck floorplan_dpd_chain floorplan_dpd_array flat_timing measure scan_false_path scan_sim bist_sim
 
-.PHONY: $(foreach check,$(T3_OWN_CHECKS),t3-check-$(check))
+.PHONY: $(foreach check,$(T3_OWN_CHECKS) power,t3-check-$(check))
 
 # Every check runs, one after the other, and any failure fails the target
 # The checks judge the layouts as they stand and never start a flow stage, so a missing layout fails its check.

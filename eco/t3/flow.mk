@@ -174,10 +174,12 @@ t3-pictures: $(T3_CHAIN_PLACED_DEF) $(T3_ARRAY_PLACED_DEF) $(T3_CHAIN_FINAL) $(T
 t3-layouts: $(T3_CHAIN_FINAL) $(T3_CHAIN_GDS) $(T3_CHAIN_VIEWS)/dpd_chain_t3.lef $(T3_ARRAY_FINAL) $(T3)/dpd_array_t3.toml \
   $(T3_CHAIN_PLACED_DEF) $(T3_ARRAY_PLACED_DEF) $(T3)/dpd_chain_t3/synth.v $(T3)/dpd_array_t3/synth.v
 
-# Sign-off runs of the derivative, partition first, the top even when the partition fails
-# The top's configuration reads the partition's report, so the partition's run comes first.
+# Sign-off runs of the derivative, partition first, the top even when the partition fails, and then its power check
+# The top's configuration reads the partition's report, so the partition's run comes first. The power check reads both
+# reports and runs the streaming workload.
 t3-signoff-runs:
 	@rm -f $(BUILD)/$@.failed
 	signoff run signoff/dpd_chain_t3.toml || touch $(BUILD)/$@.failed
 	signoff run $(T3)/dpd_array_t3.toml || touch $(BUILD)/$@.failed
+	$(MAKE) --no-print-directory t3-check-power || touch $(BUILD)/$@.failed
 	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: a level failed"; exit 1; fi
