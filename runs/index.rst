@@ -44,6 +44,19 @@ Top, 1.2 partition views       sign-off           30.3      0       13.5     0  
 Array 1.2, flat timing         flat STA           14.1      0       9.8      n/a       n/a    n/a         r12.rst
 Release build, 1408769         stopped, 4 of 6    30.2 ‡    0       9.8      0         0      2,161       r12_buildtime.rst
 Release 1.2, clean clone       sign-off, release  30.3 ‡    0       8.8      0         0      2,161       r12_buildtime.rst
+Partition 1.3, synthesis       synthesis          2 (est.)  n/a     n/a      n/a       n/a    5,058       t3.rst
+Partition 1.3, placed          detailed place     -9.0      -22.5   13.7     n/a       n/a    n/a         t3.rst
+Partition 1.3, routed          ECO, GDS           8.6       0       10.2     0         0      6,044       t3.rst
+Top 1.3, placed                detailed place     -159.9    -7938   28.1     n/a       n/a    n/a         t3.rst
+Top 1.3, derived spine         ECO, GDS           21.8      0       -9.3     0         6      n/a         t3.rst
+Top 1.3, straps in phase       ECO, GDS           -1.7      -12.3   18.9     0         0      2,461       t3.rst
+Partition 1.3, whole sign-off  sign-off           15.2      0       9.9      0         0      6,044       t3.rst
+Top 1.3, whole sign-off        sign-off           49.7      0       18.7     0         0      2,461       t3.rst
+Array 1.3, flat timing         flat STA           10.3      0       10.2     n/a       n/a    n/a         t3_checks.rst
+Array 1.2, gated regs timed    flat STA           14.1      0       10.2     n/a       n/a    n/a         t3_flat_timing.rst
+Both levels 1.3, benches       RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         t3_bench.rst
+Partition 1.3, review tests    RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         t3_review.rst
+Both levels, clock gate check  RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         t3_f2.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 ‡ The top's slack; the partition's is 17.8 ps, and flat timing gives 14.1 ps.

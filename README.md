@@ -10,6 +10,75 @@ path's 256-bit bus passes through every partition from south to north.
 
 ![dpd_array](runs/dpd_array_routed.png)
 
+## Release 1.3, the three-tap derivative (in progress)
+
+Release 1.3 is a derivative of release 1.2 with three memory taps in each
+partition, so seven register files a partition and 56 in the array. Its
+levels are `dpd_chain_t3` and `dpd_array_t3`, with new layouts of both. Its
+function, clocks, modes, ports, pin sides, test rules and margins are those
+of release 1.2, and releases 1.0 to 1.2 build as before. The sources are the
+1.2 sources with the patches in `eco/t3/`, which make applies to a copy in
+`build/t3/src`, and the flow is the releases' flow copied to `build/t3` with
+the derivative's names and outlines ([runs/t3.rst](runs/t3.rst)).
+
+**The derivative's RTL is frozen** as `eco/t3/design.patch` of commit
+6d9a910, and **its outlines are frozen**: `dpd_chain_t3` at 170.208 x
+85.104 um (14,485.4 um2) and `dpd_array_t3` at 206.928 x 726.480 um
+(150,329.1 um2). The release itself, with the outline as a goal of its
+locked limits and closure, is not declared yet.
+
+The first full pass is routed with GDS at both levels. Both whole sign-off
+runs gave SIGNOFF PASS with `--record` in the working build on 2026-12-25
+(the layouts of commit 008b61f and the configurations of commit 072182f),
+and `make t3-checks` passed every own check on the same layouts. The figures
+below come from those runs.
+
+| Target | Limit or goal | `dpd_chain_t3` | `dpd_array_t3` |
+|---|---|---|---|
+| Core clock, setup at SS in every mode | slack >= 0 | +15.2 ps | +49.7 ps (partitions by their views); flat +10.3 ps |
+| Hold at SS and FF in every mode | slack >= 0 | +9.9 ps | +18.7 ps; flat +10.2 ps |
+| Static IR drop at peak power | 0.4% partition, 2.0% top | 0.232% | 1.006% |
+| Power, sign-off workload | (no limit) | 59.98 mW (1.2: 45.21) | 486.9 mW (1.2: 368.3) |
+| Power, streaming workload, 1.2 method | (no limit) | 57.07 mW (1.2: 42.83) | |
+| SLVT share | at most 32% | 12.4% | 11.5% |
+| Cells, synthesized and placed | 76,000 / 30,000 ceiling | 34,651 and 40,564 (estimate 38,000) | 9,826 and 18,268 (estimate 15,000) |
+| Throughput, stream latency | 1 sample per cycle, at most 13 cycles | 1.0, 12 | 1.0 per chain, 12 |
+| Scan chains, lengths within 2% | 8 / 4 | 756 to 757 flops | 705 to 706 flops; 68 chains in the final-netlist run |
+| Memory BIST, final netlist | all macros in one run | | 56 of 56 done and passing |
+| Mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Line and branch coverage | 90% | 99.6%, 99.5% | 99.6%, 98.7% |
+
+The register-file figures rest on the kit's typical-only view and are
+estimates. The review of the derivative found no fault in its RTL
+([doc/design_review.rst](doc/design_review.rst), Release 1.3), and the
+specification and interface have a section on it.
+
+Closed in this pass:
+- The derivative's specification, review, RTL, model, benches (with runs
+  whose third-tap tables are non-zero) and planted faults, which the benches
+  and, for the last macro's BIST done, the final-netlist BIST run catch
+  ([runs/t3_bench.rst](runs/t3_bench.rst), [runs/t3_review.rst](runs/t3_review.rst)).
+- Floorplan by the rule of release 1.0, placement, scan chains, clock trees,
+  routing and GDS of both levels, and both sign-off runs.
+- The own checks on the derivative's layouts
+  ([runs/t3_checks.rst](runs/t3_checks.rst)).
+- Flat timing now times the clock-gated registers in shift and capture mode.
+  On the 1.2 layouts every mode and corner then has no clock pin without an
+  edge and no violation ([runs/t3_flat_timing.rst](runs/t3_flat_timing.rst)).
+  Release 1.2's own check is left as released.
+- A check on the clock gate cell catches array mutant 26 of release 1.2 (30
+  of 30 with the check, in copies of the 1.2 configurations under `build/`)
+  and its kind in the derivative ([runs/t3_f2.rst](runs/t3_f2.rst)).
+
+Open for the derivative:
+- Its closure and release, with the outline as a locked goal, hand-off views,
+  and a fresh clone's whole `make signoff` of four releases.
+- Flat timing's skew at SS (37.7 ps from the mean) and the partitions'
+  offset from the top (39.4 ps) lie within 3 ps of the measurement's 40.7 ps
+  window.
+- The array's testbench takes 25 to 38 s of the sign-off's 40 s simulation
+  guideline.
+
 ## Release 1.2
 
 Release 1.2 lowers the partition's power by gating the clock of each port of
@@ -157,6 +226,8 @@ compares the top's DEF with the release byte for byte.
 
 ## Status
 
+**Release 1.3 is not declared.** Its RTL and outlines are frozen, and its first full pass signed off both levels (Release 1.3 above). Its closure and release come next.
+
 **Release 1.2 is declared: commit d2580a6.** A fresh clone of that commit
 with an empty `build/` passed `make signoff` of releases 1.0, 1.1 and 1.2 as
 a whole on 2026-12-25, in 2 h 24 min, and then `make handoff`. All six
@@ -272,17 +343,20 @@ The test command, which CI runs on every landing, is
 
 It runs the testbenches and mutants of both levels, for release 1.0 and on
 the patched sources of release 1.1, the testbenches of both levels on the
-release 1.2 sources (their mutants run in the 1.2 sign-off runs), the
+release 1.2 sources and on the derivative's (their mutants run in the
+sign-off runs), the
 reference model's self-test, the floorplan step on both netlists and on bad
 copies that it must refuse, the partition's flow through placement with its
 checks, the equivalence proof of that netlist, early sign-off of both levels
 and the floorplan check.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS, then the
-release 1.1 ECO on its layouts and the release 1.2 ECO on those, and runs the
-whole sign-off of each configuration, one at a time: `dpd_chain`,
-`dpd_array`, then `dpd_chain-eco1`, `dpd_array-eco1`, `dpd_chain-r12` and
-`dpd_array-r12` with the release bars (`--release`). Beside them, at a lower priority (`nice -n 10`), it builds
+release 1.1 ECO on its layouts and the release 1.2 ECO on those, and the
+derivative of release 1.3 from its own netlists, and runs the whole sign-off
+of each configuration, one at a time: `dpd_chain`, `dpd_array`, then
+`dpd_chain-eco1`, `dpd_array-eco1`, `dpd_chain-r12` and `dpd_array-r12` with
+the release bars (`--release`), then `dpd_chain_t3` and `dpd_array_t3` and the
+derivative's power check. Beside them, at a lower priority (`nice -n 10`), it builds
 the final-netlist simulation binaries, one at a time with eight compiler
 jobs each and the C++ unoptimized, and runs the project's own checks on
 every release, newest first:
@@ -290,15 +364,17 @@ the four-state reset simulation, the floorplan checks, flat timing, the level
 measurements, the proof for the hold false paths to scan inputs, and the
 final-netlist scan and BIST simulations, and for releases 1.1 and 1.2 the
 comparison of the chain map with their netlists. `make signoff-1.0`,
-`make signoff-1.1` and `make signoff-1.2` build, sign off and check one
-release and the layouts it starts from. The build rules, and the 2 h 24 min that
+`make signoff-1.1`, `make signoff-1.2` and `make signoff-1.3` (also named
+`signoff-t3`) build, sign off and check one release and the layouts it
+starts from. The build rules, and the 2 h 24 min that
 the whole target took for commit d2580a6, are in
 [runs/r12_buildtime.rst](runs/r12_buildtime.rst).
 The checks that the sign-off command does not make are the project's own
 scripts, and each was seen to fail on a bad input.
 
 `make handoff`, run after `make signoff`, builds and reads back the hand-off
-views of every release in turn: `make handoff-1.0` those of release 1.0 in
+views of every declared release in turn (the derivative's come with its
+release): `make handoff-1.0` those of release 1.0 in
 `build/handoff/`, `make handoff-1.1` (also named `handoff-eco1`) those of
 release 1.1 in `build/handoff-eco1/`, and `make handoff-1.2` (also named
 `handoff-r12`) those of release 1.2 in `build/handoff-r12/`. A failed release
@@ -329,6 +405,7 @@ platform. `build/` may be a link to a folder elsewhere.
 | flow/ | floorplan, power grid, scan, clock tree, routing and ECO scripts |
 | eco/eco1/ | release 1.1: the patch of RTL, model and testbenches, the ECO stage's scripts, its make rules and its planted fault |
 | eco/r12/ | release 1.2: the RTL patch, the ECO stage, the port clock check, the streaming power bench and breakdown, the review tests, its make rules and planted faults |
+| eco/t3/ | release 1.3, the three-tap derivative: the patches of the sources, flow and scripts, the corrected flat timing, the clock gate check, the review tests, its make rules and planted faults |
 | tools/ | everything that names a specific tool |
 | signoff/ | sign-off configuration, locked limits and the open items (`pending`) |
 | doc/ | specification, interface, design review, integration notes |
