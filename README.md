@@ -177,6 +177,16 @@ Open in release 1.2:
   its own review.
 - The port clock check cannot leave scan shift aside, since the register-file
   model has no `scan_en`. No run of the sign-off raises `scan_en`.
+- The release's own flat timing leaves 1,376 clock pins in shift mode and
+  1,336 in capture mode without a clock edge, behind clock gates held open.
+  The corrected flat timing of release 1.3 times them on the 1.2 layouts and
+  finds no violation in any mode or corner
+  ([runs/t3_flat_timing.rst](runs/t3_flat_timing.rst)). The release's check
+  stays as released, so that it rebuilds its recorded figures.
+- Array mutant 26 (a BIST engine gate's SE stuck at 1) survives the release's
+  benches. The clock gate check of release 1.3 catches it in copies of the
+  1.2 configurations (30 of 30), which leave the release's own configurations
+  and recorded figures as they are ([runs/t3_f2.rst](runs/t3_f2.rst)).
 
 ## Release 1.1
 
