@@ -155,6 +155,7 @@ release-checks:
 SIM_BUILDS_1.0 := finalsim-builds
 SIM_BUILDS_1.1 := eco1-sim-builds
 SIM_BUILDS_1.2 := r12-sim-builds
+SIM_BUILDS_1.3 := t3-sim-builds
 
 $(foreach release,$(RELEASES),sim-builds-$(release)): sim-builds-%:
 	$(if $(SIM_BUILDS_$*),$(MAKE) --no-print-directory -j1 $(SIM_BUILDS_$*),@echo "$@: left to the own checks")
