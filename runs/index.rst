@@ -57,6 +57,7 @@ Array 1.2, gated regs timed    flat STA           14.1      0       10.2     n/a
 Both levels 1.3, benches       RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         t3_bench.rst
 Partition 1.3, review tests    RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         t3_review.rst
 Both levels, clock gate check  RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         t3_f2.rst
+Derivative, fresh clone        sign-off           15.2      0       9.9      0         0      n/a         t3.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 ‡ The top's slack; the partition's is 17.8 ps, and flat timing gives 14.1 ps.

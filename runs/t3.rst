@@ -176,6 +176,54 @@ clocks and its own interpolator, multiplier, update term and accumulator, so
 the partition draws 33% more on both workloads. No power goal
 applies to the derivative.
 
+Build from an empty build folder
+--------------------------------
+
+A fresh clone of commit d687790 with an empty ``build/``
+(``/var/cache/barbet-dpd/rel16-build``) ran ``make signoff-t3`` from 10:58:41
+UTC on 2026-12-25, with nothing done by hand. CI ran on another clone beside
+it from 11:56 to 12:14, and the layouts of releases 1.0 to 1.2 were built in
+a third clone from 12:19 to 12:26.
+
+=====================================  ===========  =======
+Step                                   UTC          Minutes
+=====================================  ===========  =======
+Synthesis and layouts of both levels   10:58-11:04  5
+``dpd_chain_t3`` sign-off              11:04-11:15  11
+``dpd_array_t3`` sign-off              11:15-11:46  31
+Power check, streaming run             11:46-11:50  4
+Own checks, from the layouts on        11:04-12:52  108
+``make signoff-t3``                    10:58-12:52  114
+=====================================  ===========  =======
+
+``make signoff-t3`` ended with exit code 0 after 6,822 s, **1 h 54 min**.
+Both sign-off runs gave SIGNOFF PASS, the partition with 30 checks and the
+top with 31, their figures compared with ``runs/signoff.csv`` (the record
+check) and the top's partition GDS judged by the partition's own run (the
+levels check). The four DEFs of both levels are byte-equal to those of the
+working build. Every own check passed. The flat sessions at SS took 35 to 45
+minutes under the load of the sign-off runs and CI, against 15 to 21 on a
+quieter machine. The peak memory, sampled every 30 s, was 46.2 GB of 47 at
+11:22, with the top's run, four flat sessions and a simulation build. The
+final-netlist binaries were built inside the own checks, since this commit
+did not yet name them as a build step of their own. Commit d0bf4c5 does,
+and its rule found the binaries of this build current. The own checks, not
+the sign-off runs, were the longest path.
+
+A fresh clone of commit d0bf4c5 built the layouts of releases 1.0, 1.1 and
+1.2 (``make layouts-1.0 layouts-1.1 layouts-1.2``) in 428 s, and their ten
+final and placed DEFs are byte-equal to those of the release build of commit
+d2580a6.
+
+A whole ``make signoff`` of the four releases was not run. Its sign-off runs
+take the 83 minutes of releases 1.0 to 1.2 in the release build of commit
+d2580a6 and the 46 minutes above, about 2 h 20 min with the layouts, one after
+the other. The release build of d2580a6 took 2 h 24 min in all, its own
+checks ending last, and the derivative's own checks add about an hour of
+work in four job slots in place of five. This estimate of three to three and
+a half hours is not a measurement. The release after this one is declared
+on a measured run.
+
 RTL freeze and frozen outline
 -----------------------------
 

@@ -31,7 +31,15 @@ The first full pass is routed with GDS at both levels. Both whole sign-off
 runs gave SIGNOFF PASS with `--record` in the working build on 2026-12-25
 (the layouts of commit 008b61f and the configurations of commit 072182f),
 and `make t3-checks` passed every own check on the same layouts. The figures
-below come from those runs.
+below come from those runs. A fresh clone of commit d687790 with an empty
+`build/` then passed `make signoff-t3` in 1 h 54 min, with nothing done by
+hand: both sign-off runs gave SIGNOFF PASS with their figures compared to
+`runs/signoff.csv`, every own check passed, and the derivative's DEFs equal
+those of the working build byte for byte. A fresh clone of commit d0bf4c5
+rebuilt the layouts of releases 1.0 to 1.2 byte-equal to the release build
+of commit d2580a6 ([runs/t3.rst](runs/t3.rst), Build from an empty build
+folder). A whole `make signoff` of the four releases was not run; it is
+estimated at three to three and a half hours.
 
 | Target | Limit or goal | `dpd_chain_t3` | `dpd_array_t3` |
 |---|---|---|---|
