@@ -210,6 +210,21 @@ did not yet name them as a build step of their own. Commit d0bf4c5 does,
 and its rule found the binaries of this build current. The own checks, not
 the sign-off runs, were the longest path.
 
+Lines of the two sign-off reports in that build::
+
+    dpd_chain_t3  PASS  slack        72 of 72 items passed, 133 s
+    dpd_chain_t3  PASS  drc          3 of 3 items passed, 369 s
+    dpd_chain_t3  PASS  mutants      2 of 2 items passed, 398 s
+    dpd_chain_t3  PASS  ir           2 of 2 items passed, 574 s
+    dpd_chain_t3  PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpd_chain_t3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    dpd_array_t3  PASS  slack        78 of 78 items passed, 139 s
+    dpd_array_t3  PASS  ir           2 of 2 items passed, 799 s
+    dpd_array_t3  PASS  drc          3 of 3 items passed, 1731 s
+    dpd_array_t3  PASS  levels       1 of 1 items passed, 0 s
+    dpd_array_t3  PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dpd_array_t3: 31 passed; not applicable: frozen, antenna, rebuilt
+
 A fresh clone of commit d0bf4c5 built the layouts of releases 1.0, 1.1 and
 1.2 (``make layouts-1.0 layouts-1.1 layouts-1.2``) in 428 s, and their ten
 final and placed DEFs are byte-equal to those of the release build of commit
