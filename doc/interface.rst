@@ -31,7 +31,7 @@ Port                   Dir  Width  Side      Clock      Budget  Meaning
 ``m_axis_dac_tvalid``  out  8      east      clk        365 ps  Bit k for chain k, no ready
 ``s_axis_obs_tdata``   in   32     west hub  clk        365 ps  Observation receiver samples
 ``s_axis_obs_tvalid``  in   1      west hub  clk        365 ps
-``s_axis_obs_tready``  out  1      west hub  clk        365 ps  Low only while the core is in reset
+``s_axis_obs_tready``  out  1      west hub  clk        365 ps  Registered, low only while the core is in reset
 ``rx_in_data``         in   256    south     clk        440 ps  Receive bus into ``u_chain0``
 ``rx_in_valid``        in   1      south     clk        440 ps
 ``rx_out_data``        out  256    north     clk        405 ps  Receive bus out of ``u_chain7``, 8 cycles later
@@ -146,12 +146,15 @@ in the cycles before a partition samples the core reset. Before the first
 reset the value of ``m_axis_dac_tvalid`` itself is not defined. The testbench
 checks the rule in every cycle at both levels.
 
-``s_axis_obs_tready`` is low only while the core is in reset. A cycle without
-an accepted observation sample enters the aligner as 0. An observation sample
-taken at edge ``t`` is registered by every partition's feedback register at
-edge ``t + 8``, and the ``fb_*`` pins change after edge ``t + 7``. A sample
-accepted at ``s_axis_tx`` at edge ``t`` is paired with the feedback registered
-at edge ``t + LOOP_DELAY``.
+``s_axis_obs_tready`` is low only while the core is in reset. With
+``test_mode`` low and the port sampled at rising edges, it is low from the
+third edge after the one at which the synchronizer's first stage samples
+``rst_n`` low to the second edge after the one at which it samples ``rst_n``
+high. A cycle without an accepted observation sample enters the aligner as 0.
+An observation sample taken at edge ``t`` is registered by every partition's
+feedback register at edge ``t + 8``, and the ``fb_*`` pins change after edge
+``t + 7``. A sample accepted at ``s_axis_tx`` at edge ``t`` is paired with the
+feedback registered at edge ``t + LOOP_DELAY``.
 
 The receive bus is registered once in every partition, so ``rx_out_*`` follows
 ``rx_in_*`` by 8 cycles.
@@ -214,7 +217,7 @@ Address  Name         Access  Reset        Fields
 0x0000   ARRAY_INFO   RO      0xD9DA2882   [3:0] NUM_TAPS, [7:4] chains (8), [15:8] macros (40), [31:16] 0xD9DA
 0x0004   TRAIN        RW      0x00000000   [2:0] TRAIN_SEL, [8] TRAIN_EN
 0x0008   ALIGN_FRAC   RW      0x00000000   [7:0] fractional delay in 1/256 sample
-0x000C   ALIGN_GAIN   RW      0x00004000   [15:0] gain I, [31:16] gain Q, 14 fraction bits each
+0x000C   ALIGN_GAIN   RW      0x00004000   [15:0] gain I, [31:16] gain Q, signed, 14 fraction bits each
 =======  ===========  ======  ===========  ==============================================================
 
 ``fb_valid`` of chain ``k`` is high for a sample when that observation sample
@@ -241,7 +244,9 @@ Offset                 Name          Access      Reset       Fields
 0x010                  LOOP_DELAY    RW          0x00000040  [8:0] cycles, a write is clamped to 6 .. 256
 0x014                  ADAPT_LEN     RW          0x00000100  [15:0] updates per block, a write of 0 stores 1
 0x018                  COMMIT_COUNT  RO          0x00000000  [15:0] completed commits since reset, wraps
-0x01C                  BLOCK_COUNT   RO          0x00000000  [15:0] completed adapt blocks since reset, wraps
+0x01C                  BLOCK_COUNT   RO          0x00000000  [15:0] completed adapt blocks since reset, wraps.
+                                                             A block is counted with COMMIT_COUNT at the last
+                                                             write of its commit, even if its wait is cut short.
 0x800 + 0x200 m + 8 b  SHADOW_LO     RW in LOAD  none        [15:0] gain I, [31:16] gain Q of tap m, bin b
 0x804 + 0x200 m + 8 b  SHADOW_HI     RW in LOAD  none        [15:0] slope I, [31:16] slope Q of tap m, bin b
 =====================  ============  ==========  ==========  =====================================================
@@ -358,9 +363,11 @@ Where requests meet
      - Samples and updates already in the pipeline can use either value,
        so the order is free for them. Later ones use the new value.
    * - LOOP_DELAY written during ADAPT
-     - The new delay applies at once, and updates in the next ``LOOP_DELAY``
-       cycles can pair a reference with the wrong feedback. Change it only
-       outside ADAPT.
+     - No update starts in the ``LOOP_DELAY`` cycles after the write, counted
+       with the new value, and later updates use the new delay.
+   * - ADAPT_LEN written during ADAPT
+     - The running block keeps the length that it started with. The new
+       length applies from the next block.
    * - AXI4-Lite read and write offered together
      - The read goes first, then the write.
    * - Observation samples in the aligner when TRAIN changes
@@ -390,8 +397,9 @@ The minimum lengths are given in the specification (Resets).
        the reset is dropped, so the chain stays idle and its done bits stay
        clear. A start that waited through a reset would overwrite tables that
        software has just reset, so you must start the BIST again after the
-       reset. Chain registers return to their reset values, so after SLVERR
-       software must treat them as reset.
+       reset. The top registers TRAIN, ALIGN_FRAC and ALIGN_GAIN and the chain
+       registers return to their reset values, so after SLVERR software must
+       treat them as reset.
      - An AXI4-Lite access offered then waits until the readies rise, at
        least 8 ``axil_aclk`` cycles after the clock restarts, and completes
        normally. ``s_axis_tx_tready`` rises once the partition has left

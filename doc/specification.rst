@@ -158,8 +158,8 @@ Tap ``m`` of output sample ``n`` uses ``x(n-m)``, ``bin(n-m)`` and
 input enters the tap delay line as ``x = 0``, bin 0, fraction 0, not valid.
 
 Aligner in the top, with ``F = ALIGN_FRAC`` (0 to 255) and ``g = ALIGN_GAIN``
-(each part with 14 fraction bits). A cycle without ``s_axis_obs_tvalid``
-enters as 0::
+(each part signed, with 14 fraction bits). A cycle without
+``s_axis_obs_tvalid`` enters as 0::
 
     d_c(n) = ((256 - F) * obs_c(n) + F * obs_c(n-1)) >>> 8
     z_I    = sat16((g_I*d_I - g_Q*d_Q) >>> 16)
@@ -211,8 +211,11 @@ IDLE, LOAD     The requested state is entered at once.
 ADAPT          A request for another state moves the chain to DRAIN, and the
                requested state is entered after the last shadow write has landed.
                A commit already begun inside a block runs to bin 63 first. A
-               request for ADAPT is ignored.
-DRAIN          The request replaces the target.
+               request that lands before the block's commit has begun cancels
+               that commit, and the block's updates stay in the shadow until the
+               next commit. A request for ADAPT is ignored.
+DRAIN          The request replaces the target. If ADAPT replaces it, the drain
+               ends in a new block of ADAPT_LEN updates.
 COMMIT         The request is recorded and taken when the commit ends. With no
                request the chain goes to IDLE.
 TEST           The write is accepted and ignored. The chain returns to IDLE when
@@ -374,9 +377,13 @@ Loop delay
 ----------
 
 A sample accepted at edge ``t`` is paired by the engine with the feedback that
-the partition registers at edge ``t + LOOP_DELAY``. Let ``D_obs`` be the delay
-outside the block, in cycles, from the edge that loads the output register to
-the edge at which the top samples the matching observation. Then::
+the partition registers at edge ``t + LOOP_DELAY``. A write of ``LOOP_DELAY``,
+in any state, restarts the refill of the loop-delay memory as a reset and BIST
+do. No update that starts after the write uses a sample accepted before it,
+and every later update pairs its sample with the feedback registered the new
+``LOOP_DELAY`` edges after it. Let ``D_obs`` be the delay outside the block,
+in cycles, from the edge that loads the output register to the edge at which
+the top samples the matching observation. Then::
 
     LOOP_DELAY - ALIGN_FRAC/256 = 19 + D_obs
 
@@ -622,9 +629,10 @@ Core reset
 
 ``rst_n`` is synchronized on ``clk`` and reaches every partition through the
 hub register and two spine stages. It resets the partitions, the spine
-pipelines, the aligner, the BIST controller and the divider, so ``axi_clk``
-and ``axil_aclk`` stop (low) while the core is in reset. The AXI4-Lite slave's
-ready outputs are driven low before the divider stops. An access that is
+pipelines, the aligner, the top registers (TRAIN, ALIGN_FRAC and ALIGN_GAIN),
+the BIST controller and the divider, so ``axi_clk`` and ``axil_aclk`` stop
+(low) while the core is in reset. The AXI4-Lite slave's ready outputs are
+driven low before the divider stops. An access that is
 outstanding when ``rst_n`` asserts is kept and is answered with SLVERR once
 ``axil_aclk`` runs again. Only ``axil_rst_n`` clears it. After the core reset
 ends, the divider restarts and the register-bus domain stays in reset for 8
@@ -681,11 +689,13 @@ From the end of the drain until its tables are committed again, the chain
 sends no valid sample and its ``m_axis_dac_tdata`` is zero.
 
 After BIST, as after a reset, the loop-delay memory's output counts as not
-valid until it has been refilled for ``LOOP_DELAY`` cycles. A start that reaches a chain outside IDLE is
-refused. The chain pulses ``bist_refused``, the TAP status records it, and
-nothing else changes. The other chains stream on undisturbed in every case.
-The final-netlist BIST simulation starts all 40 engines through the TAP in one
-run and reads them all back as done and passing.
+valid until it has been refilled for ``LOOP_DELAY`` cycles. A table that the
+start mask does not select keeps its contents, also in a tested chain. A start
+that reaches a chain outside IDLE is refused. The chain pulses
+``bist_refused``, the TAP status records it, and nothing else changes. The
+other chains stream on undisturbed in every case. The final-netlist BIST
+simulation starts all 40 engines through the TAP in one run and reads them all
+back as done and passing.
 
 Scan
 ====
