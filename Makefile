@@ -60,13 +60,13 @@ all: signoff
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 
-# Testbench on the RTL, with mutants
-BENCH_CHECKS := lock,design,bench,mutants
+# Testbench, coverage and mutants on the RTL
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench: $(foreach level,$(LEVELS),bench-$(level))
 
 bench-%:
-	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench/$*
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff-bench/$*
 
 # Reference model self-test
 model:
@@ -85,8 +85,8 @@ eqcheck: $(BUILD)/eqcheck/dpd_chain/pass
 
 # Constraints and taps before routing: the partition on its placed layout, the top on its netlist with the placed partition's views
 early: $(CHAIN_PLACED_DEF) $(BUILD)/dpd_array/synth.v $(CHAIN_VIEWS)/dpd_chain.lef
-	signoff run signoff/dpd_chain.toml --early $(CHAIN_PLACED_DEF) --out $(BUILD)/signoff-early/dpd_chain
-	signoff run signoff/dpd_array.toml --early $(BUILD)/dpd_array/synth.v --out $(BUILD)/signoff-early/dpd_array
+	signoff run signoff/dpd_chain.toml --early $(CHAIN_PLACED_DEF) -j $(TOOL_THREADS) --out $(BUILD)/signoff-early/dpd_chain
+	signoff run signoff/dpd_array.toml --early $(BUILD)/dpd_array/synth.v -j $(TOOL_THREADS) --out $(BUILD)/signoff-early/dpd_array
 
 # Partition views for the top
 views: $(CHAIN_VIEWS)/dpd_chain.lef
@@ -226,8 +226,17 @@ define own_check
 	fi
 endef
 
+# Sign-off runs of the benches in continuous integration, three at a time
+# Each run takes four cores (TOOL_THREADS), so the three stay within the machine's 15. The steps after them stay
+# serial, because under a job server the layout flow's make would run its stage goals side by side.
+CI_BENCH_SLOTS := 3
+
+.PHONY: ci-benches
+ci-benches:
+	$(MAKE) --no-print-directory --output-sync=target -j$(CI_BENCH_SLOTS) bench eco1-bench r12-bench-ci t3-bench-ci
+
 # Continuous integration
-test: bench eco1-bench r12-bench-ci t3-bench-ci model floorplan-test eqcheck early
+test: ci-benches model floorplan-test eqcheck early
 	$(call own_check,placed_dpd_chain,chain-placed-check)
 	$(call own_check,floorplan_dpd_chain,chain-check)
 	$(call own_check,xcheck_dpd_array,xcheck)

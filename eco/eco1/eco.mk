@@ -23,10 +23,10 @@ $(ECO1_SRC)/.patched: $(BUILD)/stamps/eco1.src
 
 eco1-src: $(ECO1_SRC)/.patched
 
-# Testbench and mutants of both levels on the patched sources
+# Testbench, coverage and mutants of both levels on the patched sources
 eco1-bench: $(ECO1_SRC)/.patched
-	signoff run signoff/dpd_chain-eco1.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench/dpd_chain-eco1
-	signoff run signoff/dpd_array-eco1.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench/dpd_array-eco1
+	signoff run signoff/dpd_chain-eco1.toml --only $(BENCH_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff-bench/dpd_chain-eco1
+	signoff run signoff/dpd_array-eco1.toml --only $(BENCH_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff-bench/dpd_array-eco1
 
 # Partition: the released final database with the new cones, repaired one mode at a time
 ECO1_CHAIN_WORK := $(ECO1)/dpd_chain

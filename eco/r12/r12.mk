@@ -22,14 +22,14 @@ $(R12_SRC)/.patched: $(BUILD)/stamps/r12.src
 
 r12-src: $(R12_SRC)/.patched
 
-# Testbench of both levels on the 1.2 sources, without mutants, for continuous integration
+# Testbench and coverage of both levels on the 1.2 sources, without mutants, for continuous integration
 # The mutants of release 1.2 run in its whole sign-off runs, since the array's take 13 minutes.
 .PHONY: r12-bench-ci
 r12-bench-ci: $(R12_SRC)/.patched
-	signoff run signoff/dpd_chain-r12.toml --only lock,design,bench --out $(BUILD)/signoff-bench/dpd_chain-r12-ci
-	signoff run signoff/dpd_array-r12.toml --only lock,design,bench --out $(BUILD)/signoff-bench/dpd_array-r12-ci
+	signoff run signoff/dpd_chain-r12.toml --only lock,design,bench,coverage -j $(TOOL_THREADS) --out $(BUILD)/signoff-bench/dpd_chain-r12-ci
+	signoff run signoff/dpd_array-r12.toml --only lock,design,bench,coverage -j $(TOOL_THREADS) --out $(BUILD)/signoff-bench/dpd_array-r12-ci
 
-# Testbench and mutants of both levels on the 1.2 sources
+# Testbench, coverage and mutants of both levels on the 1.2 sources
 r12-bench: $(R12_SRC)/.patched
 	signoff run signoff/dpd_chain-r12.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench/dpd_chain-r12
 	signoff run signoff/dpd_array-r12.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench/dpd_array-r12

@@ -44,9 +44,9 @@ $(T3)/%/synth.v: $(BUILD)/stamps/t3.%.synth
 t3-synth: $(foreach level,$(T3_LEVELS),$(T3)/$(level)/synth.v)
 include eco/t3/review/review.mk
 
-# Testbench of both derivative levels, without mutants, for continuous integration
-# The mutants and coverage of the derivative run in its whole sign-off runs.
+# Testbench and coverage of both derivative levels, without mutants, for continuous integration
+# The mutants of the derivative run in its whole sign-off runs.
 .PHONY: t3-bench-ci
 t3-bench-ci: $(T3_SRC)/.patched
-	signoff run signoff/dpd_chain_t3.toml --only lock,design,bench --out $(BUILD)/signoff-bench/dpd_chain_t3-ci
-	signoff run signoff/dpd_array_t3.toml --only lock,design,bench --out $(BUILD)/signoff-bench/dpd_array_t3-ci
+	signoff run signoff/dpd_chain_t3.toml --only lock,design,bench,coverage -j $(TOOL_THREADS) --out $(BUILD)/signoff-bench/dpd_chain_t3-ci
+	signoff run signoff/dpd_array_t3.toml --only lock,design,bench,coverage -j $(TOOL_THREADS) --out $(BUILD)/signoff-bench/dpd_array_t3-ci
