@@ -42,6 +42,9 @@ include eco/t3/flow.mk
 include eco/t3/flat.mk
 include eco/t3/f2.mk
 include eco/t3/checks.mk
+include eco/r14/r14.mk
+include eco/r14/flow.mk
+include eco/r14/checks.mk
 
 # Synthesize before a layout stamp reads the netlist
 $(BUILD)/stamps/dpd_chain.layout: $(BUILD)/dpd_chain/synth.v
@@ -68,9 +71,11 @@ bench: $(foreach level,$(LEVELS),bench-$(level))
 bench-%:
 	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff-bench/$*
 
-# Reference model self-test
-model:
+# Reference model self-test, of release 1.0 and of the release 1.4 and derivative copies
+model: $(R14_SRC)/.patched $(T3_SRC)/.patched
 	python3 model/test_model.py
+	cd $(R14_SRC) && python3 model/test_model.py
+	cd $(T3_SRC) && python3 model/test_model.py
 
 # Floorplan step on the synthesized netlists, and on bad copies of them that it must refuse
 floorplan-test: $(BUILD)/dpd_chain/synth.v $(BUILD)/dpd_array/synth.v $(CHAIN_VIEWS)/dpd_chain.lef
@@ -97,7 +102,7 @@ $(ARRAY_WORK)/dpd_array.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array.toml
 
 # Releases that make signoff builds and signs off, oldest first
 # Each ECO starts from the routed layouts of the release before it.
-RELEASES ?= 1.0 1.1 1.2 1.3
+RELEASES ?= 1.0 1.1 1.2 1.3 1.4
 
 .PHONY: signoff-runs sim-builds release-checks $(foreach release,$(RELEASES),signoff-$(release) layouts-$(release) \
   signoff-runs-$(release) sim-builds-$(release) own-checks-$(release))
@@ -108,6 +113,7 @@ layouts-1.0: $(CHAIN_FINAL) $(ARRAY_FINAL) $(ARRAY_WORK)/dpd_array.toml $(CHAIN_
 layouts-1.1: eco1-layouts $(ECO1)/dpd_array-eco1.toml $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
 layouts-1.2: r12-layouts $(CHAIN_PLACED_DEF) $(ARRAY_PLACED_DEF)
 layouts-1.3: t3-layouts
+layouts-1.4: r14-layouts
 
 # Sign-off runs of each release, partition first, the top even when the partition fails
 # The ECO releases take the release bars, since they are declared on them.
@@ -129,6 +135,9 @@ signoff-runs-1.2:
 signoff-runs-1.3:
 	$(MAKE) --no-print-directory t3-signoff-runs
 
+signoff-runs-1.4:
+	$(MAKE) --no-print-directory r14-signoff-runs
+
 # Sign-off runs of every release in turn, since only one whole sign-off may run at a time
 signoff-runs:
 	@rm -f $(BUILD)/$@.failed
@@ -140,6 +149,7 @@ own-checks-1.0: release-checks
 own-checks-1.1: eco1-checks
 own-checks-1.2: r12-checks
 own-checks-1.3: t3-checks
+own-checks-1.4: r14-checks
 
 # Own checks of release 1.0, one after the other, since the measurements read the flat timing run
 RELEASE_OWN_CHECKS := xcheck chain-check array-check flat-timing measure scan-false-path scan-sim bist-sim
@@ -156,6 +166,7 @@ SIM_BUILDS_1.0 := finalsim-builds
 SIM_BUILDS_1.1 := eco1-sim-builds
 SIM_BUILDS_1.2 := r12-sim-builds
 SIM_BUILDS_1.3 := t3-sim-builds
+SIM_BUILDS_1.4 := r14-sim-builds
 
 $(foreach release,$(RELEASES),sim-builds-$(release)): sim-builds-%:
 	$(if $(SIM_BUILDS_$*),$(MAKE) --no-print-directory -j1 $(SIM_BUILDS_$*),@echo "$@: left to the own checks")
@@ -233,7 +244,8 @@ CI_BENCH_SLOTS := 3
 
 .PHONY: ci-benches
 ci-benches:
-	$(MAKE) --no-print-directory --output-sync=target -j$(CI_BENCH_SLOTS) bench eco1-bench r12-bench-ci t3-bench-ci
+	$(MAKE) --no-print-directory --output-sync=target -j$(CI_BENCH_SLOTS) bench eco1-bench r12-bench-ci t3-bench-ci \
+	  r14-bench-ci
 
 # Continuous integration
 test: ci-benches model floorplan-test eqcheck early

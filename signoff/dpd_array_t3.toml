@@ -9,19 +9,19 @@ gds = "build/t3/dpd_array_t3/results/asap7/dpd_array_t3/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dpd_array_func.sdc"]
+sdc = ["build/t3/constraints/dpd_array_t3_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dpd_array_shift.sdc"]
+sdc = ["build/t3/constraints/dpd_array_t3_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/dpd_array_capture.sdc"]
+sdc = ["build/t3/constraints/dpd_array_t3_capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/dpd_array_mbist.sdc"]
+sdc = ["build/t3/constraints/dpd_array_t3_mbist.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -48,6 +48,13 @@ output_ns = [0.0, 0.325]
 
 # Asynchronous inputs and the crossings between tck and clk
 [[crossing]]
+scheme = "other"
+from = ["axil_rst_n"]
+to = ["u_axil.s_axil_bvalid", "u_axil.s_axil_rvalid"]
+modes = ["func", "mbist"]
+reason = "the register-bus reset clears the two response valids at once, because axi_clk may be stopped by a core reset; bus_reset holds their D inputs low from at most five clk edges after the pin falls until after it rises, so the release cannot load a one"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func", "mbist"]
@@ -66,10 +73,16 @@ modes = ["func", "mbist"]
 reason = "BIST start request from the TAP, a toggle into a two-flop synchronizer on clk"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_tap.start_mask", "u_tap.start_armed"]
+scheme = "synchroniser"
+from = ["u_tap.start_armed"]
 modes = ["func", "mbist"]
-reason = "start mask and its armed flag, held by the TAP from one toggle to the next and loaded on clk only at the synchronized toggle edge"
+reason = "armed flag of the BIST start, set at Update-DR and cleared by trst_n at any time, into its own two-flop synchronizer on clk; it is read one cycle after the synchronized toggle edge, when both synchronizers show the same tck edge or a later trst_n"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.start_mask"]
+modes = ["func", "mbist"]
+reason = "start mask, loaded at Update-DR of BIST_START and held until the next such update at least four tck periods later, with no reset, so trst_n never changes it; bist_start loads it only in the cycle selected by the synchronized toggle and the synchronized armed flag"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,7 +1,7 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/gen_vectors.py src/model/gen_vectors.py
 --- base/model/gen_vectors.py
 +++ src/model/gen_vectors.py
-@@ -192,6 +192,10 @@
+@@ -195,6 +195,10 @@
      tables[0][HAZARD_BINS[0]] = (31000, -31000, 30000, -30000)
      if num_taps > 1:
          tables[1][HAZARD_BINS[0]] = (-31000, 31000, -30000, 30000)
@@ -12,7 +12,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/gen_vectors.py sr
      return tables
  
  
-@@ -337,6 +341,9 @@
+@@ -373,6 +377,9 @@
      rng = np.random.default_rng(20480)
      print("generating vectors for {} taps".format(num_taps))
  
@@ -25,16 +25,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/gen_vectors.py sr
 diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/test_model.py src/model/test_model.py
 --- base/model/test_model.py
 +++ src/model/test_model.py
-@@ -9,6 +9,8 @@
- sys.path.insert(0, str(Path(__file__).resolve().parent))
- import dpd_model as dm
- 
-+ROOT = Path(__file__).resolve().parent.parent
-+TAPS = dm.num_taps_from_package(ROOT)
- results = {"passed": 0, "failed": 0}
- 
- 
-@@ -61,6 +63,15 @@
+@@ -64,6 +64,15 @@
      return int(np.sqrt(level * (1 << mag_shift))), 0
  
  
@@ -50,7 +41,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/test_model.py src
  # Quantizer corners
  check("quantize -8192,-8192 shift 11 clamps", dm.quantize(-8192, -8192, 11), (63, 1023))
  check("quantize -8192,-8192 shift 0 clamps", dm.quantize(-8192, -8192, 0), (63, 1023))
-@@ -81,32 +92,47 @@
+@@ -84,32 +93,47 @@
  # Predistorter
  rng = np.random.default_rng(1)
  stream = [(1, int(rng.integers(-8192, 8192)), int(rng.integers(-8192, 8192))) for _ in range(200)]
@@ -109,9 +100,9 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/test_model.py src
  
  # Update terms and saturation
  check("update error needs 17 bits", dm.wrap(-8192 - 32767, 17), -40959)
-@@ -114,24 +140,31 @@
- check("update term saturates", (bin_index, delta_gain, delta_slope), (63, (32767, 0), (32735, 0)))
- check("slope term of the most negative gain step", (-32768 * 1023) >> 10, -32736)
+@@ -130,14 +154,22 @@
+ check("a zero-mean correlation moves no gain on average",
+       abs(sum(dm.round_shift(int(v), 17) for v in steps)) / len(steps) < 0.01, True)
  
 -shadow = [[(16384, 0, 0, 0)] * dm.BINS for _ in range(2)]
 -updates = [([(-8192, -8192), (-8192, -8192)], (0, 0))] * 2000
@@ -131,7 +122,10 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/test_model.py src
 +moved = [[b for b in range(dm.BINS) if shadow[t][b] != start[t][b]] for t in range(TAPS)]
 +check("an update moves bin 9 + 11 m of tap m alone", moved, [[9 + 11 * tap] for tap in range(TAPS)])
 +
- # Sequential read-modify-write against pipelines with shallow bypass
+ # Closed loop at the reset values
+ def loop_errors(samples, num_taps, blocks, block_cycles=120, window=32):
+     """Loop gain error before and after each block, with a PA of gain 0.8 and the aligner at unity."""
+@@ -190,12 +222,11 @@
  for pattern in ("AAA", "ABA", "ABCA", "ABCDA"):
      bins = {"A": 9, "B": 20, "C": 33, "D": 47}
      updates = []
@@ -148,7 +142,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/test_model.py src
      sequential = dm.adapt(dm.copy_tables(start), updates, 11, 14)
      three_deep = pipelined_adapt(dm.copy_tables(start), updates, 11, 14, 3)
      two_deep = pipelined_adapt(dm.copy_tables(start), updates, 11, 14, 2)
-@@ -141,28 +174,28 @@
+@@ -205,28 +236,28 @@
  
  rng = np.random.default_rng(7)
  updates = []
@@ -190,17 +184,20 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/test_model.py src
 diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_array_tb.sv src/tb/dpd_array_tb.sv
 --- base/tb/dpd_array_tb.sv
 +++ src/tb/dpd_array_tb.sv
-@@ -24,6 +24,9 @@
+@@ -24,9 +24,9 @@
    localparam realtime TCK_PERIOD = 20.0;
    localparam int DAC_ZERO_SHOWN = 10;
  
-+  // The bench runs from the project's root, whose tests/cases holds the two-tap vectors, so it reads the copy's own set
+-  // Read the release copy's vectors, because the project's own tests/cases holds those of an older model
+-  // (+cases= names another folder)
+-  localparam string CASES = "build/r14/src/tests/cases/";
++  // Read the derivative copy's vectors, because the project's own tests/cases holds two-tap vectors of an older
++  // model (+cases= names another folder)
 +  localparam string CASES = "build/t3/src/tests/cases/";
-+
-   // Top registers and chain offsets (bytes)
-   localparam logic [15:0] ARRAY_INFO = 16'h0000;
-   localparam logic [15:0] TRAIN = 16'h0004;
-@@ -51,7 +54,11 @@
+ 
+   // Chain register reset values
+   localparam int MAG_SHIFT_RESET = 11;
+@@ -71,7 +71,11 @@
    localparam logic [3:0] IR_BIST_START = 4'b1000;
    localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
    localparam logic [3:0] IR_BYPASS = 4'b1111;
@@ -213,15 +210,15 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_array_tb.sv src/
  
    localparam int SET_A = 0;
    localparam int SET_B = 1;
-@@ -166,6 +173,7 @@
-   logic [63:0] align_stim [256];
-   logic [63:0] chain_stim [CHAINS * CHAIN_SEGMENT];
-   logic [63:0] chain_shadow [CHAINS * ENTRIES];
+@@ -193,6 +197,7 @@
+   int loop_length = LOOP_TONE_LENGTH;
+   int loop_position = 0;
+   string cases = CASES;
 +  logic [7:0] vector_taps [1];
    int align_length = 0;
    int align_chain = 0;
    int unsigned align_start = 0;
-@@ -1081,7 +1089,7 @@
+@@ -1186,7 +1191,7 @@
      bus_reset_pulse(AXIL_RESET_CYCLES);
      if (responses.size() > 1) fail("more than one answer across the register-bus reset");
      responses.delete();
@@ -230,7 +227,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_array_tb.sv src/
      wait_cycles(20);
      if (responses.size() != 0) fail("late answer after axil_rst_n");
      $display("  axil_rst_n in mid-access done, streams undisturbed");
-@@ -1097,7 +1105,7 @@
+@@ -1202,7 +1207,7 @@
          if (response.resp !== OKAY || response.data !== 32'd7) fail($sformatf("answer across axil_rst_n at offset %0d: resp %b data %h", offset, response.resp, response.data));
        end
        if (answered > 1) fail("two answers for one access");
@@ -239,7 +236,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_array_tb.sv src/
        wait_cycles(10);
        if (responses.size() != 0) fail($sformatf("late answer after axil_rst_n at offset %0d", offset));
      end
-@@ -1122,7 +1130,7 @@
+@@ -1227,7 +1232,7 @@
      slverr_answers = 0;
      for (offset = 0; offset < 24; offset += 2) begin
        axi_write(chain_address(7, MU_SHIFT), 5);
@@ -248,7 +245,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_array_tb.sv src/
      end
      $display("  rst_n swept over an access to chain 7: %0d of 12 outstanding reads answered SLVERR", slverr_answers);
  
-@@ -1709,7 +1717,7 @@
+@@ -1814,7 +1819,7 @@
      logic [15:0] unmapped [8] = '{16'h0010, 16'h0100, 16'h0FFC, 16'h9000, 16'h9008, 16'hA004, 16'hF000, 16'hFFFC};
  
      // Reset values of the top registers
@@ -257,7 +254,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_array_tb.sv src/
      expect_read(TRAIN, 32'hFFFF_FFFF, 32'h0, "TRAIN reset value");
      expect_read(ALIGN_FRAC, 32'hFFFF_FFFF, 32'h0, "ALIGN_FRAC reset value");
      expect_read(ALIGN_GAIN, 32'hFFFF_FFFF, 32'h4000, "ALIGN_GAIN reset value");
-@@ -1717,9 +1725,9 @@
+@@ -1822,9 +1827,9 @@
      expect_read(TRAIN, 32'hFFFF_FFFF, 32'h107, "TRAIN fields");
      axi_write(TRAIN, 0);
      axi_write(ARRAY_INFO, 0, SLVERR);
@@ -269,7 +266,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_array_tb.sv src/
      end
  
      // Unmapped addresses, and no chain is asked above the windows
-@@ -1729,7 +1737,7 @@
+@@ -1834,7 +1839,7 @@
      end
      for (int chain = 0; chain < CHAINS; chain++) expect_read(chain_address(chain, MAG_SHIFT), 32'hFFFF_FFFF, 11, "MAG_SHIFT after writes above the windows");
      axi_read(chain_address(2, 'h020), value, SLVERR);
@@ -278,7 +275,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_array_tb.sv src/
  
      // Partial strobes are not performed
      axi_write(chain_address(3, MAG_SHIFT), 32'h5, SLVERR, 4'b0001);
-@@ -1738,7 +1746,7 @@
+@@ -1843,7 +1848,7 @@
      expect_read(TRAIN, 32'hFFFF_FFFF, 0, "TRAIN after a partial strobe");
  
      // The low address bits are ignored
@@ -287,55 +284,59 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_array_tb.sv src/
  
      // Shadow write during adapt: SLVERR and nothing changes
      axi_write(chain_address(0, STATE), ST_LOAD);
-@@ -1971,17 +1979,19 @@
-     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-     $display("dpd_array_tb: test %s, %0d taps, %0d macros, period %0.4f ns", test_name, TAPS, ALL_MACROS, period_ns);
- 
--    read_table("tests/cases/tables_a.hex", SET_A);
--    read_table("tests/cases/tables_b.hex", SET_B);
--    read_table("tests/cases/align_shadow.hex", SET_ALIGN_END);
--    $readmemh("tests/cases/align_stim.hex", align_stim);
--    $readmemh("tests/cases/chain_stim.hex", chain_stim);
--    $readmemh("tests/cases/chain_shadow.hex", chain_shadow);
-+    read_table({CASES, "tables_a.hex"}, SET_A);
-+    read_table({CASES, "tables_b.hex"}, SET_B);
-+    read_table({CASES, "align_shadow.hex"}, SET_ALIGN_END);
-+    $readmemh({CASES, "align_stim.hex"}, align_stim);
-+    $readmemh({CASES, "chain_stim.hex"}, chain_stim);
-+    $readmemh({CASES, "chain_shadow.hex"}, chain_shadow);
-+    $readmemh({CASES, "taps.hex"}, vector_taps);
-+    $display("  model vectors from %s, made for %0d taps", CASES, vector_taps[0]);
+@@ -2267,9 +2272,9 @@
+     accepted_axil_cycle = axil_cycle;
+     take_response(response, $sformatf("read after the held %s answer", what));
+     answer_watch = 1'b0;
+-    if (!response.read || response.resp !== OKAY || response.data !== 32'hD9DA2882) begin
++    if (!response.read || response.resp !== OKAY || response.data !== ARRAY_INFO_VALUE) begin
+       fail($sformatf("held %s answer: the read after the resets got %s resp %b data %h, expected its own answer OKAY %h",
+-                     what, response.read ? "a read answer" : "a write answer", response.resp, response.data, 32'hD9DA2882));
++                     what, response.read ? "a read answer" : "a write answer", response.resp, response.data, ARRAY_INFO_VALUE));
+     end
+     wait_cycles(40);
+     if (responses.size() != 0) fail($sformatf("held %s answer: %0d more answers after the new read", what, responses.size()));
+@@ -2484,11 +2489,14 @@
+     $readmemh({cases, "chain_shadow.hex"}, chain_shadow);
+     $readmemh({cases, "loop_tone.hex"}, loop_tone);
+     $readmemh({cases, "loop_phase.hex"}, loop_phase);
++    $readmemh({cases, "taps.hex"}, vector_taps);
++    $display("  vectors made for %0d taps", vector_taps[0]);
  
      // Take the stimulus length from the header
      // Entries past the end of the file keep their power-up value, which is not X in a two-state simulator.
      align_length = int'(align_stim[0][7:0]);
--    if ($isunknown(table_sets[SET_A][ENTRIES - 1]) || align_length < 100 || $isunknown(chain_shadow[CHAINS * ENTRIES - 1])) begin
-+    if (vector_taps[0] !== 8'(TAPS) || $isunknown(table_sets[SET_A][ENTRIES - 1]) || align_length < 100 || $isunknown(chain_shadow[CHAINS * ENTRIES - 1])) begin
+-    if ($isunknown(table_sets[SET_A][ENTRIES - 1]) || align_length < 100 || $isunknown(chain_shadow[CHAINS * ENTRIES - 1]) ||
++    if (vector_taps[0] !== 8'(TAPS) || $isunknown(table_sets[SET_A][ENTRIES - 1]) || align_length < 100 ||
++        $isunknown(chain_shadow[CHAINS * ENTRIES - 1]) ||
+         quantize_bin(loop_phase[LOOP_PHASE_LENGTH - 1], MAG_SHIFT_RESET) != 8) begin
        fail("model vectors missing or generated for another tap count; run model/gen_vectors.py");
      end
-     for (int chain = 0; chain < CHAINS; chain++) begin
 diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_chain_tb.sv src/tb/dpd_chain_tb.sv
 --- base/tb/dpd_chain_tb.sv
 +++ src/tb/dpd_chain_tb.sv
-@@ -17,6 +17,9 @@
+@@ -17,9 +17,9 @@
    localparam realtime DRIVE_DELAY = 0.1;
    localparam int DAC_ZERO_SHOWN = 10;
  
-+  // The bench runs from the project's root, whose tests/cases holds the two-tap vectors, so it reads the copy's own set
+-  // Read the release copy's vectors, because the project's own tests/cases holds those of an older model
+-  // (+cases= names another folder)
+-  localparam string CASES = "build/r14/src/tests/cases/";
++  // Read the derivative copy's vectors, because the project's own tests/cases holds two-tap vectors of an older
++  // model (+cases= names another folder)
 +  localparam string CASES = "build/t3/src/tests/cases/";
-+
-   // Register offsets (bytes)
-   localparam int CHAIN_INFO = 'h000;
-   localparam int STATE = 'h004;
-@@ -130,6 +133,7 @@
-   logic [32:0] full_out [FULL_LENGTH];
-   logic [61:0] rmw_stim [512];
-   logic [61:0] burst_stim [64];
+ 
+   // Register reset values
+   localparam int MAG_SHIFT_RESET = 11;
+@@ -156,6 +156,7 @@
+   int loop_length = LOOP_TONE_LENGTH;
+   int loop_position = 0;
+   string cases = CASES;
 +  logic [7:0] vector_taps [1];
    logic [61:0] stim [512];
    int stim_length = 0;
    int stim_position = 0;
-@@ -908,6 +912,73 @@
+@@ -988,6 +989,73 @@
      end
      feedback_mode = F_OFF;
      settle_stream();
@@ -409,43 +410,19 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_chain_tb.sv src/
    endtask
  
    // Full-scale corners, then adapting against zero feedback
-@@ -1668,24 +1739,26 @@
-     $display("dpd_chain_tb: test %s, %0d taps, period %0.4f ns", test_name, TAPS, period_ns);
- 
-     // Load the model vectors
--    read_table("tests/cases/tables_a.hex", SET_A);
--    read_table("tests/cases/tables_b.hex", SET_B);
--    read_table("tests/cases/full_scale_tables.hex", SET_FULL);
--    read_table("tests/cases/rmw_tables.hex", SET_RMW);
--    read_table("tests/cases/rmw_shadow.hex", SET_RMW_END);
--    $readmemh("tests/cases/rmw_prefix.hex", rmw_prefix);
--    $readmemh("tests/cases/workload_in.hex", workload_in);
--    $readmemh("tests/cases/workload_out.hex", workload_out);
--    $readmemh("tests/cases/full_scale_in.hex", full_in);
--    $readmemh("tests/cases/full_scale_out.hex", full_out);
--    $readmemh("tests/cases/rmw_stim.hex", rmw_stim);
--    $readmemh("tests/cases/rmw_burst.hex", burst_stim);
-+    read_table({CASES, "tables_a.hex"}, SET_A);
-+    read_table({CASES, "tables_b.hex"}, SET_B);
-+    read_table({CASES, "full_scale_tables.hex"}, SET_FULL);
-+    read_table({CASES, "rmw_tables.hex"}, SET_RMW);
-+    read_table({CASES, "rmw_shadow.hex"}, SET_RMW_END);
-+    $readmemh({CASES, "rmw_prefix.hex"}, rmw_prefix);
-+    $readmemh({CASES, "workload_in.hex"}, workload_in);
-+    $readmemh({CASES, "workload_out.hex"}, workload_out);
-+    $readmemh({CASES, "full_scale_in.hex"}, full_in);
-+    $readmemh({CASES, "full_scale_out.hex"}, full_out);
-+    $readmemh({CASES, "rmw_stim.hex"}, rmw_stim);
-+    $readmemh({CASES, "rmw_burst.hex"}, burst_stim);
-+    $readmemh({CASES, "taps.hex"}, vector_taps);
-+    $display("  model vectors from %s, made for %0d taps", CASES, vector_taps[0]);
+@@ -2028,12 +2096,14 @@
+     $readmemh({cases, "rmw_burst.hex"}, burst_stim);
+     $readmemh({cases, "loop_tone.hex"}, loop_tone);
+     $readmemh({cases, "loop_phase.hex"}, loop_phase);
++    $readmemh({cases, "taps.hex"}, vector_taps);
++    $display("  vectors made for %0d taps", vector_taps[0]);
      for (int index = 0; index < ENTRIES; index++) begin
        table_sets[SET_UNITY][index] = index < 64 ? 64'h0000_0000_0000_4000 : 64'h0;
        table_sets[SET_LOW][index] = table_sets[SET_UNITY][index];
      end
      table_sets[SET_LOW][63] = 64'h0000_0000_0000_0800;
--    if ($isunknown(table_sets[SET_A][ENTRIES - 1]) || $isunknown(rmw_prefix[(BURST + 1) * ENTRIES - 1])) begin
-+    if (vector_taps[0] !== 8'(TAPS) || $isunknown(table_sets[SET_A][ENTRIES - 1]) || $isunknown(rmw_prefix[(BURST + 1) * ENTRIES - 1])) begin
+-    if ($isunknown(table_sets[SET_A][ENTRIES - 1]) || $isunknown(rmw_prefix[(BURST + 1) * ENTRIES - 1]) ||
++    if (vector_taps[0] !== 8'(TAPS) || $isunknown(table_sets[SET_A][ENTRIES - 1]) || $isunknown(rmw_prefix[(BURST + 1) * ENTRIES - 1]) ||
+         quantize_bin(loop_phase[LOOP_PHASE_LENGTH - 1], MAG_SHIFT_RESET) != 8) begin
        fail("model vectors missing or generated for another tap count; run model/gen_vectors.py");
      end
-     for (int index = 0; index < RING; index++) begin

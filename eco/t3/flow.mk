@@ -5,12 +5,13 @@
 T3_FLOW_SOURCES = $(sort $(shell find flow constraints -type f -not -path '*/__pycache__/*'))
 
 $(BUILD)/stamps/t3.flow: FORCE
-	@$(STAMP) $@ eco/t3/flow.patch eco/t3/flow.mk $(T3_FLOW_SOURCES)
+	@$(STAMP) $@ eco/r14/constraints.patch eco/t3/flow.patch eco/t3/flow.mk $(T3_FLOW_SOURCES)
 
 $(T3)/flow/.patched: $(BUILD)/stamps/t3.flow
 	rm -rf $(T3)/flow $(T3)/constraints
 	mkdir -p $(T3)
 	cp -r flow constraints $(T3)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(T3) < eco/r14/constraints.patch
 	rm $(T3)/flow/flow.mk
 	mv $(T3)/flow/dpd_chain $(T3)/flow/dpd_chain_t3
 	mv $(T3)/flow/dpd_array $(T3)/flow/dpd_array_t3
