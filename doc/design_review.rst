@@ -465,3 +465,91 @@ This review did not run the sign-off of the derivative, its flat timing, its
 final-netlist scan and BIST runs, hold at FF, or any IR run. T8 rests on the
 release 1.2 power measurements scaled by macro and cell count, and T10 and
 T11 rest on the first layouts, which are still changing.
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.2 with five repairs, and the three-tap derivative,
+whose RTL had the same five faults, carries them too. Each failing case below
+is given at the ports of release 1.2 and is mended at its cause. F6 showed in
+the partition's ``resets`` run once the new reset values were in place. Every
+new run named below fails on the release 1.2 RTL and passes on release 1.4. A
+zero-delay simulation gives all the ``bist_start`` flip-flops the same value,
+so no bench can show F5, which rests on the crossing entries and the handover
+argument given in its row.
+
+====  ========================================  =========  ==================================================  ==================================
+Id    Failing case                              Severity   Fix                                                 Covered by
+====  ========================================  =========  ==================================================  ==================================
+F1    A chain adapts at the reset values of     High       Gain and slope steps are rounded to nearest with    ``dpd_chain`` and ``dpd_array``
+      release 1.2 (ADAPT_LEN 256, MU_SHIFT 23)             ties away from zero, so a zero-mean term moves no   ``+test=adapt_reset_values``, and
+      on a tone of ``|x| = 4096`` with linear              gain on average. MU_SHIFT resets to 17 and          the rounding and closed-loop
+      tables, a PA gain of 0.8 and LOOP_DELAY              ADAPT_LEN to 4 (2 with three taps), which gives     checks of the model's self-test on
+      20. The gain step ``sat16(q >>> 23)``                ``K_b`` = 1/32 at ``|x| = 4096`` and 1/4 at full    the release 1.4 sources
+      rounds toward minus infinity, and the                scale (1/64 and 1/8) and an accuracy of 0.39% at
+      exact step is below one table step for               ``|x| = 4096``. In the array bench the tone's
+      every error below 50%. A positive step               error falls from 0.20 to 0.0038 in 100 blocks, and
+      becomes 0 and a negative one -1, so the              with random phase to 0.016.
+      loop gain error stays at 0.20 for 100
+      blocks. With random phase the zero-mean
+      terms of tap 1 drift its gains down by
+      half a step per update, and the error
+      grows to 0.55 in the bench.
+F2    A read is answered and the master holds   Medium     ``axil_rst_n`` clears ``s_axil_rvalid`` and         ``dpd_array``
+      ``s_axil_rready`` low. ``rst_n`` is                  ``s_axil_bvalid`` asynchronously, so they fall      ``+test=transfer_edges`` (a read
+      asserted, ``axil_aclk`` stops with                   with the pin while the clock stands. The            and a write), and sign-off
+      RVALID high, and ``axil_rst_n`` is                   synchronized register-bus reset holds their inputs  ``crossings`` of both tops with
+      pulsed inside the core reset. The valids             low from at most five ``clk`` edges after the pin   the entry from ``axil_rst_n`` to
+      were cleared only at an ``axi_clk``                  falls until after it rises, so the release needs    the two valids
+      edge, so RVALID stays high through                   no synchronizer. The clear is inactive in test
+      ``axil_rst_n`` and at the first                      mode. No other output is left presented. The
+      ``axil_aclk`` edge after the restart.                readies fall before the clock stops, and the data
+      The master, which has been reset,                    and response fields have no meaning while the
+      completes a handshake for an access that             valids are low.
+      it no longer has. A write does the same
+      with BVALID.
+F3    A chain streams a valid sample in every   Medium     ``tables_valid`` is cleared when the engines start  ``dpd_chain``
+      cycle with valid tables, and accepts a               at the end of the drain. The live tables are        ``+test=bist_accepted`` (each of
+      BIST start of one of its macros at edge              untouched until then, so every sample accepted      the five macros), ``dpd_array``
+      A. ``tables_valid`` was cleared at the               while the ready was high leaves valid with its      ``+test=transfer_edges`` (one
+      accept, before the drain, so the samples             value. STATE bit 8 reads 1 in TEST until the drain  macro in every chain)
+      accepted at A-2, A-1 and A read the live             ends. This replaces the clear at the accepted
+      tables after the clear and leave with                start that E5 describes.
+      valid low and zero data.
+F4    Every chain offers a sample in every      Medium     The partition registers ``rst_n`` once for its      ``dpd_chain``
+      cycle, and the synchronizer first                    stream and table logic, which is in reset at        ``+test=reset_ready`` (four resets
+      samples ``rst_n`` low at edge ``r``. The             ``r+6`` to ``s+5``. The ready is cleared from the   in mid-stream) and the reset
+      partition samples its pin at ``r+5``,                pin, so it is low at every one of those edges. The  monitor of every partition run,
+      and its input register and ready were                samples accepted up to ``r+5`` are cleared with     ``dpd_array``
+      cleared there by the same synchronous                the pipeline. The register bank and the             ``+test=transfer_edges`` (all
+      reset. The ready was still high at                   receive-bus stage keep the pin. The east pins take  eight chains)
+      ``r+5``, so the sample offered there was             the reset at ``r+7``, so from an unknown start
+      taken by logic in reset and never left.              they stay unknown for six cycles, one more than E3
+                                                           gives.
+F5    ``trst_n`` falls two to three ``clk``     High       ``start_armed`` crosses on its own two-flop         Sign-off ``crossings`` of both
+      cycles after Update-DR of BIST_START. It             synchronizer, and the controller reads it one       tops (``u_tap.start_armed`` as a
+      clears ``start_armed`` while the 40                  cycle after the synchronized toggle edge. Both      synchroniser, ``u_tap.start_mask``
+      ``bist_start`` flip-flops (56 in the                 first stages are bounded to one ``clk`` period      qualified), the bounded ``tck`` to
+      derivative) read it without a                        from ``tck``, so the two synchronizers take a       ``clk`` paths in ``slack``, and
+      synchronizer at the synchronized toggle              change of one ``tck`` edge at most one cycle        ``dpd_array`` ``+test=tap_bist``
+      edge, inside their setup and hold                    apart, and the armed flag then shows that           and ``+test=bist_in_reset``
+      window. Part of the mask starts, a bit               Update-DR or any later ``trst_n``. One flip-flop
+      can go metastable into the spine, and a              decides for every bit, so the start runs whole or
+      chain enters TEST and loses its tables               is dropped whole, a toggle flipped back by
+      with only some of its macros tested.                 ``trst_n`` starts nothing, and a normal Update-DR
+                                                           always starts. The mask has no reset and holds for
+                                                           at least four ``tck`` periods, so it is read
+                                                           without a synchronizer.
+F6    ``rst_n`` cuts a read at the edge after   Low        ``reg_rdata`` is cleared by ``rst_n``.              ``dpd_chain`` ``+test=resets``
+      ``reg_sel``, and ``reg_rdata`` carried                                                                   with the new reset values
+      the read data for one cycle without
+      ``reg_ack``, where it must be zero.
+====  ========================================  =========  ==================================================  ==================================
+
+On release 1.4 the sign-off's bench check passes all its items at both levels
+(15 in the partition and 16 in the array), and at both levels of the
+derivative. Line and branch coverage are 99.63% and 99.09% in the partition
+and 99.56% and 98.99% in the array. The model's self-test passes its 52
+checks on the release 1.4 sources. This review did not run the crossings, the
+timing or any other check of the release 1.4 netlists and layouts, so the
+rows that name them stay open until the sign-off runs of release 1.4 pass.

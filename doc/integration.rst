@@ -167,7 +167,11 @@ outputs.
 core reset ends. The array drops its readies before the clock stops. An access
 that was outstanding is answered with SLVERR after the restart, and no new
 access is taken for 8 ``axil_aclk`` cycles. The master must therefore keep an
-outstanding access open across a core reset.
+outstanding access open across a core reset. If you reset the master with
+``axil_rst_n`` while the clock is stopped, ``s_axil_rvalid`` and
+``s_axil_bvalid`` fall with that pin and stay low at every ``axil_aclk`` edge
+until a new access has been answered, so the master never completes a
+handshake for an access that it has dropped.
 
 ``tck`` is asynchronous to ``clk``. Every path between them passes a
 synchronizer or a qualified handshake inside the array. ``tap_tdo`` and
@@ -184,8 +188,10 @@ Resets
 
 All three resets are active low and asserted asynchronously. The array
 synchronizes ``rst_n`` and ``axil_rst_n`` on ``clk`` and resets the TAP
-directly from ``trst_n``, so you need no synchronizer of your own. The minimum
-lengths are those of the specification (Resets).
+directly from ``trst_n``, so you need no synchronizer of your own.
+``axil_rst_n`` also clears ``s_axil_rvalid`` and ``s_axil_bvalid`` directly,
+without a clock. The minimum lengths are those of the specification
+(Resets).
 
 ================  ======================  ==========================  ==========================================
 Reset             Minimum length          Clock that must run         Resets
@@ -193,18 +199,36 @@ Reset             Minimum length          Clock that must run         Resets
 ``rst_n``         16 ``clk`` cycles       ``clk``                     Partitions, spine, aligner, BIST
                   (13.0 ns)                                           controller and the divider, which stops
                                                                       ``axil_aclk``
-``axil_rst_n``    32 ``clk`` cycles       ``clk``                     The AXI4-Lite slave alone
-                  (26.0 ns)
+``axil_rst_n``    32 ``clk`` cycles       ``clk``                     The AXI4-Lite slave alone, whose
+                  (26.0 ns)                                           response valids fall with the pin
 ``trst_n``        20 ns                   none                        The TAP alone
 ================  ======================  ==========================  ==========================================
 
 Assert all three together at power-up. Keep ``tap_tms`` high while ``trst_n``
-rises, so that the TAP stays in Test-Logic-Reset with IDCODE selected. After
-the core reset, ``s_axis_tx_tready`` rises once each partition has left reset,
-and no chain sends a valid sample until its tables are loaded and committed.
-In test mode the reset synchronizers are bypassed and ``trst_n`` is forced
-inactive, so ``rst_n`` and ``axil_rst_n`` act from their pins without the
-synchronizer stages.
+rises, so that the TAP stays in Test-Logic-Reset with IDCODE selected. No
+chain sends a valid sample after a core reset until its tables are loaded and
+committed. In test mode the reset synchronizers are bypassed and ``trst_n`` is
+forced inactive, so ``rst_n`` and ``axil_rst_n`` act from their pins without
+the synchronizer stages.
+
+The stream ports follow a core reset at fixed edges. Count them from the
+``clk`` edge ``r`` at which the array's synchronizer first samples ``rst_n``
+low and the edge ``s`` at which it first samples it high.
+
+=======================================================  ================================
+Event                                                    ``clk`` edges
+=======================================================  ================================
+Partition's stream and table logic in reset              ``r+6`` to ``s+5``
+``s_axis_tx_tready`` low                                 ``r+6`` to ``s+5``
+``s_axis_tx_tready`` high again                          From ``s+6``
+Samples cleared in the pipeline, never sent              Accepted at ``r-5`` to ``r+5``
+``m_axis_dac_tvalid`` low, ``m_axis_dac_tdata`` zero     From ``r+7``
+``s_axis_obs_tready`` low                                ``r+3`` to ``s+2``
+=======================================================  ================================
+
+In test mode, with ``r`` and ``s`` the edges at which the hub register
+samples ``rst_n`` low and high, the partition's logic is in reset and the
+ready low at ``r+4`` to ``s+3``, and the ready is high again from ``s+4``.
 
 Port budgets
 ============
@@ -314,9 +338,11 @@ registers of the TAP shift least significant bit first.
    ``tck`` cycles before the next Update-DR of BIST_START.
 5. Wait for the engines. A chain that accepts the start lowers
    ``s_axis_tx_tready``, drains its pipeline and then runs its selected
-   engines. The other chains stream on. In the final-netlist simulation every
-   one of the 40 engines had finished by the first status read, 3.2 us after
-   the start (``runs/final_netlist_sims.rst``, Memory BIST).
+   engines. Every sample that it accepted before the start leaves with its
+   predistorted value. The other chains stream on. In the final-netlist
+   simulation every one of the 40 engines had finished by the first status
+   read, 3.2 us after the start (``runs/final_netlist_sims.rst``, Memory
+   BIST).
 6. Shift 4'b1001 (BIST_STATUS) into the instruction register. Capture-DR
    takes the status, and Shift-DR reads 88 bits: ``[39:0]`` done,
    ``[79:40]`` fail and ``[87:80]`` refused, one bit per chain. A macro has
@@ -328,8 +354,10 @@ registers of the TAP shift least significant bit first.
 
 An accepted start clears the done and fail bits of the macros that it
 selects. A core reset stops a running BIST and clears its status, and a start
-handed over during a core reset is dropped. The full instruction table is in
-*Ports and registers* (TAP).
+handed over during a core reset is dropped. ``trst_n`` may fall at any time.
+A start that it meets in the few ``clk`` cycles of the handover runs whole or
+is dropped whole, so no chain runs part of its mask. The full instruction
+table is in *Ports and registers* (TAP).
 
 Hand-off views
 ==============

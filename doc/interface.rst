@@ -125,26 +125,42 @@ for it, as defined under Tables-valid flag in the specification. The output
 has no ready, and the DAC takes the word on ``m_axis_dac_tdata`` in every
 cycle, valid or not.
 
-With ``test_mode`` low, ``m_axis_dac_tdata`` is zero in every cycle in which
-``m_axis_dac_tvalid`` is low. At a partition's pins this holds from the first
-rising edge of ``clk`` at which ``rst_n`` is sampled low, the cycles of that
-reset included. If that edge is ``r`` and both ports are sampled at rising
-edges, ``m_axis_dac_tdata`` is zero at every edge after ``r`` at which
-``m_axis_dac_tvalid`` is low. In scan shift and capture the pins carry
-whatever the scan chains put on them. Release 1.0 left ``m_axis_dac_tdata``
-undefined while ``m_axis_dac_tvalid`` was low.
+A core reset at the array is counted from the edge ``r`` at which the top's
+synchronizer first samples ``rst_n`` low and the edge ``s`` at which it first
+samples it high, with the ports sampled at rising edges. Every partition
+samples its ``rst_n`` pin low at edges ``r+5`` to ``s+4``. Its stream and
+table logic is in reset one edge later, at ``r+6`` to ``s+5``, and ``r+6`` is
+the partition's reset edge. ``s_axis_tx_tready`` is low at every one of these
+edges, so no sample is taken by logic in reset, and it is high again from
+``s+6``. The samples accepted at the 11 edges ``r-5`` to ``r+5`` are still in
+the pipeline at the reset edge and are cleared with it, so they never leave.
+In test mode the synchronizer is bypassed. With ``r`` and ``s`` the edges at
+which the hub register samples ``rst_n`` low and high, the pin is sampled low
+at ``r+3`` to ``s+2``, the logic is in reset at ``r+4`` to ``s+3``, and the
+ready is low there and high again from ``s+4``. At a partition's own pins the
+reset edge is the second edge at which ``rst_n`` is sampled low, and the ready
+is high again from the edge after the first one at which ``rst_n`` is sampled
+high.
 
-At the array's east pins chain ``k`` follows the same rule, counted from the
-edge at which partition ``k`` samples its reset. The core reset reaches every
-partition through the two-flop synchronizer, the hub register and two spine
-stages, so that edge comes five edges after the one at which the
-synchronizer's first stage samples ``rst_n`` low. Note that the output data
-registers load zero at every edge at which the output valid register loads
-zero, in reset or not. At both levels the pins therefore keep the rule from
-the first rising edge of ``clk`` with ``test_mode`` low, before any reset and
-in the cycles before a partition samples the core reset. Before the first
-reset the value of ``m_axis_dac_tvalid`` itself is not defined. The testbench
-checks the rule in every cycle at both levels.
+With ``test_mode`` low, ``m_axis_dac_tdata`` is zero in every cycle in which
+``m_axis_dac_tvalid`` is low. At a partition's pins this holds from its reset
+edge, the cycles of that reset included. If that edge is ``p`` and both ports
+are sampled at rising edges, ``m_axis_dac_tdata`` is zero at every edge after
+``p`` at which ``m_axis_dac_tvalid`` is low, and ``m_axis_dac_tvalid`` is low
+from ``p+1`` until the first valid sample after the reset. In scan shift and
+capture the pins carry whatever the scan chains put on them. Release 1.0 left
+``m_axis_dac_tdata`` undefined while ``m_axis_dac_tvalid`` was low.
+
+At the array's east pins chain ``k`` follows the same rule, counted from
+partition ``k``'s reset edge ``r+6``, which lies behind the two-flop
+synchronizer, the hub register, two spine stages and the partition's own
+reset register. ``m_axis_dac_tvalid`` is therefore low from edge ``r+7``.
+Note that the output data registers load zero at every edge at which the
+output valid register loads zero, in reset or not. At both levels the pins
+therefore keep the rule from the first rising edge of ``clk`` with
+``test_mode`` low, before any reset and in the cycles before a partition's
+reset edge. Before the first reset the value of ``m_axis_dac_tvalid`` itself
+is not defined. The testbench checks the rule in every cycle at both levels.
 
 ``s_axis_obs_tready`` is low only while the core is in reset. With
 ``test_mode`` low and the port sampled at rising edges, it is low from the
@@ -240,9 +256,9 @@ Offset                 Name          Access      Reset       Fields
 0x000                  CHAIN_INFO    RO          0xD9C00502  [3:0] NUM_TAPS, [11:8] NUM_MACROS, [31:16] 0xD9C0
 0x004                  STATE         RW          0x00000000  See below
 0x008                  MAG_SHIFT     RW          0x0000000B  [3:0] right shift of the squared magnitude
-0x00C                  MU_SHIFT      RW          0x00000017  [4:0] right shift of the update term
+0x00C                  MU_SHIFT      RW          0x00000011  [4:0] right shift of the update term
 0x010                  LOOP_DELAY    RW          0x00000040  [8:0] cycles, a write is clamped to 6 .. 256
-0x014                  ADAPT_LEN     RW          0x00000100  [15:0] updates per block, a write of 0 stores 1
+0x014                  ADAPT_LEN     RW          0x00000004  [15:0] updates per block, a write of 0 stores 1
 0x018                  COMMIT_COUNT  RO          0x00000000  [15:0] completed commits since reset, wraps
 0x01C                  BLOCK_COUNT   RO          0x00000000  [15:0] completed adapt blocks since reset, wraps.
                                                              A block is counted with COMMIT_COUNT at the last
@@ -389,35 +405,41 @@ The minimum lengths are given in the specification (Resets).
      - The AXI4-Lite readies fall before ``axil_aclk`` stops. An access that
        was taken and not yet answered is kept and answered with SLVERR after
        ``axil_aclk`` restarts, before any new access is taken. A response
-       already presented keeps its value. Every ``tready`` is low, and no
-       stream sample is taken. From the edge at which a partition samples
-       the reset, its ``m_axis_dac_tvalid`` is low and its
-       ``m_axis_dac_tdata`` zero (see Stream interfaces). A running BIST
-       stops and its status clears. A BIST start handed over by the TAP during
-       the reset is dropped, so the chain stays idle and its done bits stay
-       clear. A start that waited through a reset would overwrite tables that
-       software has just reset, so you must start the BIST again after the
-       reset. The top registers TRAIN, ALIGN_FRAC and ALIGN_GAIN and the chain
-       registers return to their reset values, so after SLVERR software must
-       treat them as reset.
+       already presented keeps its value unless ``axil_rst_n`` clears it.
+       Every ``tready`` is low at every edge at which the logic behind it is
+       in reset, so no stream sample is taken there. The samples still in a
+       partition's pipeline at its reset edge are cleared and never leave.
+       From the edge after that reset edge, its ``m_axis_dac_tvalid`` is low
+       and its ``m_axis_dac_tdata`` zero (see Stream interfaces for the
+       edges). A running BIST stops and its status clears. A BIST start
+       handed over by the TAP during the reset is dropped, so the chain
+       stays idle and its done bits stay clear. A start that waited through a
+       reset would overwrite tables that software has just reset, so you must
+       start the BIST again after the reset. The top registers TRAIN,
+       ALIGN_FRAC and ALIGN_GAIN and the chain registers return to their
+       reset values, so after SLVERR software must treat them as reset.
      - An AXI4-Lite access offered then waits until the readies rise, at
        least 8 ``axil_aclk`` cycles after the clock restarts, and completes
-       normally. ``s_axis_tx_tready`` rises once the partition has left
-       reset, and the first outputs have ``tvalid`` low and zero data until
-       the tables are committed.
+       normally. ``s_axis_tx_tready`` is high again at the first edge at
+       which the partition's logic is out of reset, and the first outputs
+       have ``tvalid`` low and zero data until the tables are committed.
    * - ``axil_rst_n``
      - The slave drops its outstanding access and any response, with no
-       answer. A write that has already been sent down the spine is
+       answer. ``s_axil_rvalid`` and ``s_axil_bvalid`` fall with the pin,
+       without a clock edge, also while a core reset has stopped
+       ``axil_aclk``. A write that has already been sent down the spine is
        performed by the chain, and one still in the bridge is not. The
        streams, chains and TAP are not affected.
-     - The readies stay low until every answer still in the spine has
-       returned and been dropped. An access offered then waits and completes
-       normally.
+     - ``s_axil_rvalid`` and ``s_axil_bvalid`` are low at every
+       ``axil_aclk`` edge until a new access has been answered. The readies
+       stay low until every answer still in the spine has returned and been
+       dropped. An access offered then waits and completes normally.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset at once, without ``tck``, and
        ``tap_tdo_en`` falls. A start that the BIST controller has already
-       taken runs on, and one still in the handover is dropped. The status
-       in the controller is kept.
+       taken runs on. A start that ``trst_n`` meets while it is handed over,
+       in the few ``clk`` cycles after Update-DR, runs whole or is dropped
+       whole. The status in the controller is kept.
      - Keep ``tap_tms`` high while ``trst_n`` rises. The TAP then stays in
        Test-Logic-Reset with IDCODE selected, and the next scan reads
        32'h0D9DA001.
@@ -457,6 +479,7 @@ TAP IDCODE                      32'h0D9DA001      32'h1D9DA001
                                 (version 0)       (version 1)
 TAP BIST_START length           40                56
 TAP BIST_STATUS length          88                120
+ADAPT_LEN reset                 0x00000004        0x00000002
 BIST_STATUS fields              [39:0] done,      [55:0] done,
                                 [79:40] fail,     [111:56] fail,
                                 [87:80] refused   [119:112] refused

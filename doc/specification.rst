@@ -174,10 +174,16 @@ block not finished, reference and feedback both valid at the engine inputs)::
     for each tap m, with r = x_ref(n-m), b = bin(r), f = frac(r):
         q_I = e_I*r_I + e_Q*r_Q
         q_Q = e_Q*r_I - e_I*r_Q                        e * conj(r), exact
-        dg_c = sat16(q_c >>> MU_SHIFT)
-        ds_c = (dg_c * f) >>> 10                       fits in 16 bit
+        dg_c = sat16(rnd(q_c, MU_SHIFT))
+        ds_c = rnd(dg_c * f, 10)                       fits in 16 bit
         shadow_m[b].gain_c  = sat16(shadow_m[b].gain_c  + dg_c)
         shadow_m[b].slope_c = sat16(shadow_m[b].slope_c + ds_c)
+
+Both steps are rounded to the nearest integer with ties away from zero, where
+``[v < 0]`` is 1 for a negative ``v`` and 0 otherwise::
+
+    rnd(v, 0) = v
+    rnd(v, s) = (v + 2^(s-1) - [v < 0]) >>> s          for s >= 1
 
 The reference delay line is indexed in cycles like the predistorter's, and an
 invalid cycle enters it as 0. Updates take effect in the order in which they
@@ -244,11 +250,17 @@ After power-up or a core reset the live tables hold whatever the macros
 contain, and after BIST they hold test patterns. The flag ``tables_valid``
 (STATE bit 8) guards the output against both.
 
-* It is cleared by ``rst_n`` and by an accepted BIST start.
+* It is cleared by ``rst_n``, and when the BIST engines start at the end of
+  the drain into TEST.
 * It is set when a commit completes, whether you requested the commit or it
   ended an adapt block.
 * ``m_axis_dac_tvalid`` is high only for samples whose live-table reads came
   after the last write of a completed commit while the flag has stayed set.
+
+The live tables are untouched until the wrappers switch to BIST, so every
+sample accepted with valid tables while ``s_axis_tx_tready`` was high leaves
+valid with its predistorted value, also when a BIST start follows it. In TEST
+the flag (STATE bit 8) therefore keeps its value until the drain ends.
 
 A commit that overwrites valid tables does not clear the flag, because every
 bin is valid before and after its own write. Before the first commit after a
@@ -273,8 +285,8 @@ therefore made in bounded blocks, each of which closes the loop once.
 The blocks repeat until you request another state. STATE reads ADAPT
 throughout, bit 9 is set during drain, commit and wait, and BLOCK_COUNT counts
 completed blocks. When every cycle carries a valid reference and feedback, a
-block with the reset values lasts about 256 + 8 + 68 + 80 = 412 cycles
-(0.34 us). This is an estimate from the pipeline above.
+block with the reset values lasts about 4 + 8 + 68 + 80 = 160 cycles
+(0.13 us). This is an estimate from the pipeline above.
 
 Step size and stability
 -----------------------
@@ -297,45 +309,82 @@ block iteration converges when ``0 < k < 2`` and approaches without
 overshoot when ``k <= 1``. Set ``MU_SHIFT`` and ``ADAPT_LEN`` so that, for the
 bin with the most updates at its largest magnitude::
 
-    K_b <= 1 / (2 * NUM_TAPS)          (1/4 for two taps)
+    K_b <= 1 / (2 * NUM_TAPS)          (1/4 for two taps, 1/6 for three)
 
 This keeps every block between a quarter step and a full step. A loop phase
 error ``phi`` left by the aligner scales the factor by ``exp(j*phi)``, and the
 iteration converges only while ``|phi| < 90`` degrees.
 
-For a sample with ``|x| = 4096`` (bin 8, fraction 0 at ``MAG_SHIFT`` 11) and
-``MU_SHIFT`` = 20, an update with the full gain still to learn (g = 0) adds
-``2^24 >>> 20 = 16`` to the gain, which is 2^-10 of unity. Hence
-``K_b = L_b / 1024``. At fraction 0 the slope term adds nothing, so with two
-taps ``k`` lies between ``K_b`` and ``2 * K_b``.
+The gain step is rounded to the nearest table step (Number formats), so an
+update moves a gain only while ``|x|^2 * 2^-MU_SHIFT`` times the relative gain
+error is at least 1/2. A setting therefore brings the relative gain error down
+to about::
+
+    2^(MU_SHIFT-1) / |x|^2
+
+which is coarser in the bins of small magnitude. The rounding is symmetric
+about zero, so an error of zero mean moves no gain on average. The later taps
+rely on this, because their correlation with an uncorrelated signal is such an
+error.
+
+For a sample with ``|x| = 4096`` (bin 8, fraction 0 at ``MAG_SHIFT`` 11),
+``|x|^2 = 2^24``, so ``K_b = L_b * 2^(10 - MU_SHIFT)`` and the accuracy is
+``2^(MU_SHIFT - 25)``. At the reset value ``MU_SHIFT`` = 17, an update with the
+full gain still to learn (g = 0) adds ``rnd(2^24, 17) = 128`` to the gain,
+which is 2^-7 of unity, and the updates stop once the relative error is below
+2^-8. At fraction 0 the slope term adds nothing, so ``k`` lies between ``K_b``
+and ``NUM_TAPS * K_b``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 12 14 42
+   :widths: 28 8 14 10 40
 
    * - Setting, every update in bin 8
      - ``K_b``
      - ``k``
+     - Accuracy
      - Outcome
-   * - ADAPT_LEN 1024, MU_SHIFT 20
-     - 1
-     - 1 to 2
-     - A constant tone puts both taps in bin 8, so ``k = 2`` and the error
-       changes sign every block without decaying.
+   * - ADAPT_LEN 4, MU_SHIFT 17 (reset values, two taps)
+     - 1/32
+     - 1/32 to 1/16
+     - 0.39%
+     - Converges. Each block removes at least 1/32 of the error, so an error
+       of 0.2 falls below 0.0084 in 100 blocks. At full scale ``K_b`` is 1/4,
+       which is the limit above, and the accuracy 0.05%. Smaller magnitudes
+       settle less closely (1.6% at ``|x| = 2048``).
+   * - ADAPT_LEN 2, MU_SHIFT 17 (reset values, three taps)
+     - 1/64
+     - 1/64 to 3/64
+     - 0.39%
+     - Converges. At full scale ``K_b`` is 1/8, within the limit of 1/6, and
+       the accuracy 0.05%.
+   * - ADAPT_LEN 256, MU_SHIFT 23
+     - 1/32
+     - 1/32 to 1/16
+     - 25%
+     - The block factor of the reset values, but no update moves a gain at
+       this magnitude until the error exceeds 25%, so the loop does not train
+       here.
    * - ADAPT_LEN 256, MU_SHIFT 20
      - 1/4
      - 1/4 to 1/2
+     - 3.1%
      - Converges at this magnitude, but a bin at full scale reaches ``k = 4``.
-   * - ADAPT_LEN 256, MU_SHIFT 23 (reset values)
-     - 1/32
-     - 1/32 to 1/16
-     - Converges at every magnitude. At full scale ``K_b`` is 1/4, which is
-       the limit above.
+   * - ADAPT_LEN 1024, MU_SHIFT 20
+     - 1
+     - 1 to 2
+     - 3.1%
+     - A constant tone puts both taps in bin 8, so ``k = 2`` and the error
+       changes sign every block without decaying.
 
-At full scale (``|x|^2 = 2^27``) the factor is eight times larger, so a bin at
-the top of the range needs ``MU_SHIFT`` three higher for the same block
-length. The reset values are chosen for that case. A lower ``MU_SHIFT`` speeds
-up training when you know that the signal stays well below full scale.
+At full scale (``|x|^2 = 2^27``) the factor is eight times larger and the
+accuracy eight times finer, so ``K_b`` is set for the top of the range. The
+reset values reach the limit there with a short block, because only a low
+``MU_SHIFT`` gives a useful accuracy at smaller magnitudes. Lowering
+``MU_SHIFT`` by one and halving ``ADAPT_LEN`` keeps every ``K_b`` and makes
+the accuracy twice as fine. The loop can settle only where the output that it
+needs fits in 16 bits, which with a PA gain of 0.8 holds up to ``|x|`` of
+about 6550.
 
 Read-modify-write loop
 ----------------------
@@ -604,11 +653,12 @@ Resets
 
 Each reset is asserted asynchronously at its pin and synchronized in its own
 domain. Every flip-flop has a synchronous reset or none, except the TAP
-flip-flops named below. At power-up all three resets are asserted together.
-In test mode the synchronizers are bypassed and each reset pin acts on its
-domain directly. There ``rst_n`` or ``axil_rst_n`` held low across two rising
-edges of ``clk`` resets its domain, and the minimum lengths below apply to the
-functional modes.
+flip-flops and the AXI4-Lite slave's two response valids, named below. At
+power-up all three resets are asserted together. In test mode the
+synchronizers are bypassed and each reset pin acts on its domain directly.
+There ``rst_n`` or ``axil_rst_n`` held low across two rising edges of ``clk``
+resets its domain, and the minimum lengths below apply to the functional
+modes.
 
 ==============  ====================  ====================================================
 Reset           Minimum length        Covers
@@ -627,41 +677,59 @@ Reset           Minimum length        Covers
 Core reset
 ----------
 
-``rst_n`` is synchronized on ``clk`` and reaches every partition through the
-hub register and two spine stages. It resets the partitions, the spine
-pipelines, the aligner, the top registers (TRAIN, ALIGN_FRAC and ALIGN_GAIN),
-the BIST controller and the divider, so ``axi_clk`` and ``axil_aclk`` stop
-(low) while the core is in reset. The AXI4-Lite slave's ready outputs are
-driven low before the divider stops. An access that is
-outstanding when ``rst_n`` asserts is kept and is answered with SLVERR once
-``axil_aclk`` runs again. Only ``axil_rst_n`` clears it. After the core reset
-ends, the divider restarts and the register-bus domain stays in reset for 8
-more ``axi_clk`` cycles. No access is accepted before then.
-``s_axis_tx_tready`` and ``s_axis_obs_tready`` are low while the logic behind
-them is in reset. The tables keep their contents, but ``tables_valid`` is
+``rst_n`` is synchronized on ``clk`` and reaches the ``rst_n`` pin of every
+partition through the hub register and two spine stages. It resets the
+partitions, the spine pipelines, the aligner, the top registers (TRAIN,
+ALIGN_FRAC and ALIGN_GAIN), the BIST controller and the divider, so
+``axi_clk`` and ``axil_aclk`` stop (low) while the core is in reset. The
+AXI4-Lite slave's ready outputs are driven low before the divider stops. An
+access that is outstanding when ``rst_n`` asserts is kept and is answered with
+SLVERR once ``axil_aclk`` runs again. Only ``axil_rst_n`` clears it. After the
+core reset ends, the divider restarts and the register-bus domain stays in
+reset for 8 more ``axi_clk`` cycles. No access is accepted before then.
+``s_axis_obs_tready`` is low while the logic behind it is in reset.
+
+Inside a partition the register bank and the receive-bus stage take the reset
+from the pin. The stream and table logic takes it from a register behind the
+pin, one edge later, and ``s_axis_tx_tready`` is cleared from the pin itself.
+The ready is therefore low at every edge at which the logic behind it is in
+reset, the first one included, and is high again at the first edge at which
+that logic is out of reset. The samples still in the pipeline at the
+partition's reset edge, the first edge at which its logic is in reset, are
+cleared with it and never leave. *Ports and registers* (Stream interfaces)
+gives the edges. The tables keep their contents, but ``tables_valid`` is
 cleared, so no valid sample leaves a chain until its tables are committed
 again. Each partition clears its output valid and data registers at every
-edge of its reset, and it sends the DAC zero words until the first valid
-sample.
+edge at which its logic is in reset, and it sends the DAC zero words until
+the first valid sample.
 
 Register-bus reset
 ------------------
 
 ``axil_rst_n`` is synchronized on ``clk`` and is remembered, on the
-``axi_clk`` phase, while ``axi_clk`` is stopped. It resets the AXI4-Lite slave. Afterwards the readies
-stay low until any access still in the spine has returned and been dropped,
-so a late answer is never taken for a new access. The core, the streams and
-the chains are not affected.
+``axi_clk`` phase, while ``axi_clk`` is stopped. It resets the AXI4-Lite
+slave. Afterwards the readies stay low until any access still in the spine
+has returned and been dropped, so a late answer is never taken for a new
+access. The core, the streams and the chains are not affected.
+
+The pin also clears the slave's response valids (``s_axil_rvalid`` and
+``s_axil_bvalid``) directly, without a clock edge. They fall with the pin even
+while a core reset has stopped ``axi_clk``, and stay low at every
+``axil_aclk`` edge until a new access has been taken and answered. The
+synchronized reset holds their inputs low from at most five ``clk`` edges
+after the pin falls until after it rises, so the release of the clear cannot
+load a one and needs no synchronizer. In test mode the clear is held
+inactive, and the two flip-flops are scanned like those of the TAP.
 
 TAP reset
 ---------
 
 ``trst_n`` resets the TAP state, the instruction register, the BIST start
 request and the TDO enable asynchronously, without ``tck``. These flip-flops
-are the only ones in the design with an asynchronous reset. In test mode
-``trst_n`` is forced inactive so that scan controls them, and they are on the
-scan chains through scan multiplexers. The core and the BIST runs are not
-affected.
+and the slave's two response valids are the only ones in the design with an
+asynchronous reset. In test mode ``trst_n`` is forced inactive so that scan
+controls them, and they are on the scan chains through scan multiplexers. The
+core and the BIST runs are not affected.
 
 Memory BIST
 ===========
@@ -670,23 +738,36 @@ Each macro has its own March C- engine behind its wrapper. It runs at speed on
 ``clk``, writes through the write port and reads through the read port, with
 solid and checkerboard backgrounds, so that both ports of every macro are
 tested. The controller in the hub takes a start mask with one bit per macro
-from the TAP across a synchronized handshake, sends one start to the selected
-engines of every chain together, and returns ``done`` and ``fail`` of every
-macro to the TAP status register.
+from the TAP, sends one start to the selected engines of every chain
+together, and returns ``done`` and ``fail`` of every macro to the TAP status
+register.
+
+At Update-DR of BIST_START the TAP loads the mask, flips a start toggle and
+sets an armed flag, and ``trst_n`` clears the toggle and the flag at any time.
+The toggle and the armed flag each cross to ``clk`` on a two-flop
+synchronizer. One cycle after the synchronized toggle edge, the controller
+loads the whole mask into its start register if the synchronized armed flag
+is set, and nothing otherwise. That cycle is the third or fourth ``clk`` edge
+after the first one that follows Update-DR. One flip-flop decides for every
+bit, so a start runs whole or is dropped whole, also when ``trst_n`` falls
+during the handover. The mask has no reset and holds for at least four
+``tck`` periods after Update-DR, so it is read without a synchronizer.
 
 A chain accepts a start only in IDLE. It then enters TEST.
 
 1. ``s_axis_tx_tready`` falls.
 2. The stream pipeline drains until no valid sample is left in it. This
    includes a sample taken in the last cycle with ``s_axis_tx_tready`` high.
-3. The wrappers switch to BIST and the selected engines run together.
-   Engines of macros of one size take the same number of cycles, so their
-   ``bist_done`` bits rise in the same cycle.
+3. The wrappers switch to BIST, ``tables_valid`` is cleared and the selected
+   engines run together. Engines of macros of one size take the same number
+   of cycles, so their ``bist_done`` bits rise in the same cycle.
 4. When all of them have finished, the chain returns to IDLE with
-   ``tables_valid`` cleared.
+   ``tables_valid`` clear.
 
-From the end of the drain until its tables are committed again, the chain
-sends no valid sample and its ``m_axis_dac_tdata`` is zero.
+Every sample that the chain accepted before the start leaves with its
+predistorted value, valid if the tables were valid. From the end of the
+drain until its tables are committed again, the chain sends no valid sample
+and its ``m_axis_dac_tdata`` is zero.
 
 After BIST, as after a reset, the loop-delay memory's output counts as not
 valid until it has been refilled for ``LOOP_DELAY`` cycles. A table that the
@@ -714,24 +795,74 @@ chain holds about 500 flip-flops (2% is 10) and a top chain about 750 (2% is
 15). A pattern then shifts in about 750 cycles, 7.5 us at 100 MHz. These are
 estimates until the scan insertion reports the counts.
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.2 with five repairs, and the three-tap derivative
+carries them too. The ports, pins, clocks, budgets, register map, stream
+latency and outlines are those of release 1.2, and the sections above describe
+release 1.4. The table lists what differs from releases 1.0 to 1.2, with
+``r`` the ``clk`` edge at which the top's synchronizer first samples ``rst_n``
+low and ``e0`` the first ``clk`` edge after Update-DR of BIST_START.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Releases 1.0 to 1.2
+     - Release 1.4
+   * - MU_SHIFT reset
+     - 23 (0x00000017)
+     - 17 (0x00000011)
+   * - ADAPT_LEN reset
+     - 256 (0x00000100)
+     - 4 (0x00000004) with two taps, 2 (0x00000002) with three
+   * - Gain and slope steps
+     - Rounded down (``>>>``)
+     - Rounded to nearest, ties away from zero (``rnd``)
+   * - ``tables_valid`` cleared for BIST
+     - At the accepted start, so the last samples accepted before it left
+       with valid low
+     - When the engines start at the end of the drain, so every accepted
+       sample leaves valid
+   * - Partition logic in core reset
+     - From edge ``r+5``, with its ``rst_n`` pin
+     - From edge ``r+6``, one edge after the pin. ``s_axis_tx_tready`` is low
+       from ``r+6`` in both.
+   * - ``m_axis_dac_tvalid`` low at the east pins
+     - From edge ``r+6``
+     - From edge ``r+7``
+   * - ``s_axil_rvalid`` and ``s_axil_bvalid`` under ``axil_rst_n``
+     - Cleared at the first ``axi_clk`` edge that takes the synchronized
+       reset, after the restart if a core reset has stopped the clock
+     - Cleared by the pin at once
+   * - Hub's BIST start register loaded
+     - At ``e0+2`` or ``e0+3``
+     - At ``e0+3`` or ``e0+4``, whole or not at all against ``trst_n``
+   * - ``reg_rdata`` when a core reset cuts a read
+     - Could carry data for one cycle without ``reg_ack``
+     - Zero
+
 Three-tap derivative
 ====================
 
-Release 1.3 is a derivative of release 1.2 with three memory taps, as the
-requirements allow. It keeps the function of release 1.2 (the DAC word held
-at zero while its valid is low, and the register files' port clock gates),
-every clock, mode, port budget, pin side, test rule and margin. Its levels
-are named ``dpd_chain_t3`` and ``dpd_array_t3`` so that their views can sit
-in one library with those of the releases, and the instances, clocks, modes
-and ports keep their names. The RTL is that of release 1.2 with
-``DPD_NUM_TAPS`` set to 3 in ``dpd_pkg``, the two level names, and IDCODE
-version 1. Every width that follows the tap count is derived from it.
+Release 1.3 is a derivative of release 1.4 with three memory taps, as the
+requirements allow. It keeps the function of release 1.4 (the DAC word held
+at zero while its valid is low, the register files' port clock gates and the
+repairs of release 1.4), every clock, mode, port budget, pin side, test rule
+and margin. Its levels are named ``dpd_chain_t3`` and ``dpd_array_t3`` so
+that their views can sit in one library with those of the releases, and the
+instances, clocks, modes and ports keep their names. The RTL is that of
+release 1.4 with ``DPD_NUM_TAPS`` set to 3 in ``dpd_pkg``, the two level
+names, and IDCODE version 1. Every width that follows the tap count is
+derived from it, and so is the ADAPT_LEN reset.
 
 What the third tap changes
 --------------------------
 
 ===============================  ====================  ====================
-Item                             Release 1.2           Release 1.3
+Item                             Release 1.4           Release 1.3
 ===============================  ====================  ====================
 Register files in a partition    5                     7
 Register files in the array      40                    56
@@ -743,6 +874,7 @@ ARRAY_INFO                       0xD9DA2882            0xD9DA3883
 IDCODE                           32'h0D9DA001          32'h1D9DA001
 Shadow window of a chain         0x800 to 0xBFF        0x800 to 0xDFF
 Stream latency                   12 cycles             12 cycles
+ADAPT_LEN reset                  4                     2
 ===============================  ====================  ====================
 
 The third tap has its own live and shadow table and its own read-modify-write
