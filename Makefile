@@ -100,9 +100,11 @@ views: $(CHAIN_VIEWS)/dpd_chain.lef
 $(ARRAY_WORK)/dpd_array.toml: $(ARRAY_WORK)/bumps.toml signoff/dpd_array.toml
 	printf 'include = ["signoff/dpd_array.toml", "%s"]\n' $(ARRAY_WORK)/bumps.toml > $@
 
-# Releases that make signoff builds and signs off, oldest first
-# Each ECO starts from the routed layouts of the release before it.
-RELEASES ?= 1.0 1.1 1.2 1.3 1.4
+# Releases that make signoff builds and signs off, the base first
+# Release 1.4 is a new layout that replaces the ECO stages of releases 1.1 and 1.2, and the derivative builds on its
+# sources, so those two are built. The rules of releases 1.0 to 1.2 stay for RELEASES="1.0 1.1 1.2", and their
+# measured build is the release build of commit d2580a6.
+RELEASES ?= 1.4 1.3
 
 .PHONY: signoff-runs sim-builds release-checks $(foreach release,$(RELEASES),signoff-$(release) layouts-$(release) \
   signoff-runs-$(release) sim-builds-$(release) own-checks-$(release))

@@ -47,22 +47,38 @@ dpd_array-r12,synth_cells,9176
 dpd_array-r12,timed_endpoints,35178
 dpd_array-r12,tx_msps,1228.8
 dpd_array-r12,wire_length_um,184424
+dpd_array-r14,bench_tx_latency_cycles,12
+dpd_array-r14,bench_tx_samples_per_cycle,1
+dpd_array-r14,cell_area_um2,2170
+dpd_array-r14,core_area_um2,114242
+dpd_array-r14,die_area_um2,114255
+dpd_array-r14,excepted_endpoints,1844
+dpd_array-r14,exceptions,28
+dpd_array-r14,hold_slack_ns,0.018472
+dpd_array-r14,max_delays_ns,0.8138
+dpd_array-r14,period_ns,0.8138
+dpd_array-r14,power_mw,367.198
+dpd_array-r14,setup_slack_ns,0.015166
+dpd_array-r14,synth_cells,9181
+dpd_array-r14,timed_endpoints,35190
+dpd_array-r14,tx_msps,1228.8
+dpd_array-r14,wire_length_um,177324
 dpd_array_t3,bench_tx_latency_cycles,12
 dpd_array_t3,bench_tx_samples_per_cycle,1
-dpd_array_t3,cell_area_um2,2461.02
+dpd_array_t3,cell_area_um2,2306.92
 dpd_array_t3,core_area_um2,150292
 dpd_array_t3,die_area_um2,150329
-dpd_array_t3,excepted_endpoints,2472
+dpd_array_t3,excepted_endpoints,2484
 dpd_array_t3,exceptions,28
-dpd_array_t3,hold_slack_ns,0.018655
+dpd_array_t3,hold_slack_ns,0.014972
 dpd_array_t3,max_delays_ns,0.8138
 dpd_array_t3,period_ns,0.8138
-dpd_array_t3,power_mw,486.921
-dpd_array_t3,setup_slack_ns,0.049708
-dpd_array_t3,synth_cells,9826
-dpd_array_t3,timed_endpoints,37290
+dpd_array_t3,power_mw,491.172
+dpd_array_t3,setup_slack_ns,0.028592
+dpd_array_t3,synth_cells,9769
+dpd_array_t3,timed_endpoints,37310
 dpd_array_t3,tx_msps,1228.8
-dpd_array_t3,wire_length_um,198071
+dpd_array_t3,wire_length_um,196810
 dpd_chain,bench_tx_latency_cycles,12
 dpd_chain,bench_tx_samples_per_cycle,1
 dpd_chain,cell_area_um2,4408
@@ -105,17 +121,31 @@ dpd_chain-r12,setup_slack_ns,0.017816
 dpd_chain-r12,synth_cells,25149
 dpd_chain-r12,timed_endpoints,39176
 dpd_chain-r12,wire_length_um,165190
+dpd_chain-r14,bench_tx_latency_cycles,12
+dpd_chain-r14,bench_tx_samples_per_cycle,1
+dpd_chain-r14,cell_area_um2,4435.34
+dpd_chain-r14,core_area_um2,10176.4
+dpd_chain-r14,die_area_um2,10660.3
+dpd_chain-r14,excepted_endpoints,0
+dpd_chain-r14,exceptions,8
+dpd_chain-r14,hold_slack_ns,0.009673
+dpd_chain-r14,period_ns,0.8138
+dpd_chain-r14,power_mw,45.0005
+dpd_chain-r14,setup_slack_ns,0.01585
+dpd_chain-r14,synth_cells,25769
+dpd_chain-r14,timed_endpoints,39196
+dpd_chain-r14,wire_length_um,172515
 dpd_chain_t3,bench_tx_latency_cycles,12
 dpd_chain_t3,bench_tx_samples_per_cycle,1
-dpd_chain_t3,cell_area_um2,6043.57
+dpd_chain_t3,cell_area_um2,6177.88
 dpd_chain_t3,core_area_um2,13929.5
 dpd_chain_t3,die_area_um2,14485.4
 dpd_chain_t3,excepted_endpoints,0
 dpd_chain_t3,exceptions,8
-dpd_chain_t3,hold_slack_ns,0.009895
+dpd_chain_t3,hold_slack_ns,0.006155
 dpd_chain_t3,period_ns,0.8138
-dpd_chain_t3,power_mw,59.9751
-dpd_chain_t3,setup_slack_ns,0.015159
-dpd_chain_t3,synth_cells,34651
-dpd_chain_t3,timed_endpoints,52152
-dpd_chain_t3,wire_length_um,236531
+dpd_chain_t3,power_mw,60.5763
+dpd_chain_t3,setup_slack_ns,0.016434
+dpd_chain_t3,synth_cells,35772
+dpd_chain_t3,timed_endpoints,52200
+dpd_chain_t3,wire_length_um,247490

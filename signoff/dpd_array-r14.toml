@@ -7,9 +7,10 @@ synth = "build/r14/dpd_array/synth.v"
 def = "build/r14/dpd_array/results/asap7/dpd_array/eco/6_final.def"
 gds = "build/r14/dpd_array/results/asap7/dpd_array/eco/6_final.gds"
 
-# Release 1.4 is a new layout of the repaired RTL in the outline and pins of release 1.2
+# Release 1.4 is a new layout of the repaired RTL in the outline and pins of releases 1.0 to 1.2
+# The ECOs of releases 1.1 and 1.2 kept the ports, pins and outline of the release 1.0 layout, which is the reference.
 [frozen]
-start = "build/dpd_array/results/asap7/dpd_array/r12/6_final.def"
+start = "build/dpd_array/results/asap7/dpd_array/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]

@@ -106,15 +106,16 @@ r14-flat-timing: $(R14_SCRIPTS)/.patched
 r14-sim-builds: $(R14_SCRIPTS)/.patched
 	$(MAKE) --no-print-directory $(R14_COPY) -f scripts/final_sims.mk finalsim-builds $(R14_SIM_VARIABLES) FINALSIM=$(R14_FINALSIM)
 
-# Streaming power of releases 1.1 and 1.4 on the same workload and method, against the 1.2 goal of 70%
+# Streaming power of release 1.4, against the 1.2 goal of 70% of release 1.1's 65.99 mW on the same workload and method
+# The 1.1 figure is the measured one of runs/r12.rst, since release 1.1's layout is not built with release 1.4.
 POWER_SOURCES_r14 := $(R14_SRC)/.patched
+R14_STREAM_BEFORE_MW := 65.99
 
 .PHONY: r14-power-stream-goal
 r14-power-stream-goal:
-	$(MAKE) --no-print-directory r12-power-stream POWER_RELEASE=eco1
 	$(MAKE) --no-print-directory r12-power-stream POWER_RELEASE=r14
 	python3 -c 'import json, sys; \
-	  before, after, ratio = (json.load(open(sys.argv[1]))["figures"]["power_mw"], json.load(open(sys.argv[2]))["figures"]["power_mw"], float(sys.argv[3])); \
+	  after, before, ratio = json.load(open(sys.argv[1]))["figures"]["power_mw"], float(sys.argv[2]), float(sys.argv[3]); \
 	  print("r14-power-stream-goal: streaming %.2f mW against %.2f mW in release 1.1, %.1f%%, goal %.0f%%" % (after, before, 100 * after / before, 100 * ratio)); \
 	  sys.exit(0 if after <= ratio * before else 1)' \
-	  $(POWER)/eco1-stream/report.json $(POWER)/r14-stream/report.json $(R12_STREAM_RATIO)
+	  $(POWER)/r14-stream/report.json $(R14_STREAM_BEFORE_MW) $(R12_STREAM_RATIO)

@@ -168,8 +168,9 @@ r14-pictures: $(R14_CHAIN_PLACED_DEF) $(R14_ARRAY_PLACED_DEF) $(R14_CHAIN_FINAL)
 
 # Layouts of release 1.4, with the netlists and placed DEFs that its configurations and checks read
 .PHONY: r14-layouts r14-signoff-runs
+# The release 1.0 layouts are the reference of the frozen ports, pins and outline.
 r14-layouts: $(R14_CHAIN_FINAL) $(R14_CHAIN_GDS) $(R14_CHAIN_VIEWS)/dpd_chain.lef $(R14_ARRAY_FINAL) $(R14)/dpd_array-r14.toml \
-  $(R14_CHAIN_PLACED_DEF) $(R14_ARRAY_PLACED_DEF) $(R14)/dpd_chain/synth.v $(R14)/dpd_array/synth.v
+  $(R14_CHAIN_PLACED_DEF) $(R14_ARRAY_PLACED_DEF) $(R14)/dpd_chain/synth.v $(R14)/dpd_array/synth.v $(CHAIN_FINAL) $(ARRAY_FINAL)
 
 # Sign-off runs of release 1.4, partition first, the top even when the partition fails, and then its power check
 # The top's configuration reads the partition's report, so the partition's run comes first. The power check reads both

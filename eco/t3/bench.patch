@@ -1,7 +1,7 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/gen_vectors.py src/model/gen_vectors.py
 --- base/model/gen_vectors.py
 +++ src/model/gen_vectors.py
-@@ -195,6 +195,10 @@
+@@ -200,6 +200,10 @@
      tables[0][HAZARD_BINS[0]] = (31000, -31000, 30000, -30000)
      if num_taps > 1:
          tables[1][HAZARD_BINS[0]] = (-31000, 31000, -30000, 30000)
@@ -12,7 +12,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/model/gen_vectors.py sr
      return tables
  
  
-@@ -373,6 +377,9 @@
+@@ -588,6 +592,9 @@
      rng = np.random.default_rng(20480)
      print("generating vectors for {} taps".format(num_taps))
  
@@ -328,7 +328,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_chain_tb.sv src/
  
    // Register reset values
    localparam int MAG_SHIFT_RESET = 11;
-@@ -156,6 +156,7 @@
+@@ -160,6 +160,7 @@
    int loop_length = LOOP_TONE_LENGTH;
    int loop_position = 0;
    string cases = CASES;
@@ -336,16 +336,21 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_chain_tb.sv src/
    logic [61:0] stim [512];
    int stim_length = 0;
    int stim_position = 0;
-@@ -988,6 +989,73 @@
-     end
-     feedback_mode = F_OFF;
-     settle_stream();
+@@ -995,6 +996,10 @@
+ 
+     // Exact gain and slope rounding at several step sizes
+     rounding_segments();
 +
 +    // Core reset while the same burst is in the update loop, at the functional minimum and in test mode
 +    reset_in_burst(RESET_CYCLES, 1'b0);
 +    reset_in_burst(2, 1'b1);
-+  endtask
-+
+   endtask
+ 
+   // Updates aimed at the ties of the gain and slope roundings and just beside them, in one segment for each
+@@ -1046,6 +1051,69 @@
+     settle_stream();
+   endtask
+ 
 +  // Core reset while the rmw_hazard burst is in the update loop. The tables keep their contents through the reset
 +  // and nothing writes them after it, so the shadow holds the model after a prefix of the burst. An update fed in
 +  // the last three cycles before the reset cannot have finished its read-modify-write, so it must be missing.
@@ -407,10 +412,12 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' base/tb/dpd_chain_tb.sv src/
 +    end
 +    reg_write(STATE, ST_IDLE);
 +    wait_state(ST_IDLE);
-   endtask
- 
++  endtask
++
    // Full-scale corners, then adapting against zero feedback
-@@ -2028,12 +2096,14 @@
+   task automatic run_full_scale();
+     logic [31:0] value;
+@@ -2086,12 +2154,14 @@
      $readmemh({cases, "rmw_burst.hex"}, burst_stim);
      $readmemh({cases, "loop_tone.hex"}, loop_tone);
      $readmemh({cases, "loop_phase.hex"}, loop_phase);

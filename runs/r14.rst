@@ -1,0 +1,191 @@
+Release 1.4: five repairs of release 1.2, and a new layout of both levels
+=========================================================================
+
+Release 1.4 is release 1.2 with five faults mended at their cause. Simulation
+at the array's ports found them in release 1.2, and the three-tap derivative
+shared them, since its RTL is that of release 1.2 with three taps. The
+derivative's sources are now those of release 1.4 with its own patches, so it
+carries the same repairs (``runs/t3.rst``). The specification and interface
+describe the repaired design, and the design review holds one case for each
+repair (Release 1.4, F1 to F6).
+
+Sources and flow
+----------------
+
+The sources are the release 1.2 sources with three more patches, which make
+applies to a copy in ``build/r14/src`` (``eco/r14/r14.mk``):
+``eco/r14/chain.patch`` (the partition), ``eco/r14/top.patch`` (the top) and
+``eco/r14/bench.patch`` (model, generator and benches). The layout flow is the
+releases' flow and constraints copied to ``build/r14``, with
+``eco/r14/constraints.patch`` (the armed flag's synchronizer joins the bounded
+``tck`` to ``clk`` endpoints) and ``eco/r14/flow.patch`` (the port clock gates
+of release 1.2 sized after the floorplan and left on their own branch of the
+tree, as in the derivative).
+
+Both levels are laid out anew rather than by an ECO on the release 1.2
+databases. The repairs add flip-flops at both levels (the partition's reset
+register, the armed flag's synchronizer and the start delay at the top) and
+logic in the update term, which sits in a path timed at 813.8 ps. Neither
+the top nor the bin-update engine had taken a functional ECO before. The new
+layouts keep the outline, pins and pin order of releases 1.0 to 1.2, which the
+sign-off's frozen check holds to the release 1.0 layouts. The ECO stages of
+releases 1.1 and 1.2 (``eco/eco1``, ``eco/r12``) are not needed by these
+layouts. They stay in the tree, outside ``make signoff`` and CI, and run as
+at commit d2580a6.
+
+Faults and repairs
+------------------
+
+1. **Adaptation at the reset values.** The update step truncated toward minus
+   infinity at the table's step of 2^-14. With MU_SHIFT 23 the exact step at
+   ``|x| = 4096`` is below one LSB for any error below 25%, so a positive step
+   was lost and a negative one became -1. The loop never corrected one sign
+   of error, and a zero-mean term moved the later taps' gains down. The gain
+   and slope steps are now rounded to nearest with ties away from zero, and
+   the reset values are MU_SHIFT 17 and ADAPT_LEN 4 (2 with three taps). The
+   block factor stays 1/32 at ``|x| = 4096`` and 1/4 at full scale (1/64 and
+   1/8 with three taps), and a setting settles to about
+   2^(MU_SHIFT-1)/|x|^2, 0.39% at ``|x| = 4096``. The rounding is folded into
+   the existing partial products, so the update term keeps its depth.
+2. **Stale AXI4-Lite answer.** The response valids were cleared by
+   ``bus_reset`` at an ``axi_clk`` edge, and a core reset stops that clock, so
+   the first edge after the restart still presented the old answer. The
+   ``axil_rst_n`` pin now clears ``s_axil_rvalid`` and ``s_axil_bvalid``
+   without a clock edge (held off in test mode). ``bus_reset`` holds their D
+   inputs low from at most five ``clk`` edges after the pin falls until after
+   it rises, so the release cannot race an edge.
+3. **Samples lost at a BIST start.** ``tables_valid`` was cleared at the
+   accepted start, before the drain, so the last three samples read their
+   tables after the clear. It is now cleared when the engines start.
+4. **A sample accepted at the partition's reset edge.** The ready register
+   was cleared by the same synchronous reset as the input register, one edge
+   late. The partition's stream and table logic now takes the reset from a
+   register behind the ``rst_n`` pin, and the ready is cleared from the pin,
+   one edge ahead. The register bank and the receive-bus stage keep the pin.
+   The partition's logic is in reset from edge r+6 (r+5 in release 1.2), and
+   the ready is low at every edge at which it is.
+5. **trst_n into the BIST start.** ``start_armed`` was read on ``clk`` by
+   the 40 (56) ``bist_start`` flip-flops without a synchronizer, and
+   ``trst_n`` clears it at any time. It now crosses on its own two-flop
+   synchronizer, and the controller reads it one cycle after the synchronized
+   toggle edge, so one resolved flop decides for every bit. The crossing
+   entries of both tops and the comment in the controller say so.
+
+The partition's register bank also drives ``reg_rdata`` to zero while in
+reset. When a core reset cut a read at the edge after ``reg_sel``, the data
+was presented for one cycle without ``reg_ack``. The bench's ``resets`` run
+showed it once the new ADAPT_LEN reset made the read value non-zero, and the
+same read fails on release 1.2 (design review, F6).
+
+Tests
+-----
+
+Each new run fails on the release 1.2 RTL with the 1.4 bench and model, and
+passes on release 1.4. The runs that fail on release 1.2 for the new reset
+values or the rounded model results (``rmw_hazard``, ``state_rules``,
+``axi_resets``, ``train_switch``, ``every_chain``) are left out of the table.
+
+==================================  =====  ==========================================================================
+Run                                 Fault  First failure on release 1.2
+==================================  =====  ==========================================================================
+chain ``adapt_reset_values``        1      tone: loop gain error 0.2002 after 2 blocks, above 0.1947
+array ``adapt_reset_values``        1      tone: loop gain error 0.2001 after 2 blocks, above 0.1948
+array ``transfer_edges``            2 3 4  ``s_axil_rvalid`` 1 at clk edge 4 of the register-bus reset
+chain ``bist_accepted``             3      no DAC sample for the input accepted at edge 1217
+chain ``reset_ready``               4      ``s_axis_tx_tready`` high at edge 1218, at which the partition samples its reset
+==================================  =====  ==========================================================================
+
+Run past its first error on release 1.2, the closed loop at the reset values
+kept the tone's error at 0.2000 over 100 blocks, and the random-phase
+envelope's error grew from 0.20 to 0.55 with the tap 1 gains drifting to about
+-5000. On release 1.4 they fall to 0.0038 and 0.0156. Fault 5 cannot show in
+a simulation without delays. Its case rests on the crossing analysis in the
+design review and the sign-off's crossings check of both tops.
+
+The first whole run's mutant check of the partition left one survivor in the
+new logic, bit 1 of the gain step's round-up term in the slope's low partial
+product (``dpd_update_term.sv`` line 102), beside the two survivors of earlier
+releases. The ``rmw_hazard`` run now ends with eight segments of 200 updates,
+one for each of MU_SHIFT 0, 1, 5, 10, 14, 17, 22 and 27, whose samples and
+feedback put the gain step and the slope step on or beside their rounding
+ties, and compares every shadow entry with the model. The mutant then fails
+all eight segments, and the mutant check on the 1.4 sources alone caught 29
+of 30 mutants (19 of 20 control) against 28 before. The derivative's check
+caught 30 of 30.
+
+Layouts
+-------
+
+Both levels ran from their netlists to GDS in the flow copy, in about 7
+minutes for the partition and 8 for the top.
+
+==================  ========  ========  =================================================================
+Stage               Setup     Hold      Worst path
+==================  ========  ========  =================================================================
+Partition, placed   -8.3 ps   13.0 ps   ``u_predistorter.g_tap[1].u_multiplier`` partial product to sum
+Top, placed         -134.1    26.1 ps   ``u_aligner.weight`` to ``current_low_i``, as in release 1.0
+Partition, routed   11.4 ps   9.4 ps    flow's own report after the timing ECO
+Top, routed         4.0 ps    18.8 ps   flow's own report after the timing ECO
+==================  ========  ========  =================================================================
+
+Placed timing is at SS in the functional and BIST modes with ideal clocks.
+
+Sign-off runs
+-------------
+
+Whole runs with ``--record`` in the working build on 2026-12-25 (configuration
+of commit ed35989, frozen start the release 1.2 layout; the frozen check was
+run again against the release 1.0 layouts of the final configuration and
+passed at both levels):
+
+==========================  =================  =================
+Figure                      ``dpd_chain-r14``  ``dpd_array-r14``
+==========================  =================  =================
+Verdict                     SIGNOFF PASS       SIGNOFF PASS
+Setup at SS, every mode     +15.9 ps           +15.2 ps
+Hold at SS and FF           +9.7 ps            +18.5 ps
+Power, sign-off workload    45.00 mW           367.2 mW
+IR drop, worse rail         0.180%             1.232%
+Cells, synthesized          25,769             9,181
+Cells, placed               29,857             15,989
+Mutants (all, control)      93.3%, 95.0%       100%, 100%
+Lines, branches             99.6%, 99.1%       99.6%, 99.0%
+==========================  =================  =================
+
+Lines of the reports::
+
+    dpd_chain-r14  PASS  frozen       4 of 4 items passed, 114 s
+    dpd_chain-r14  PASS  slack        72 of 72 items passed, 123 s
+    dpd_chain-r14  PASS  crossings    6 of 6 items passed, 140 s
+    dpd_chain-r14  PASS  mutants      2 of 2 items passed, 441 s
+    dpd_chain-r14  PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS dpd_chain-r14: 30 passed; not applicable: antenna, rebuilt, levels, record
+    dpd_array-r14  PASS  crossings    13 of 13 items passed, 88 s
+    dpd_array-r14  PASS  slack        78 of 78 items passed, 106 s
+    dpd_array-r14  PASS  drc          3 of 3 items passed, 1212 s
+    dpd_array-r14  PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS dpd_array-r14: 31 passed; not applicable: antenna, rebuilt, record
+
+The first partition run stopped in its bench, because the clock gate check of
+the derivative watched the test pins of ``dpd_chain_t3`` and ``dpd_array_t3``
+only and so judged no edge. Release 1.4 binds it to its own levels
+(``eco/r14/clock_gate_levels.sv``).
+
+Own checks
+----------
+
+The own checks run in the copy ``build/r14`` of the releases' scripts with the
+corrected flat timing of the derivative (``eco/t3/flat_timing.patch``). The
+floorplan check first stopped on the top, because hold repair had put a buffer
+between the scan multiplexer of a response valid and its flop, and the check
+looked for the flop on the multiplexer's output net. ``eco/r14/scripts.patch``
+follows such buffers, and both floorplans then passed.
+
+Not run or open
+---------------
+
+- The hand-off views of release 1.4 were not built.
+- CI still runs the flow through placement, the equivalence proof and early
+  sign-off on release 1.0's partition and top, not on release 1.4's.
+- The derivative's array bench takes 48 s of simulation in all, above the
+  sign-off's 40 s guideline.

@@ -4,88 +4,125 @@ The array predistorts the eight transmit chains of an 8T8R radio unit in ASAP7
 at 1228.8 MHz. Eight identical hardened partitions, `dpd_chain`, stand in one
 column, and the top, `dpd_array`, holds the spine to the west of them with the
 AXI4-Lite slave, the feedback aligner, the TAP and the memory BIST controller.
-Each partition applies a two-tap memory lookup predistorter to one complex
+Each partition applies a two-tap memory lookup predistorter (three taps in the
+derivative) to one complex
 sample per cycle and adapts its tables from the aligned feedback. The receive
 path's 256-bit bus passes through every partition from south to north.
 
 ![dpd_array](runs/dpd_array_routed.png)
 
+## Release 1.4
+
+Release 1.4 is release 1.2 with five repairs. The adaptation converges with
+the reset values (the update steps are rounded to nearest, and MU_SHIFT and
+ADAPT_LEN reset to 17 and 4), the AXI4-Lite response valids fall with
+`axil_rst_n` even while `axil_aclk` is stopped, the samples accepted before a
+BIST start leave valid, no stream sample is accepted at the edge at which a
+partition enters the core reset, and a `trst_n` in the BIST start handover
+starts the whole mask or none of it. Both levels are new layouts in the
+outline and pins of releases 1.0 to 1.2. The sources are the 1.2 sources with
+the patches in `eco/r14/`, which make applies to a copy in `build/r14/src`,
+and the flow is the releases' flow copied to `build/r14`
+([runs/r14.rst](runs/r14.rst)).
+
+**Release 1.4 is not declared yet.** Both levels gave SIGNOFF PASS in whole
+runs in the working build, and its declaration waits for the build of a fresh
+clone with an empty `build/` (runs/r14.rst, Release build).
+
+| Target | Limit or goal | `dpd_chain` 1.4 | `dpd_array` 1.4 |
+|---|---|---|---|
+| Core clock, setup at SS in every mode | slack >= 10 ps (goal) | +15.9 ps | +15.2 ps (partitions by their views); flat +2.7 ps |
+| Hold at SS and FF in every mode | slack >= 0 | +9.7 ps | +18.5 ps; flat +10.1 ps |
+| Power, sign-off workload | partition at most 57.0 mW (goal) | 45.00 mW (1.2: 45.21) | 367.2 mW (1.2: 368.3) |
+| Static IR drop at peak power | 0.4% partition, 2.0% top | 0.180% | 1.232% |
+| Adaptation at the reset values, tone at \|x\| = 4096, PA gain 0.8 | error below 0.0084 after 100 blocks | 0.2000 to 0.0038 | 0.2000 to 0.0038 |
+| Cells, synthesized and placed | 56,000 / 28,000 ceiling | 25,769 and 29,857 | 9,181 and 15,989 |
+| Throughput, stream latency | 1 sample per cycle, at most 13 cycles | 1.0, 12 | 1.0 per chain, 12 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | 100%, 100% |
+| Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 99.0% |
+| Die area (frozen outline) | 10,661 / 114,256 um2 | 10,660 um2 | 114,255 um2 |
+
+The figures come from the whole sign-off runs with `--record` in the working
+build on 2026-12-25, on the layouts of commit ed35989 (runs/r14.rst, Sign-off
+runs). The register-file figures rest on the kit's typical-only view and are
+estimates.
+
+Closed in release 1.4:
+- The five repairs at their cause, in both release 1.4 and the derivative,
+  each with a bench run that fails on release 1.2 and passes on 1.4, but for
+  the BIST start handover, which a simulation without delays cannot show and
+  which the crossing entries of both tops and the design review carry
+  ([doc/design_review.rst](doc/design_review.rst), Release 1.4).
+- `reg_rdata` held at zero while the partition's register bank is in reset,
+  which the bench's `resets` run showed once the reset values changed.
+- New layouts of both levels, both sign-off runs, and the own checks.
+- The specification, interface and integration notes describe the repaired
+  design.
+
+Open in release 1.4:
+- The hand-off views of release 1.4 are not built. `make handoff` builds
+  those of releases 1.0 to 1.2.
+- CI runs the flow through placement, the equivalence proof and early
+  sign-off on the release 1.0 partition and top, not on release 1.4's.
+- Flat timing leaves +2.7 ps of setup at SS in the functional and BIST
+  modes, against +14.1 ps in release 1.2. Every partition path is judged by
+  the partition's own sign-off with a 10 ps goal.
+- The two partition mutants that survive the benches, as in the earlier
+  releases (runs/r14.rst). The survivor in the slope step's rounding of the
+  first sign-off run is caught by the bench of the release commit.
+- When ADAPT is entered from DRAIN after a block's commit, or from COMMIT
+  with ADAPT recorded, the new block starts without the wait of
+  `LOOP_DELAY` + 16 cycles, so its first updates can use feedback of the old
+  tables. A directed simulation outside the repository showed it on the 1.2
+  RTL, and release 1.4 does not change it.
+- The bin-update engine is not gated, as in release 1.2.
+- The register files have only a typical view and no layout, and the DRC deck
+  ran on the windows that the sign-off draws, as for every release.
+
 ## Release 1.3, the three-tap derivative (in progress)
 
-Release 1.3 is a derivative of release 1.2 with three memory taps in each
-partition, so seven register files a partition and 56 in the array. Its
-levels are `dpd_chain_t3` and `dpd_array_t3`, with new layouts of both. Its
-function, clocks, modes, ports, pin sides, test rules and margins are those
-of release 1.2, and releases 1.0 to 1.2 build as before. The sources are the
-1.2 sources with the patches in `eco/t3/`, which make applies to a copy in
+Release 1.3 is a derivative with three memory taps in each partition, so
+seven register files a partition and 56 in the array. Its levels are
+`dpd_chain_t3` and `dpd_array_t3`. Its function, clocks, modes, ports, pin
+sides, test rules and margins are those of release 1.4, whose repairs it
+carries, and its reset value of ADAPT_LEN is 2. The sources are the 1.4
+sources with the patches in `eco/t3/`, which make applies to a copy in
 `build/t3/src`, and the flow is the releases' flow copied to `build/t3` with
 the derivative's names and outlines ([runs/t3.rst](runs/t3.rst)).
 
-**The derivative's RTL is frozen** as `eco/t3/design.patch` of commit
-6d9a910, and **its outlines are frozen**: `dpd_chain_t3` at 170.208 x
-85.104 um (14,485.4 um2) and `dpd_array_t3` at 206.928 x 726.480 um
-(150,329.1 um2). The release itself, with the outline as a goal of its
-locked limits and closure, is not declared yet.
+Its outlines are frozen: `dpd_chain_t3` at 170.208 x 85.104 um (14,485.4
+um2) and `dpd_array_t3` at 206.928 x 726.480 um (150,329.1 um2). Its RTL
+was frozen as `eco/t3/design.patch` of commit 6d9a910 over the 1.2 sources,
+and now stands on the 1.4 sources with the same patch. The release itself,
+with the outline as a goal of its locked limits and closure, is not declared.
 
-The first full pass is routed with GDS at both levels. Both whole sign-off
-runs gave SIGNOFF PASS with `--record` in the working build on 2026-12-25
-(the layouts of commit 008b61f and the configurations of commit 072182f),
-and `make t3-checks` passed every own check on the same layouts. The figures
-below come from those runs. A fresh clone of commit d687790 with an empty
-`build/` then passed `make signoff-t3` in 1 h 54 min, with nothing done by
-hand: both sign-off runs gave SIGNOFF PASS with their figures compared to
-`runs/signoff.csv`, every own check passed, and the derivative's DEFs equal
-those of the working build byte for byte. A fresh clone of commit d0bf4c5
-rebuilt the layouts of releases 1.0 to 1.2 byte-equal to the release build
-of commit d2580a6 ([runs/t3.rst](runs/t3.rst), Build from an empty build
-folder). A whole `make signoff` of the four releases was not run; it is
-estimated at three to three and a half hours.
+Both levels were laid out again on the 1.4 sources and gave SIGNOFF PASS in
+whole runs with `--record` in the working build on 2026-12-25 (layouts of
+commit ed35989).
 
 | Target | Limit or goal | `dpd_chain_t3` | `dpd_array_t3` |
 |---|---|---|---|
-| Core clock, setup at SS in every mode | slack >= 0 | +15.2 ps | +49.7 ps (partitions by their views); flat +10.3 ps |
-| Hold at SS and FF in every mode | slack >= 0 | +9.9 ps | +18.7 ps; flat +10.2 ps |
-| Static IR drop at peak power | 0.4% partition, 2.0% top | 0.232% | 1.006% |
-| Power, sign-off workload | (no limit) | 59.98 mW (1.2: 45.21) | 486.9 mW (1.2: 368.3) |
-| Power, streaming workload, 1.2 method | (no limit) | 57.07 mW (1.2: 42.83) | |
-| SLVT share | at most 32% | 12.4% | 11.5% |
-| Cells, synthesized and placed | 76,000 / 30,000 ceiling | 34,651 and 40,564 (estimate 38,000) | 9,826 and 18,268 (estimate 15,000) |
-| Throughput, stream latency | 1 sample per cycle, at most 13 cycles | 1.0, 12 | 1.0 per chain, 12 |
-| Scan chains, lengths within 2% | 8 / 4 | 756 to 757 flops | 705 to 706 flops; 68 chains in the final-netlist run |
-| Memory BIST, final netlist | all macros in one run | | 56 of 56 done and passing |
-| Mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Line and branch coverage | 90% | 99.6%, 99.5% | 99.6%, 98.7% |
+| Core clock, setup at SS in every mode | slack >= 0 | +16.4 ps | +28.6 ps (partitions by their views) |
+| Hold at SS and FF in every mode | slack >= 0 | +6.2 ps | +15.0 ps |
+| Static IR drop at peak power | 0.4% partition, 2.0% top | 0.173% | 0.822% |
+| Power, sign-off workload | (no limit) | 60.58 mW | 491.2 mW |
+| Cells, synthesized and placed | 76,000 / 30,000 ceiling | 35,772 and 41,857 (estimate 38,000) | 9,769 and 16,702 (estimate 15,000) |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 100%, 100% |
+| Line and branch coverage | 90% | 99.6%, 99.5% | 99.6%, 99.0% |
 
-The register-file figures rest on the kit's typical-only view and are
-estimates. The review of the derivative found no fault in its RTL
-([doc/design_review.rst](doc/design_review.rst), Release 1.3), and the
-specification and interface have a section on it.
-
-Closed in this pass:
-- The derivative's specification, review, RTL, model, benches (with runs
-  whose third-tap tables are non-zero) and planted faults, which the benches
-  and, for the last macro's BIST done, the final-netlist BIST run catch
-  ([runs/t3_bench.rst](runs/t3_bench.rst), [runs/t3_review.rst](runs/t3_review.rst)).
-- Floorplan by the rule of release 1.0, placement, scan chains, clock trees,
-  routing and GDS of both levels, and both sign-off runs.
-- The own checks on the derivative's layouts
-  ([runs/t3_checks.rst](runs/t3_checks.rst)).
-- Flat timing now times the clock-gated registers in shift and capture mode.
-  On the 1.2 layouts every mode and corner then has no clock pin without an
-  edge and no violation ([runs/t3_flat_timing.rst](runs/t3_flat_timing.rst)).
-  Release 1.2's own check is left as released.
-- A check on the clock gate cell catches array mutant 26 of release 1.2 (30
-  of 30 with the check, in copies of the 1.2 configurations under `build/`)
-  and its kind in the derivative ([runs/t3_f2.rst](runs/t3_f2.rst)).
+The first full pass on the 1.2 sources, its fresh-clone build of commit
+d687790 and its own checks are recorded in [runs/t3.rst](runs/t3.rst),
+[runs/t3_checks.rst](runs/t3_checks.rst),
+[runs/t3_flat_timing.rst](runs/t3_flat_timing.rst) and
+[runs/t3_f2.rst](runs/t3_f2.rst). The review of the derivative is in
+[doc/design_review.rst](doc/design_review.rst) (Release 1.3).
 
 Open for the derivative:
-- Its closure and release, with the outline as a locked goal, hand-off views,
-  and a fresh clone's whole `make signoff` of four releases.
-- Flat timing's skew at SS (37.7 ps from the mean) and the partitions'
-  offset from the top (39.4 ps) lie within 3 ps of the measurement's 40.7 ps
-  window.
-- The array's testbench takes 25 to 38 s of the sign-off's 40 s simulation
-  guideline.
+- Its closure and release, with the outline as a locked goal, and hand-off
+  views.
+- The own checks on the layouts of the 1.4 sources (T3_CHECKS_STATUS).
+- The array's testbench takes 48 s of simulation in all, above the
+  sign-off's 40 s guideline.
 
 ## Release 1.2
 
@@ -244,7 +281,11 @@ compares the top's DEF with the release byte for byte.
 
 ## Status
 
-**Release 1.3 is not declared.** Its RTL and outlines are frozen, and its first full pass signed off both levels (Release 1.3 above). Its closure and release come next.
+**Release 1.4 is not declared yet** (Release 1.4 above).
+
+**Release 1.3 is not declared.** Its outlines are frozen, it now stands on the
+release 1.4 sources, and both levels gave SIGNOFF PASS in the working build
+(Release 1.3 above). Its closure and release come next.
 
 **Release 1.2 is declared: commit d2580a6.** A fresh clone of that commit
 with an empty `build/` passed `make signoff` of releases 1.0, 1.1 and 1.2 as
@@ -369,25 +410,24 @@ copies that it must refuse, the partition's flow through placement with its
 checks, the equivalence proof of that netlist, early sign-off of both levels
 and the floorplan check.
 
-`make signoff` rebuilds release 1.0 from a clean checkout to GDS, then the
-release 1.1 ECO on its layouts and the release 1.2 ECO on those, and the
-derivative of release 1.3 from its own netlists, and runs the whole sign-off
-of each configuration, one at a time: `dpd_chain`, `dpd_array`, then
-`dpd_chain-eco1`, `dpd_array-eco1`, `dpd_chain-r12` and `dpd_array-r12` with
-the release bars (`--release`), then `dpd_chain_t3` and `dpd_array_t3` and the
-derivative's power check. Beside them, at a lower priority (`nice -n 10`), it builds
-the final-netlist simulation binaries, one at a time with eight compiler
-jobs each and the C++ unoptimized, and runs the project's own checks on
-every release, newest first:
-the four-state reset simulation, the floorplan checks, flat timing, the level
-measurements, the proof for the hold false paths to scan inputs, and the
-final-netlist scan and BIST simulations, and for releases 1.1 and 1.2 the
-comparison of the chain map with their netlists. `make signoff-1.0`,
-`make signoff-1.1`, `make signoff-1.2` and `make signoff-1.3` (also named
-`signoff-t3`) build, sign off and check one release and the layouts it
-starts from. The build rules, and the 2 h 24 min that
-the whole target took for commit d2580a6, are in
-[runs/r12_buildtime.rst](runs/r12_buildtime.rst).
+`make signoff` builds release 1.4 and the derivative from a clean checkout:
+the release 1.0 layouts, which hold the frozen pins and outline, then both
+levels of release 1.4 and of the derivative to GDS. It then runs the whole
+sign-off of each configuration, one at a time: `dpd_chain-r14` and
+`dpd_array-r14` with the release bars (`--release`), then `dpd_chain_t3`,
+`dpd_array_t3` and the derivative's power check. Beside them, at a lower
+priority (`nice -n 10`), it builds the final-netlist simulation binaries, one
+at a time with eight compiler jobs each and the C++ unoptimized, and runs the
+project's own checks of both, newest first: the four-state reset simulation,
+the floorplan checks, flat timing, the level measurements, the proof for the
+hold false paths to scan inputs, the final-netlist scan and BIST simulations
+and the streaming power. `make signoff-1.4` and `make signoff-1.3` (also
+named `signoff-t3`) build, sign off and check one of them. The ECO stages of
+releases 1.1 and 1.2 are not needed by the release 1.4 layouts. Their rules
+stay in `eco/eco1` and `eco/r12`, outside `make signoff` and CI, and
+`make signoff RELEASES="1.0 1.1 1.2"` names them, but their measured build is
+the release build of commit d2580a6, which took 2 h 24 min
+([runs/r12_buildtime.rst](runs/r12_buildtime.rst)).
 The checks that the sign-off command does not make are the project's own
 scripts, and each was seen to fail on a bad input.
 
