@@ -175,11 +175,48 @@ Own checks
 ----------
 
 The own checks run in the copy ``build/r14`` of the releases' scripts with the
-corrected flat timing of the derivative (``eco/t3/flat_timing.patch``). The
-floorplan check first stopped on the top, because hold repair had put a buffer
-between the scan multiplexer of a response valid and its flop, and the check
-looked for the flop on the multiplexer's output net. ``eco/r14/scripts.patch``
-follows such buffers, and both floorplans then passed.
+corrected flat timing of the derivative (``eco/t3/flat_timing.patch``), in the
+working build on the layouts above.
+
+==============================  ==========  ==============================================================
+Check                           Result      Figures
+==============================  ==========  ==============================================================
+Four-state reset (xcheck)       passed
+Floorplan, partition            passed      8 chains of 564 to 565 flops, 4,519 of 4,519 stitched
+Floorplan, top                  passed      4 chains of 642 flops, 2,568 of 2,568 stitched
+Flat timing, SS and FF          passed      setup +2.7 ps (func, mbist at SS), hold +10.1 ps (FF), no clock pin without an edge
+Level measurements              FAILED      skew at SS 48.6 ps from the mean, partitions +26.0 to +56.4 ps after the top, window 40.7 ps
+Scan false paths (proof)        passed
+Final-netlist scan run          passed      8 partition chains and all 68 array chains with capture, every bad input caught
+Final-netlist BIST run          passed      40 of 40 macros done and passing in one run; the planted faulty macro 29 reported failing
+Streaming power                 passed      43.16 mW, 65.4% of release 1.1's 65.99 mW, goal 70%
+==============================  ==========  ==============================================================
+
+The floorplan check first stopped on the top, because hold repair had put a
+buffer between the scan multiplexer of a response valid and its flop, and the
+check looked for the flop on the multiplexer's output net.
+``eco/r14/scripts.patch`` follows such buffers, and both floorplans then
+passed.
+
+The first scan run failed the output-stage capture in partitions 1, 4 and 6
+of the array ("output word 00000000 with valid 1, table valid 1 and rst_n 1").
+The bench took the stage's reset from the partition's ``rst_n`` pin, while in
+release 1.4 it comes from the register behind the pin, which the chains load.
+The bench now loads and reads that register, and checks the pin's planned
+value at the array level.
+
+The level measurement misses its window at SS only (at FF the partitions lie
+-5.0 to +23.0 ps from the top and the skew is 26.8 ps from the mean). The
+partitions' registers arrive at 341.0 to 371.4 ps (mean of each partition),
+as in release 1.0 (361.1 to 371.3 ps), but the top's own registers arrive at
+315.0 ps, 43 ps earlier than in release 1.0 (358.1 ps). The tree builder
+made a shorter tree for the top's registers on the new placement and put one
+delay buffer before each partition's clock pin (``flow/post_cts.tcl``). A
+layout run with the tree's skew bound at 15 ps in place of 30 ps gave a
+byte-equal top, so that setting does not reach this tree, and it was not
+kept. Flat timing, which judges every path across the levels with these
+arrivals, passes in every mode at SS and FF. The miss stands in
+``signoff/pending``.
 
 Not run or open
 ---------------

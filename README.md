@@ -25,9 +25,13 @@ the patches in `eco/r14/`, which make applies to a copy in `build/r14/src`,
 and the flow is the releases' flow copied to `build/r14`
 ([runs/r14.rst](runs/r14.rst)).
 
-**Release 1.4 is not declared yet.** Both levels gave SIGNOFF PASS in whole
-runs in the working build, and its declaration waits for the build of a fresh
-clone with an empty `build/` (runs/r14.rst, Release build).
+**Release 1.4 is not declared.** Both levels gave SIGNOFF PASS in whole runs
+in the working build, and every own check but one passed on the same layouts.
+The level measurement finds the array's clock arrivals at SS outside its
+40.7 ps window (skew 48.6 ps from the mean, partitions +26.0 to +56.4 ps
+after the top's registers), which [signoff/pending](signoff/pending) lists,
+while flat timing passes in every mode at SS and FF. No fresh clone's
+`make signoff` of releases 1.4 and 1.3 has been run.
 
 | Target | Limit or goal | `dpd_chain` 1.4 | `dpd_array` 1.4 |
 |---|---|---|---|
@@ -37,6 +41,8 @@ clone with an empty `build/` (runs/r14.rst, Release build).
 | Static IR drop at peak power | 0.4% partition, 2.0% top | 0.180% | 1.232% |
 | Adaptation at the reset values, tone at \|x\| = 4096, PA gain 0.8 | error below 0.0084 after 100 blocks | 0.2000 to 0.0038 | 0.2000 to 0.0038 |
 | Cells, synthesized and placed | 56,000 / 28,000 ceiling | 25,769 and 29,857 | 9,181 and 15,989 |
+| SLVT share | at most 32% | 11.5% | 12.1% |
+| Clock arrivals at SS, flat (own measurement) | within 40.7 ps | | skew 48.6 ps from the mean, partitions +26.0 to +56.4 ps (open) |
 | Throughput, stream latency | 1 sample per cycle, at most 13 cycles | 1.0, 12 | 1.0 per chain, 12 |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | 100%, 100% |
 | Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 99.0% |
@@ -55,11 +61,21 @@ Closed in release 1.4:
   ([doc/design_review.rst](doc/design_review.rst), Release 1.4).
 - `reg_rdata` held at zero while the partition's register bank is in reset,
   which the bench's `resets` run showed once the reset values changed.
-- New layouts of both levels, both sign-off runs, and the own checks.
+- New layouts of both levels and both sign-off runs.
+- The own checks on the 1.4 layouts (runs/r14.rst, Own checks): the
+  four-state reset, both floorplans, flat timing at SS and FF in every mode,
+  the scan-input false-path proof, the final-netlist scan run of all 68
+  chains with capture and the BIST run of all 40 macros, and the streaming
+  power (43.16 mW, 65.4% of release 1.1's). The scan bench judges the output
+  stage by the partition's new reset register.
 - The specification, interface and integration notes describe the repaired
   design.
 
 Open in release 1.4:
+- The level measurement at SS (above). The top's own registers are clocked
+  at 315.0 ps on average against 358.1 ps in release 1.0, while the
+  partitions' registers arrive as in release 1.0.
+- The release build: a fresh clone's `make signoff` of releases 1.4 and 1.3.
 - The hand-off views of release 1.4 are not built. `make handoff` builds
   those of releases 1.0 to 1.2.
 - CI runs the flow through placement, the equivalence proof and early
@@ -281,7 +297,8 @@ compares the top's DEF with the release byte for byte.
 
 ## Status
 
-**Release 1.4 is not declared yet** (Release 1.4 above).
+**Release 1.4 is not declared** (Release 1.4 above). Its layouts and sign-off
+runs are those of commit ed35989 and the figures come from the working build.
 
 **Release 1.3 is not declared.** Its outlines are frozen, it now stands on the
 release 1.4 sources, and both levels gave SIGNOFF PASS in the working build
@@ -307,7 +324,7 @@ manifest naming commit c9caeb0 and each read-back passing
 final-netlist simulation binaries were built in that clone by a second
 `make` of the same rules beside the running `make signoff`, which then found
 them current and ran them. Commits after c9caeb0 change only the records and
-this README. [signoff/pending](signoff/pending) is empty.
+this README.
 
 **Release 1.0** is built from commit 4cabf04. A fresh clone of that commit
 with an empty `build/` passed `make signoff`, the release runs (`--release`)
