@@ -45,7 +45,7 @@ Faults and repairs
    the reset values are MU_SHIFT 17 and ADAPT_LEN 4 (2 with three taps). The
    block factor stays 1/32 at ``|x| = 4096`` and 1/4 at full scale (1/64 and
    1/8 with three taps), and a setting settles to about
-   2^(MU_SHIFT-1)/|x|^2, 0.39% at ``|x| = 4096``. The rounding is folded into
+   ``2^(MU_SHIFT-1)/|x|^2``, 0.39% at ``|x| = 4096``. The rounding is folded into
    the existing partial products, so the update term keeps its depth.
 2. **Stale AXI4-Lite answer.** The response valids were cleared by
    ``bus_reset`` at an ``axi_clk`` edge, and a core reset stops that clock, so

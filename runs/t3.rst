@@ -254,6 +254,37 @@ dpd_chain_t3  170.208     85.104       14,485.4
 dpd_array_t3  206.928     726.480      150,329.1
 ============  ==========  ===========  ============
 
+Second pass on the release 1.4 sources
+--------------------------------------
+
+The derivative's sources became the release 1.4 sources with its own patches
+(``runs/r14.rst``): ``eco/t3/design.patch`` is unchanged and applies with line
+offsets only, and ``eco/t3/bench.patch`` was rebased onto the 1.4 bench. The
+constraints of the top's flow copy take ``eco/r14/constraints.patch``, and
+the top's sign-off configuration reads them from that copy, with the crossing
+entries of release 1.4. Both levels were laid out again by the same flow, in
+about ten minutes, and signed off in whole runs with ``--record`` in the
+working build on 2026-12-25 (layouts of commit ed35989).
+
+==========================  ==================  ==================
+Figure                      ``dpd_chain_t3``    ``dpd_array_t3``
+==========================  ==================  ==================
+Verdict                     SIGNOFF PASS        SIGNOFF PASS
+Setup at SS, every mode     +16.4 ps            +28.6 ps
+Hold at SS and FF           +6.2 ps             +15.0 ps
+Power, sign-off workload    60.58 mW            491.2 mW
+IR drop, worse rail         0.173%              0.822%
+Cells, synthesized          35,772              9,769
+Cells, placed               41,857              16,702
+Mutants (all, control)      96.7%, 100%         100%, 100%
+Lines, branches             99.6%, 99.5%        99.6%, 99.0%
+==========================  ==================  ==================
+
+The partition's run left the slope-rounding mutant of release 1.4 alive (see
+``runs/r14.rst``). The bench's new rounding segments catch it in the
+derivative too (30 of 30 in a mutant run of their own). Own checks on these
+layouts: the four-state reset, both floorplans, flat timing in every mode at SS and FF (+8.2 ps setup, +6.2 ps hold, no clock pin without an edge), the level measurements (skew at SS 25.7 ps from the mean, partitions +13.7 to +25.0 ps after the top), the scan-input false-path proof, and the final-netlist scan run and BIST run of all 56 macros passed in the working build. The streaming power check had not ended when this record was written.
+
 Not checked
 -----------
 

@@ -136,7 +136,9 @@ d687790 and its own checks are recorded in [runs/t3.rst](runs/t3.rst),
 Open for the derivative:
 - Its closure and release, with the outline as a locked goal, and hand-off
   views.
-- The own checks on the layouts of the 1.4 sources (T3_CHECKS_STATUS).
+- The streaming power check on the layouts of the 1.4 sources had not ended
+  when this README was written. The other own checks on those layouts passed
+  (runs/t3.rst, Second pass on the release 1.4 sources).
 - The array's testbench takes 48 s of simulation in all, above the
   sign-off's 40 s guideline.
 
