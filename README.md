@@ -420,11 +420,11 @@ The test command, which CI runs on every landing, is
     make test
 
 It runs the testbenches and the line and branch coverage of both levels for
-release 1.0, on the patched sources of release 1.1, on the release 1.2
-sources and on the derivative's, with the mutants of releases 1.0 and 1.1
-(those of release 1.2 and the derivative run in the sign-off runs). These
-sign-off runs go three at a time, on four cores each. It then runs the
-reference model's self-test, the floorplan step on both netlists and on bad
+release 1.0, on the patched sources of release 1.1, on the release 1.2 and
+1.4 sources and on the derivative's, with the mutants of releases 1.0 and 1.1
+(those of releases 1.2 and 1.4 and of the derivative run in the sign-off
+runs). These sign-off runs go three at a time, on four cores each. It then
+runs the reference model's self-test (also on the 1.4 and derivative copies), the floorplan step on both netlists and on bad
 copies that it must refuse, the partition's flow through placement with its
 checks, the equivalence proof of that netlist, early sign-off of both levels
 and the floorplan check.
