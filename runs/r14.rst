@@ -117,7 +117,8 @@ Layouts
 -------
 
 Both levels ran from their netlists to GDS in the flow copy, in about 7
-minutes for the partition and 8 for the top.
+minutes for the partition and 8 for the top. The top then takes a clock
+balance stage on its routed database ahead of its timing ECO (below).
 
 ==================  ========  ========  =================================================================
 Stage               Setup     Hold      Worst path
@@ -125,46 +126,98 @@ Stage               Setup     Hold      Worst path
 Partition, placed   -8.3 ps   13.0 ps   ``u_predistorter.g_tap[1].u_multiplier`` partial product to sum
 Top, placed         -134.1    26.1 ps   ``u_aligner.weight`` to ``current_low_i``, as in release 1.0
 Partition, routed   11.4 ps   9.4 ps    flow's own report after the timing ECO
-Top, routed         4.0 ps    18.8 ps   flow's own report after the timing ECO
+Top, routed         7.6 ps    18.8 ps   flow's own report after the clock balance and the timing ECO
 ==================  ========  ========  =================================================================
 
 Placed timing is at SS in the functional and BIST modes with ideal clocks.
 
+Clock balance of the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole layout missed the level measurement at SS. The partitions'
+registers arrived at 341.0 to 371.4 ps (mean of each partition), as in
+release 1.0 (361.1 to 371.3 ps), but the top's own registers arrived at
+315.0 ps, 43 ps earlier than in release 1.0 (358.1 ps). The skew was 48.6 ps
+from the mean and the partitions sat +26.0 to +56.4 ps after the top, against
+a window of 40.7 ps. The tree builder balances each partition's clock pin by
+the longest clock path of its view, and the port clock gates of release 1.2
+made that path longer than the partition's mean register latency. A layout
+with the tree's skew bound at 15 ps in place of 30 ps gave a byte-equal top.
+
+``eco/r14/clock_balance.tcl`` is now a stage on the routed top
+(``make r14-array-balance``). It times the top at SS alone on extracted
+wires, takes each partition's registers at its clock pin's arrival plus the
+mean latency of the partition's slow view (190.7 ps), and finds the subtrees
+of the clock tree that reach no partition. It puts buffer stages in front of
+their roots until the mean of the top's registers lies at the middle of the
+partitions' spread, then legalizes and routes the new cells. The timing ECO
+that follows repairs, in every mode, what the later clock costs. On the
+released layout it added 5 hold buffers and buffers on the ports
+``scan_in[65]`` and ``test_mode``.
+
+=================================  ===============  ===============================================================
+Figure                             First pass       Released layout
+=================================  ===============  ===============================================================
+Roots and buffers                  none             one root (``clkbuf_5_0__f_clk``), one BUFx2 in RVT, +30.6 ps
+Top's registers at SS (flat)       315.0 ps         345.4 ps
+Partitions less top at SS (flat)   +26.0 to +56.4   -4.4 to +26.0 ps
+Partitions less top at FF (flat)   -5.0 to +23.0    -20.0 to +8.0 ps
+Skew at SS from the mean (flat)    48.6 ps          32.5 ps
+=================================  ===============  ===============================================================
+
+A trial that delayed only the leaves of the top's registers found 35 roots
+and left the 35 registers that share a leaf with the ``axi_clk`` divider
+behind. It cost 5 ps of setup inside the aligner and left 6.6 ps of hold from
+the divider to ``bus_reset`` at FF, so the stage delays the top's whole tree
+below the partitions' branch point, the divider, the register bus and the
+TAP's scan clock with it. The view's latency reads about 10 ps less than the
+partitions' registers in flat timing, so the top lands 10 ps early of the
+middle at SS. At FF its tree is the slower one in proportion, and the two
+corners end up about equally far from the window's edges. Run on a missing
+latency file, the stage stops with ``clock balance: FAIL /dev/null holds no
+latency`` and writes no database.
+
 Sign-off runs
 -------------
 
-Whole runs with ``--record`` in the working build on 2026-12-25 (configuration
-of commit ed35989, frozen start the release 1.2 layout; the frozen check was
-run again against the release 1.0 layouts of the final configuration and
-passed at both levels):
+Whole runs with ``--record`` in the working build on 2026-12-26, on the
+layouts with the clock balance of the top. The partition's layout is the one
+of the first pass, rebuilt byte for byte but for the date in its GDS, so its
+run was repeated for the top's ``levels`` check.
 
 ==========================  =================  =================
 Figure                      ``dpd_chain-r14``  ``dpd_array-r14``
 ==========================  =================  =================
 Verdict                     SIGNOFF PASS       SIGNOFF PASS
-Setup at SS, every mode     +15.9 ps           +15.2 ps
-Hold at SS and FF           +9.7 ps            +18.5 ps
-Power, sign-off workload    45.00 mW           367.2 mW
-IR drop, worse rail         0.180%             1.232%
+Setup at SS, every mode     +15.9 ps           +15.0 ps
+Hold at SS and FF           +9.7 ps            +18.3 ps
+Power, sign-off workload    45.00 mW           367.1 mW
+IR drop, worse rail         0.180%             1.230%
 Cells, synthesized          25,769             9,181
-Cells, placed               29,857             15,989
-Mutants (all, control)      93.3%, 95.0%       100%, 100%
+Cells, placed               29,857             16,231
+Mutants (all, control)      96.7%, 95.0%       100%, 100%
 Lines, branches             99.6%, 99.1%       99.6%, 99.0%
 ==========================  =================  =================
 
 Lines of the reports::
 
-    dpd_chain-r14  PASS  frozen       4 of 4 items passed, 114 s
-    dpd_chain-r14  PASS  slack        72 of 72 items passed, 123 s
-    dpd_chain-r14  PASS  crossings    6 of 6 items passed, 140 s
-    dpd_chain-r14  PASS  mutants      2 of 2 items passed, 441 s
+    dpd_chain-r14  PASS  frozen       4 of 4 items passed, 117 s
+    dpd_chain-r14  PASS  slack        72 of 72 items passed, 153 s
+    dpd_chain-r14  PASS  crossings    6 of 6 items passed, 179 s
+    dpd_chain-r14  PASS  mutants      2 of 2 items passed, 501 s
     dpd_chain-r14  PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS dpd_chain-r14: 30 passed; not applicable: antenna, rebuilt, levels, record
-    dpd_array-r14  PASS  crossings    13 of 13 items passed, 88 s
-    dpd_array-r14  PASS  slack        78 of 78 items passed, 106 s
-    dpd_array-r14  PASS  drc          3 of 3 items passed, 1212 s
+    dpd_array-r14  PASS  crossings    13 of 13 items passed, 122 s
+    dpd_array-r14  PASS  slack        78 of 78 items passed, 171 s
+    dpd_array-r14  PASS  drc          3 of 3 items passed, 1832 s
     dpd_array-r14  PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF PASS dpd_array-r14: 31 passed; not applicable: antenna, rebuilt, record
+
+The first pass's runs (configuration of commit ed35989) gave the same
+partition figures with 93.3% of mutants, and +15.2 ps setup, +18.5 ps hold
+and 367.2 mW at the top. The first run of the balanced top failed only
+``levels``, because the partition's GDS had been written again since its own
+run.
 
 The first partition run stopped in its bench, because the clock gate check of
 the derivative watched the test pins of ``dpd_chain_t3`` and ``dpd_array_t3``

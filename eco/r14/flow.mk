@@ -45,8 +45,8 @@ R14_ARRAY_ECO := $(R14_ARRAY_WORK)/results/asap7/dpd_array/eco
 R14_ARRAY_FINAL := $(R14_ARRAY_ECO)/6_final.def
 
 .PHONY: r14-chain-place r14-chain-timing r14-chain-cts r14-chain-route r14-chain-finish r14-chain-eco r14-chain-routed-timing \
-  r14-chain-views r14-array-place r14-array-timing r14-array-cts r14-array-route r14-array-finish r14-array-eco \
-  r14-array-routed-timing r14-routed r14-pictures
+  r14-chain-views r14-array-place r14-array-timing r14-array-cts r14-array-route r14-array-finish r14-array-balance \
+  r14-array-eco r14-array-routed-timing r14-routed r14-pictures
 
 # Stage stamps, on the flow copy as it stands when the stage runs
 # Placement reads the netlist and every script of the copy but those after placement, which the backend stamp takes.
@@ -136,7 +136,22 @@ $(R14_ARRAY_RESULTS)/5_route.odb: $(R14_ARRAY_RESULTS)/4_cts.odb
 $(R14_ARRAY_RESULTS)/6_final.odb: $(R14_ARRAY_RESULTS)/5_route.odb $(R14_CHAIN_GDS)
 	$(R14_ARRAY_FLOW) do-finish do-gds
 
-$(R14_ARRAY_ECO)/6_final.odb: $(R14_ARRAY_RESULTS)/6_final.odb
+# Clock balance of the top against the partitions on the routed database (eco/r14/clock_balance.tcl), ahead of the
+# timing ECO, which repairs in every mode what the later clock costs
+# A partition's registers are taken at its clock pin's arrival plus the mean latency that its slow view records.
+R14_ARRAY_BALANCE := $(R14_ARRAY_WORK)/results/asap7/dpd_array/balance/6_balanced.odb
+
+$(BUILD)/stamps/r14.balance: FORCE
+	@$(STAMP) $@ eco/r14/clock_balance.tcl
+
+$(R14_ARRAY_BALANCE): $(R14_ARRAY_RESULTS)/6_final.odb $(BUILD)/stamps/r14.balance
+	rm -f $@
+	$(R14_ARRAY_FLOW) FLOW_VARIANT=balance run RUN_SCRIPT=$(CURDIR)/eco/r14/clock_balance.tcl RUN_LOG_NAME_STEM=6_balance \
+	  BALANCE_ODB=$(CURDIR)/$< BALANCE_OUT=$(CURDIR)/$@ BALANCE_SDC=$(CURDIR)/$(R14)/constraints/dpd_array_func.sdc \
+	  BALANCE_LATENCY=$(CURDIR)/$(R14_CHAIN_VIEWS)/dpd_chain_slow.latency BALANCE_BUFFER=BUFx2_ASAP7_75t_R
+	@test -f $@
+
+$(R14_ARRAY_ECO)/6_final.odb: $(R14_ARRAY_BALANCE)
 	$(R14_ARRAY_FLOW) FLOW_VARIANT=eco eco ECO_ODB=$(CURDIR)/$<
 	$(R14_ARRAY_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -146,6 +161,7 @@ $(R14_ARRAY_FINAL): $(R14_ARRAY_ECO)/6_final.odb
 r14-array-cts: $(R14_ARRAY_RESULTS)/4_cts.odb
 r14-array-route: $(R14_ARRAY_RESULTS)/5_route.odb
 r14-array-finish: $(R14_ARRAY_RESULTS)/6_final.odb
+r14-array-balance: $(R14_ARRAY_BALANCE)
 r14-array-eco: $(R14_ARRAY_FINAL)
 
 r14-array-routed-timing: $(R14_ARRAY_ECO)/6_final.odb

@@ -114,7 +114,9 @@ with the outline as a goal of its locked limits and closure, is not declared.
 
 Both levels were laid out again on the 1.4 sources and gave SIGNOFF PASS in
 whole runs with `--record` in the working build on 2026-12-25 (layouts of
-commit ed35989).
+commit ed35989). Every own check passed on those layouts, the streaming power
+among them with 58.29 mW a partition (runs/t3.rst, Second pass on the
+release 1.4 sources).
 
 | Target | Limit or goal | `dpd_chain_t3` | `dpd_array_t3` |
 |---|---|---|---|
@@ -136,9 +138,6 @@ d687790 and its own checks are recorded in [runs/t3.rst](runs/t3.rst),
 Open for the derivative:
 - Its closure and release, with the outline as a locked goal, and hand-off
   views.
-- The streaming power check on the layouts of the 1.4 sources had not ended
-  when this README was written. The other own checks on those layouts passed
-  (runs/t3.rst, Second pass on the release 1.4 sources).
 - The array's testbench takes 48 s of simulation in all, above the
   sign-off's 40 s guideline.
 
