@@ -28,3 +28,40 @@ diff -ruN base/scripts/check_floorplan.py src/scripts/check_floorplan.py
                  kind = "flop"
              if kind == "flop":
                  flops += 1
+diff -ruN base/scripts/flat_timing.tcl src/scripts/flat_timing.tcl
+--- base/scripts/flat_timing.tcl
++++ src/scripts/flat_timing.tcl
+@@ -116,15 +116,9 @@
+ }
+ puts "flat_timing: linked $top with [llength $partitions] partitions"
+ 
+-# Read the top's constraints of the mode, with the tree built
+-set ::clock_tree_built 1
+-if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
+-  stop "cannot read $::env(FLAT_SDC): $message"
+-}
+-set_propagated_clock [all_clocks]
+-puts "flat_timing: read [file tail $::env(FLAT_SDC)]"
+-
+-# Annotate the top's wires, then each partition's, after the loads of the constraints
++# Annotate the top's wires, then each partition's, ahead of the constraints
++# The port budgets count from the register nearest the mean clock arrival, which is chosen when the constraints are
++# read, so the wires must be in place by then, as in the sign-off's own timing.
+ if {[catch {read_spef $::env(FLAT_ARRAY_SPEF)} message]} {
+   stop "cannot read $::env(FLAT_ARRAY_SPEF): $message"
+ }
+@@ -135,6 +129,14 @@
+ }
+ puts "flat_timing: parasitics read for the top and [llength $partitions] partitions"
+ 
++# Read the top's constraints of the mode, with the tree built
++set ::clock_tree_built 1
++if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
++  stop "cannot read $::env(FLAT_SDC): $message"
++}
++set_propagated_clock [all_clocks]
++puts "flat_timing: read [file tail $::env(FLAT_SDC)]"
++
+ # Check that every driver with a load has its wires
+ # A driver without a load (such as the unused CON of a half adder) has no wire to annotate and is passed over.
+ # The nets that cross a partition's edge are split between two SPEF files, so they count as partly annotated.
