@@ -84,10 +84,13 @@ proc report_balance {stage} {
   return [list $top $low $high]
 }
 
-# Time the routed top on its extracted wires and aim its mean at the middle of the partitions' spread
+# Time the routed top on its extracted wires and aim its mean at the partitions' mean
+# The partitions hold nearly all registers of clk, so their mean is the array's mean arrival, from which the port
+# budgets count, and the top's own registers then see those budgets as the array does.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 lassign [report_balance before] top low high
-set target [expr {($low + $high) / 2.0}]
+set means [partition_means]
+set target [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
 set needed [expr {$target - $top}]
 puts [format "clock balance: target %.1f ps, %.1f ps to add" $target $needed]
 

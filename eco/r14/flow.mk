@@ -138,7 +138,8 @@ $(R14_ARRAY_RESULTS)/6_final.odb: $(R14_ARRAY_RESULTS)/5_route.odb $(R14_CHAIN_G
 
 # Clock balance of the top against the partitions on the routed database (eco/r14/clock_balance.tcl), ahead of the
 # timing ECO, which repairs in every mode what the later clock costs
-# A partition's registers are taken at its clock pin's arrival plus the mean latency that its slow view records.
+# A partition's registers are taken at its clock pin's arrival plus the mean latency that its slow view records. A
+# stage of BUFx2 in LVT adds about 23 ps at SS, fine enough to land within 12 ps of the target.
 R14_ARRAY_BALANCE := $(R14_ARRAY_WORK)/results/asap7/dpd_array/balance/6_balanced.odb
 
 $(BUILD)/stamps/r14.balance: FORCE
@@ -148,7 +149,7 @@ $(R14_ARRAY_BALANCE): $(R14_ARRAY_RESULTS)/6_final.odb $(BUILD)/stamps/r14.balan
 	rm -f $@
 	$(R14_ARRAY_FLOW) FLOW_VARIANT=balance run RUN_SCRIPT=$(CURDIR)/eco/r14/clock_balance.tcl RUN_LOG_NAME_STEM=6_balance \
 	  BALANCE_ODB=$(CURDIR)/$< BALANCE_OUT=$(CURDIR)/$@ BALANCE_SDC=$(CURDIR)/$(R14)/constraints/dpd_array_func.sdc \
-	  BALANCE_LATENCY=$(CURDIR)/$(R14_CHAIN_VIEWS)/dpd_chain_slow.latency BALANCE_BUFFER=BUFx2_ASAP7_75t_R
+	  BALANCE_LATENCY=$(CURDIR)/$(R14_CHAIN_VIEWS)/dpd_chain_slow.latency BALANCE_BUFFER=BUFx2_ASAP7_75t_L
 	@test -f $@
 
 $(R14_ARRAY_ECO)/6_final.odb: $(R14_ARRAY_BALANCE)
