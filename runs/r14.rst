@@ -149,31 +149,42 @@ with the tree's skew bound at 15 ps in place of 30 ps gave a byte-equal top.
 wires, takes each partition's registers at its clock pin's arrival plus the
 mean latency of the partition's slow view (190.7 ps), and finds the subtrees
 of the clock tree that reach no partition. It puts buffer stages in front of
-their roots until the mean of the top's registers lies at the middle of the
-partitions' spread, then legalizes and routes the new cells. The timing ECO
-that follows repairs, in every mode, what the later clock costs. On the
-released layout it added 5 hold buffers and buffers on the ports
-``scan_in[65]`` and ``test_mode``.
+their roots until the mean of the top's registers lies at the partitions'
+mean, then legalizes and routes the new cells. The partitions hold 94% of the
+registers of ``clk``, so their mean is the array's mean arrival, from which
+the port budgets count, and the top's registers then meet those budgets as
+the array does. The timing ECO that follows repairs, in every mode, what the
+later clock costs. On the released layout it added 6 hold buffers and
+buffers on the ports ``scan_in[65]`` and ``test_mode``.
 
 =================================  ===============  ===============================================================
 Figure                             First pass       Released layout
 =================================  ===============  ===============================================================
-Roots and buffers                  none             one root (``clkbuf_5_0__f_clk``), one BUFx2 in RVT, +30.6 ps
-Top's registers at SS (flat)       315.0 ps         345.4 ps
-Partitions less top at SS (flat)   +26.0 to +56.4   -4.4 to +26.0 ps
-Partitions less top at FF (flat)   -5.0 to +23.0    -20.0 to +8.0 ps
-Skew at SS from the mean (flat)    48.6 ps          32.5 ps
+Roots and buffers                  none             one root (``clkbuf_5_0__f_clk``), two BUFx2 in LVT, +40.7 ps
+Top's registers at SS (flat)       315.0 ps         TOPSS
+Partitions less top at SS (flat)   +26.0 to +56.4   OFFSS
+Partitions less top at FF (flat)   -5.0 to +23.0    OFFFF
+Skew at SS from the mean (flat)    48.6 ps          SKEWSS
 =================================  ===============  ===============================================================
 
-A trial that delayed only the leaves of the top's registers found 35 roots
-and left the 35 registers that share a leaf with the ``axi_clk`` divider
-behind. It cost 5 ps of setup inside the aligner and left 6.6 ps of hold from
-the divider to ``bus_reset`` at FF, so the stage delays the top's whole tree
-below the partitions' branch point, the divider, the register bus and the
-TAP's scan clock with it. The view's latency reads about 10 ps less than the
-partitions' registers in flat timing, so the top lands 10 ps early of the
-middle at SS. At FF its tree is the slower one in proportion, and the two
-corners end up about equally far from the window's edges. Run on a missing
+Two earlier forms of the stage were run and replaced:
+
+- Delaying only the leaves that clock the top's registers found 35 roots and
+  left behind the 35 registers that share a leaf with the ``axi_clk``
+  divider. It cost 5 ps of setup inside the aligner and left 6.6 ps of hold
+  from the divider to ``bus_reset`` at FF. The stage therefore delays the
+  top's whole tree below the partitions' branch point, with the divider, the
+  register bus and the TAP's scan clock.
+- Aiming at the middle of the partitions' spread took one BUFx2 in RVT
+  (+30.6 ps, top at 345.4 ps). It passed the level measurement (partitions
+  -4.4 to +26.0 ps from the top at SS, -20.0 to +8.0 ps at FF) and both
+  sign-off runs, but flat timing, with the budgets counted from the array's
+  mean, left ``s_axis_obs_tvalid`` into the aligner 3.1 ps short of setup at
+  SS in four endpoints. The top then sat 16 ps before the array's mean.
+
+The view's latency reads about 10 ps less than the partitions' registers in
+flat timing, and a stage of BUFx2 in LVT adds about 23 ps at SS (the second
+one 18 ps), so the top lands within a stage of the target. Run on a missing
 latency file, the stage stops with ``clock balance: FAIL /dev/null holds no
 latency`` and writes no database.
 
@@ -228,8 +239,9 @@ Own checks
 ----------
 
 The own checks run in the copy ``build/r14`` of the releases' scripts with the
-corrected flat timing of the derivative (``eco/t3/flat_timing.patch``), in the
-working build on the layouts above.
+corrected flat timing of the derivative (``eco/t3/flat_timing.patch``) and
+the changes of ``eco/r14/scripts.patch``, in the working build on the layouts
+above.
 
 ==============================  ==========  ==============================================================
 Check                           Result      Figures
@@ -258,18 +270,17 @@ release 1.4 it comes from the register behind the pin, which the chains load.
 The bench now loads and reads that register, and checks the pin's planned
 value at the array level.
 
-The level measurement misses its window at SS only (at FF the partitions lie
--5.0 to +23.0 ps from the top and the skew is 26.8 ps from the mean). The
-partitions' registers arrive at 341.0 to 371.4 ps (mean of each partition),
-as in release 1.0 (361.1 to 371.3 ps), but the top's own registers arrive at
-315.0 ps, 43 ps earlier than in release 1.0 (358.1 ps). The tree builder
-made a shorter tree for the top's registers on the new placement and put one
-delay buffer before each partition's clock pin (``flow/post_cts.tcl``). A
-layout run with the tree's skew bound at 15 ps in place of 30 ps gave a
-byte-equal top, so that setting does not reach this tree, and it was not
-kept. Flat timing, which judges every path across the levels with these
-arrivals, passes in every mode at SS and FF. The miss stands in
-``signoff/pending``.
+The first pass's level measurement missed its window at SS (Clock balance
+of the top, above). Its flat timing passed with +2.7 ps of setup and
++10.1 ps of hold, but on the balanced top it showed -1.3 ps of hold at FF on
+six inputs from ``s_axis_obs_tdata`` into the aligner, against +22.7 ps in
+the sign-off's timing of the top. The port budgets count from the register
+nearest the mean clock arrival, which is chosen when the constraints are
+read. The flat session read them before the parasitics and chose a lockup
+latch in partition 4, which lies 24 ps before the array's mean at FF once
+the wires are in. ``eco/r14/scripts.patch`` now reads the wires first, as the
+sign-off's own timing does. The scripts of the earlier releases keep the old
+order.
 
 Not run or open
 ---------------

@@ -49,20 +49,20 @@ dpd_array-r12,tx_msps,1228.8
 dpd_array-r12,wire_length_um,184424
 dpd_array-r14,bench_tx_latency_cycles,12
 dpd_array-r14,bench_tx_samples_per_cycle,1
-dpd_array-r14,cell_area_um2,2186.3
+dpd_array-r14,cell_area_um2,2122.44
 dpd_array-r14,core_area_um2,114242
 dpd_array-r14,die_area_um2,114255
 dpd_array-r14,excepted_endpoints,1844
 dpd_array-r14,exceptions,28
-dpd_array-r14,hold_slack_ns,0.018272
+dpd_array-r14,hold_slack_ns,0.01518
 dpd_array-r14,max_delays_ns,0.8138
 dpd_array-r14,period_ns,0.8138
-dpd_array-r14,power_mw,367.073
-dpd_array-r14,setup_slack_ns,0.015003
+dpd_array-r14,power_mw,367.035
+dpd_array-r14,setup_slack_ns,0.014876
 dpd_array-r14,synth_cells,9181
 dpd_array-r14,timed_endpoints,35190
 dpd_array-r14,tx_msps,1228.8
-dpd_array-r14,wire_length_um,177079
+dpd_array-r14,wire_length_um,176373
 dpd_array_t3,bench_tx_latency_cycles,12
 dpd_array_t3,bench_tx_samples_per_cycle,1
 dpd_array_t3,cell_area_um2,2306.92

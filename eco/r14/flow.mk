@@ -189,12 +189,11 @@ r14-pictures: $(R14_CHAIN_PLACED_DEF) $(R14_ARRAY_PLACED_DEF) $(R14_CHAIN_FINAL)
 r14-layouts: $(R14_CHAIN_FINAL) $(R14_CHAIN_GDS) $(R14_CHAIN_VIEWS)/dpd_chain.lef $(R14_ARRAY_FINAL) $(R14)/dpd_array-r14.toml \
   $(R14_CHAIN_PLACED_DEF) $(R14_ARRAY_PLACED_DEF) $(R14)/dpd_chain/synth.v $(R14)/dpd_array/synth.v $(CHAIN_FINAL) $(ARRAY_FINAL)
 
-# Sign-off runs of release 1.4, partition first, the top even when the partition fails, and then its power check
-# The top's configuration reads the partition's report, so the partition's run comes first. The power check reads both
-# reports and runs the streaming workload.
+# Sign-off runs of release 1.4, partition first, the top even when the partition fails
+# The top's configuration reads the partition's report, so the partition's run comes first. The streaming power is one
+# of the own checks (r14-check-power_stream).
 r14-signoff-runs:
 	@rm -f $(BUILD)/$@.failed
 	signoff run signoff/dpd_chain-r14.toml --release || touch $(BUILD)/$@.failed
 	signoff run $(R14)/dpd_array-r14.toml --release || touch $(BUILD)/$@.failed
-	$(MAKE) --no-print-directory r14-check-power || touch $(BUILD)/$@.failed
 	@if [ -f $(BUILD)/$@.failed ]; then echo "$@: a level failed"; exit 1; fi
