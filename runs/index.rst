@@ -59,7 +59,8 @@ Partition 1.3, review tests    RTL bench          n/a       n/a     n/a      n/a
 Both levels, clock gate check  RTL bench          n/a       n/a     n/a      n/a       n/a    n/a         t3_f2.rst
 Derivative, fresh clone        sign-off           15.2      0       9.9      0         0      n/a         t3.rst
 Release 1.4, partition         sign-off           15.9      0       9.7      0         0      4,435       r14.rst
-Release 1.4, top               sign-off           15.2      0       18.5     0         0      2,170       r14.rst
+Release 1.4, top, first pass   sign-off           15.2      0       18.5     0         0      2,170       r14.rst
+Release 1.4, top, 6443d53      release            14.9      0       15.2     0         0      2,122       r14.rst
 Derivative on 1.4, partition   sign-off           16.4      0       6.2      0         0      6,178       t3.rst
 Derivative on 1.4, top         sign-off           28.6      0       15.0     0         0      2,307       t3.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================

@@ -118,7 +118,10 @@ Layouts
 
 Both levels ran from their netlists to GDS in the flow copy, in about 7
 minutes for the partition and 8 for the top. The top then takes a clock
-balance stage on its routed database ahead of its timing ECO (below).
+balance stage on its routed database ahead of its timing ECO (below). The
+pictures of both levels, placed and routed, are ``dpd_chain_r14_placed.png``,
+``dpd_chain_r14_routed.png``, ``dpd_array_r14_placed.png`` and
+``dpd_array_r14_routed.png`` (``make r14-pictures``).
 
 ==================  ========  ========  =================================================================
 Stage               Setup     Hold      Worst path
@@ -161,10 +164,10 @@ buffers on the ports ``scan_in[65]`` and ``test_mode``.
 Figure                             First pass       Released layout
 =================================  ===============  ===============================================================
 Roots and buffers                  none             one root (``clkbuf_5_0__f_clk``), two BUFx2 in LVT, +40.7 ps
-Top's registers at SS (flat)       315.0 ps         TOPSS
-Partitions less top at SS (flat)   +26.0 to +56.4   OFFSS
-Partitions less top at FF (flat)   -5.0 to +23.0    OFFFF
-Skew at SS from the mean (flat)    48.6 ps          SKEWSS
+Top's registers at SS (flat)       315.0 ps         355.6 ps
+Partitions less top at SS (flat)   +26.0 to +56.4   -14.6 to +15.7 ps
+Partitions less top at FF (flat)   -5.0 to +23.0    not measured (the FF sessions had not ended)
+Skew at SS from the mean (flat)    48.6 ps          33.1 ps
 =================================  ===============  ===============================================================
 
 Two earlier forms of the stage were run and replaced:
@@ -240,8 +243,9 @@ Own checks
 
 The own checks run in the copy ``build/r14`` of the releases' scripts with the
 corrected flat timing of the derivative (``eco/t3/flat_timing.patch``) and
-the changes of ``eco/r14/scripts.patch``, in the working build on the layouts
-above.
+the changes of ``eco/r14/scripts.patch``. The table holds their results in
+the working build on the first pass's layouts, before the clock balance
+stage. The fresh-clone build's results are under Release build.
 
 ==============================  ==========  ==============================================================
 Check                           Result      Figures
@@ -281,6 +285,69 @@ latch in partition 4, which lies 24 ps before the array's mean at FF once
 the wires are in. ``eco/r14/scripts.patch`` now reads the wires first, as the
 sign-off's own timing does. The scripts of the earlier releases keep the old
 order.
+
+Release build
+-------------
+
+A fresh clone of commit 576fb8e ran ``make signoff`` of releases 1.4 and 1.3
+on 2026-12-26 from 05:08 and was stopped at 06:19. The partition's run
+passed with ``--release``. The top's run failed ``routing``, because the DRC
+tile 17-1 was killed for want of memory while four flat timing sessions of
+the working build ran beside the build, and ``record``, because
+``runs/signoff.csv`` held the figures of the one-stage balance (cell area
+2,186.3 um2 against 2,122.4 um2). ``r14-signoff-runs`` then called a power
+check target that no file defined. Commit 6443d53 records the two-stage top
+and drops that call, since the streaming power is one of the own checks.
+
+A fresh clone of commit 6443d53 then ran ``make signoff-1.4`` alone on the
+machine, from 06:46. The layouts took 14 minutes and
+were equal to the working build's. Both sign-off runs passed with
+``--release``:
+
+==========================  =================  =================
+Figure                      ``dpd_chain-r14``  ``dpd_array-r14``
+==========================  =================  =================
+Verdict                     SIGNOFF PASS       SIGNOFF PASS
+Setup at SS, every mode     +15.9 ps           +14.9 ps
+Hold at SS and FF           +9.7 ps            +15.2 ps
+Power, sign-off workload    45.00 mW           367.0 mW
+IR drop, worse rail         0.180%             1.232%
+Cells, placed               29,857             15,413
+Mutants (all, control)      96.7%, 95.0%       100%, 100%
+Lines, branches             99.6%, 99.1%       99.6%, 99.0%
+==========================  =================  =================
+
+Lines of the reports::
+
+    dpd_chain-r14  PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpd_chain-r14: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    dpd_array-r14  PASS  drc          3 of 3 items passed, 1276 s
+    dpd_array-r14  PASS  levels       1 of 1 items passed, 0 s
+    dpd_array-r14  PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dpd_array-r14: 31 passed; not applicable: lock, antenna, rebuilt
+
+The own checks that had ended when this record was written:
+
+==============================  ==========  ==============================================================
+Check                           Result      Figures
+==============================  ==========  ==============================================================
+Four-state reset (xcheck)       passed
+Floorplan, partition            passed
+Floorplan, top                  passed
+Flat timing, SS                 FAILED      shift and capture passed; func and mbist -0.7 ps setup on one endpoint, hold +27.9 ps
+==============================  ==========  ==============================================================
+
+The one failing endpoint is ``rx_in_data[6]`` into
+``u_chain0/u_rx_stage.rx_out_data[6]``. Its budget of 440 ps counts from the
+array's mean arrival, whose reference register arrives at 395.7 ps late at
+SS, and the capturing flop at 342.5 ps early. The path crosses the top in
+51 ps and then 170 ps of the partition's own hold buffers, which its rx_in
+hold budget of 0 ps asked for. The sign-off's timing of the top counts the
+budgets from the top's registers and passes the path. With the one-stage
+balance the same endpoint had +3.0 ps, since the reference register was
+another one. The miss stands in ``signoff/pending``. Flat timing at FF, the
+level measurement, the scan-input proof, the final-netlist runs and the
+streaming power had not ended.
 
 Not run or open
 ---------------

@@ -25,33 +25,32 @@ the patches in `eco/r14/`, which make applies to a copy in `build/r14/src`,
 and the flow is the releases' flow copied to `build/r14`
 ([runs/r14.rst](runs/r14.rst)).
 
-**Release 1.4 is not declared.** Both levels gave SIGNOFF PASS in whole runs
-in the working build, and every own check but one passed on the same layouts.
-The level measurement finds the array's clock arrivals at SS outside its
-40.7 ps window (skew 48.6 ps from the mean, partitions +26.0 to +56.4 ps
-after the top's registers), which [signoff/pending](signoff/pending) lists,
-while flat timing passes in every mode at SS and FF. No fresh clone's
-`make signoff` of releases 1.4 and 1.3 has been run.
+**Release 1.4 is not declared.** A fresh clone of commit 6443d53 ran
+`make signoff-1.4` on 2026-12-26 (runs/r14.rst, Release build). Both sign-off runs gave SIGNOFF PASS with the release bars, the locked
+limits and the record compared. Of the own checks, the four-state reset,
+both floorplan checks and flat timing at SS in the scan modes passed, but
+flat timing at SS leaves -0.7 ps of setup on one endpoint in the functional
+and BIST modes (open, below). The flat timing at FF, the level measurement,
+the scan-input proof, the final-netlist scan and BIST runs and the streaming
+power had not ended when this README was written.
 
 | Target | Limit or goal | `dpd_chain` 1.4 | `dpd_array` 1.4 |
 |---|---|---|---|
-| Core clock, setup at SS in every mode | slack >= 10 ps (goal) | +15.9 ps | +15.2 ps (partitions by their views); flat +2.7 ps |
-| Hold at SS and FF in every mode | slack >= 0 | +9.7 ps | +18.5 ps; flat +10.1 ps |
-| Power, sign-off workload | partition at most 57.0 mW (goal) | 45.00 mW (1.2: 45.21) | 367.2 mW (1.2: 368.3) |
+| Core clock, setup at SS in every mode | slack >= 10 ps (goal) | +15.9 ps | +14.9 ps (partitions by their views); flat -0.7 ps (one endpoint, open) |
+| Hold at SS and FF in every mode | slack >= 0 | +9.7 ps | +15.2 ps; flat +27.9 ps at SS, FF not ended |
+| Power, sign-off workload | partition at most 57.0 mW (goal) | 45.00 mW (1.2: 45.21) | 367.0 mW (1.2: 368.3) |
 | Static IR drop at peak power | 0.4% partition, 2.0% top | 0.180% | 1.232% |
 | Adaptation at the reset values, tone at \|x\| = 4096, PA gain 0.8 | error below 0.0084 after 100 blocks | 0.2000 to 0.0038 | 0.2000 to 0.0038 |
-| Cells, synthesized and placed | 56,000 / 28,000 ceiling | 25,769 and 29,857 | 9,181 and 15,989 |
-| SLVT share | at most 32% | 11.5% | 12.1% |
-| Clock arrivals at SS, flat (own measurement) | within 40.7 ps | | skew 48.6 ps from the mean, partitions +26.0 to +56.4 ps (open) |
+| Cells, synthesized and placed | 56,000 / 28,000 ceiling | 25,769 and 29,857 | 9,181 and 15,413 |
+| SLVT share | at most 32% | 11.5% | 12.1% (layout without the balance stage) |
+| Clock arrivals, flat (own measurement) | within 40.7 ps | | partitions -14.6 to +15.7 ps from the top at SS, skew 33.1 ps from the mean (working build); FF not measured on this layout |
 | Throughput, stream latency | 1 sample per cycle, at most 13 cycles | 1.0, 12 | 1.0 per chain, 12 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95.0% | 100%, 100% |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% | 100%, 100% |
 | Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 99.0% |
 | Die area (frozen outline) | 10,661 / 114,256 um2 | 10,660 um2 | 114,255 um2 |
 
-The figures come from the whole sign-off runs with `--record` in the working
-build on 2026-12-25, on the layouts of commit ed35989 (runs/r14.rst, Sign-off
-runs). The register-file figures rest on the kit's typical-only view and are
-estimates.
+The figures come from that build. The register-file figures rest on the
+kit's typical-only view and are estimates.
 
 Closed in release 1.4:
 - The five repairs at their cause, in both release 1.4 and the derivative,
@@ -61,31 +60,32 @@ Closed in release 1.4:
   ([doc/design_review.rst](doc/design_review.rst), Release 1.4).
 - `reg_rdata` held at zero while the partition's register bank is in reset,
   which the bench's `resets` run showed once the reset values changed.
-- New layouts of both levels and both sign-off runs.
-- The own checks on the 1.4 layouts (runs/r14.rst, Own checks): the
-  four-state reset, both floorplans, flat timing at SS and FF in every mode,
-  the scan-input false-path proof, the final-netlist scan run of all 68
-  chains with capture and the BIST run of all 40 macros, and the streaming
-  power (43.16 mW, 65.4% of release 1.1's). The scan bench judges the output
-  stage by the partition's new reset register.
+- New layouts of both levels. The top's own registers are clocked at the
+  partitions' mean by a stage on the routed top (`eco/r14/clock_balance.tcl`),
+  which the level measurement needed: the tree alone clocked them 43 ps
+  earlier than in release 1.0.
+- Both sign-off runs with the release bars in the fresh-clone build.
+- The own checks of the fresh-clone build that had ended: the four-state
+  reset, both floorplans, and flat timing at SS in the shift and capture
+  modes.
 - The specification, interface and integration notes describe the repaired
   design.
 
 Open in release 1.4:
-- The level measurement at SS (above). The top's own registers are clocked
-  at 315.0 ps on average against 358.1 ps in release 1.0, while the
-  partitions' registers arrive as in release 1.0.
-- The release build: a fresh clone's `make signoff` of releases 1.4 and 1.3.
+- Flat timing at SS in the functional and BIST modes: -0.7 ps of setup on
+  `rx_in_data[6]` into the receive stage of partition 0. The budget counts
+  from the array's mean arrival (the reference register's late arrival is
+  395.7 ps), and the path holds 170 ps of the partition's own hold buffers.
+  It stands in [signoff/pending](signoff/pending). The sign-off's timing of
+  the top, which counts the budgets from the top's registers, passes it.
+- The remaining own checks of the fresh-clone build (above), which had not
+  ended.
 - The hand-off views of release 1.4 are not built. `make handoff` builds
   those of releases 1.0 to 1.2.
 - CI runs the flow through placement, the equivalence proof and early
   sign-off on the release 1.0 partition and top, not on release 1.4's.
-- Flat timing leaves +2.7 ps of setup at SS in the functional and BIST
-  modes, against +14.1 ps in release 1.2. Every partition path is judged by
-  the partition's own sign-off with a 10 ps goal.
 - The two partition mutants that survive the benches, as in the earlier
-  releases (runs/r14.rst). The survivor in the slope step's rounding of the
-  first sign-off run is caught by the bench of the release commit.
+  releases (runs/r14.rst).
 - When ADAPT is entered from DRAIN after a block's commit, or from COMMIT
   with ADAPT recorded, the new block starts without the wait of
   `LOOP_DELAY` + 16 cycles, so its first updates can use feedback of the old
@@ -298,8 +298,10 @@ compares the top's DEF with the release byte for byte.
 
 ## Status
 
-**Release 1.4 is not declared** (Release 1.4 above). Its layouts and sign-off
-runs are those of commit ed35989 and the figures come from the working build.
+**Release 1.4 is not declared** (Release 1.4 above). Its figures come from
+the fresh-clone `make signoff-1.4` of commit 6443d53, in which both sign-off
+runs passed with the release bars and flat timing left one endpoint 0.7 ps
+short of setup.
 
 **Release 1.3 is not declared.** Its outlines are frozen, it now stands on the
 release 1.4 sources, and both levels gave SIGNOFF PASS in the working build
