@@ -166,7 +166,7 @@ Figure                             First pass       Released layout
 Roots and buffers                  none             one root (``clkbuf_5_0__f_clk``), two BUFx2 in LVT, +40.7 ps
 Top's registers at SS (flat)       315.0 ps         355.6 ps
 Partitions less top at SS (flat)   +26.0 to +56.4   -14.6 to +15.7 ps
-Partitions less top at FF (flat)   -5.0 to +23.0    not measured (the FF sessions had not ended)
+Partitions less top at FF (flat)   -5.0 to +23.0    -27.1 to +0.9 ps
 Skew at SS from the mean (flat)    48.6 ps          33.1 ps
 =================================  ===============  ===============================================================
 
@@ -334,7 +334,9 @@ Check                           Result      Figures
 Four-state reset (xcheck)       passed
 Floorplan, partition            passed
 Floorplan, top                  passed
-Flat timing, SS                 FAILED      shift and capture passed; func and mbist -0.7 ps setup on one endpoint, hold +27.9 ps
+Flat timing, SS and FF          FAILED      func and mbist at SS: -0.7 ps setup on one endpoint; hold +27.9 ps at SS, +6.3 ps at FF
+Level measurements              passed      partitions -14.6 to +15.7 ps from the top at SS, -27.1 to +0.9 ps at FF; skew 33.1 and 27.8 ps
+SLVT share                      passed      11.5% partition, 12.6% top
 ==============================  ==========  ==============================================================
 
 The one failing endpoint is ``rx_in_data[6]`` into
@@ -345,9 +347,8 @@ SS, and the capturing flop at 342.5 ps early. The path crosses the top in
 hold budget of 0 ps asked for. The sign-off's timing of the top counts the
 budgets from the top's registers and passes the path. With the one-stage
 balance the same endpoint had +3.0 ps, since the reference register was
-another one. The miss stands in ``signoff/pending``. Flat timing at FF, the
-level measurement, the scan-input proof, the final-netlist runs and the
-streaming power had not ended.
+another one. The miss stands in ``signoff/pending``. The scan-input proof,
+the final-netlist runs and the streaming power had not ended.
 
 Not run or open
 ---------------

@@ -28,22 +28,22 @@ and the flow is the releases' flow copied to `build/r14`
 **Release 1.4 is not declared.** A fresh clone of commit 6443d53 ran
 `make signoff-1.4` on 2026-12-26 (runs/r14.rst, Release build). Both sign-off runs gave SIGNOFF PASS with the release bars, the locked
 limits and the record compared. Of the own checks, the four-state reset,
-both floorplan checks and flat timing at SS in the scan modes passed, but
-flat timing at SS leaves -0.7 ps of setup on one endpoint in the functional
-and BIST modes (open, below). The flat timing at FF, the level measurement,
-the scan-input proof, the final-netlist scan and BIST runs and the streaming
-power had not ended when this README was written.
+both floorplan checks, flat timing at FF and the level measurement passed,
+but flat timing at SS leaves -0.7 ps of setup on one endpoint in the
+functional and BIST modes (open, below). The scan-input proof, the
+final-netlist scan and BIST runs and the streaming power had not ended when
+this README was written.
 
 | Target | Limit or goal | `dpd_chain` 1.4 | `dpd_array` 1.4 |
 |---|---|---|---|
 | Core clock, setup at SS in every mode | slack >= 10 ps (goal) | +15.9 ps | +14.9 ps (partitions by their views); flat -0.7 ps (one endpoint, open) |
-| Hold at SS and FF in every mode | slack >= 0 | +9.7 ps | +15.2 ps; flat +27.9 ps at SS, FF not ended |
+| Hold at SS and FF in every mode | slack >= 0 | +9.7 ps | +15.2 ps; flat +6.3 ps |
 | Power, sign-off workload | partition at most 57.0 mW (goal) | 45.00 mW (1.2: 45.21) | 367.0 mW (1.2: 368.3) |
 | Static IR drop at peak power | 0.4% partition, 2.0% top | 0.180% | 1.232% |
 | Adaptation at the reset values, tone at \|x\| = 4096, PA gain 0.8 | error below 0.0084 after 100 blocks | 0.2000 to 0.0038 | 0.2000 to 0.0038 |
 | Cells, synthesized and placed | 56,000 / 28,000 ceiling | 25,769 and 29,857 | 9,181 and 15,413 |
-| SLVT share | at most 32% | 11.5% | 12.1% (layout without the balance stage) |
-| Clock arrivals, flat (own measurement) | within 40.7 ps | | partitions -14.6 to +15.7 ps from the top at SS, skew 33.1 ps from the mean (working build); FF not measured on this layout |
+| SLVT share | at most 32% | 11.5% | 12.6% |
+| Clock arrivals, flat (own measurement) | within 40.7 ps | | partitions -14.6 to +15.7 ps from the top at SS and -27.1 to +0.9 ps at FF, skew 33.1 and 27.8 ps from the mean |
 | Throughput, stream latency | 1 sample per cycle, at most 13 cycles | 1.0, 12 | 1.0 per chain, 12 |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% | 100%, 100% |
 | Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 99.0% |
@@ -66,8 +66,8 @@ Closed in release 1.4:
   earlier than in release 1.0.
 - Both sign-off runs with the release bars in the fresh-clone build.
 - The own checks of the fresh-clone build that had ended: the four-state
-  reset, both floorplans, and flat timing at SS in the shift and capture
-  modes.
+  reset, both floorplans, flat timing at FF in every mode and at SS in the
+  scan modes, and the level measurement at SS and FF.
 - The specification, interface and integration notes describe the repaired
   design.
 
