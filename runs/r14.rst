@@ -326,7 +326,7 @@ Lines of the reports::
     dpd_array-r14  PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS dpd_array-r14: 31 passed; not applicable: lock, antenna, rebuilt
 
-The own checks that had ended when this record was written:
+The build ended after 1 h 17 min with one own check failed:
 
 ==============================  ==========  ==============================================================
 Check                           Result      Figures
@@ -337,6 +337,10 @@ Floorplan, top                  passed
 Flat timing, SS and FF          FAILED      func and mbist at SS: -0.7 ps setup on one endpoint; hold +27.9 ps at SS, +6.3 ps at FF
 Level measurements              passed      partitions -14.6 to +15.7 ps from the top at SS, -27.1 to +0.9 ps at FF; skew 33.1 and 27.8 ps
 SLVT share                      passed      11.5% partition, 12.6% top
+Scan false paths (proof)        passed
+Final-netlist scan run          passed      all 68 array chains with capture, every bad input caught
+Final-netlist BIST run          passed      40 of 40 macros; the planted faulty macro reported failing
+Streaming power                 passed      43.16 mW, 65.4% of release 1.1's 65.99 mW, goal 70%
 ==============================  ==========  ==============================================================
 
 The one failing endpoint is ``rx_in_data[6]`` into
@@ -347,8 +351,7 @@ SS, and the capturing flop at 342.5 ps early. The path crosses the top in
 hold budget of 0 ps asked for. The sign-off's timing of the top counts the
 budgets from the top's registers and passes the path. With the one-stage
 balance the same endpoint had +3.0 ps, since the reference register was
-another one. The miss stands in ``signoff/pending``. The scan-input proof,
-the final-netlist runs and the streaming power had not ended.
+another one. The miss stands in ``signoff/pending``.
 
 Not run or open
 ---------------

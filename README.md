@@ -29,10 +29,11 @@ and the flow is the releases' flow copied to `build/r14`
 `make signoff-1.4` on 2026-12-26 (runs/r14.rst, Release build). Both sign-off runs gave SIGNOFF PASS with the release bars, the locked
 limits and the record compared. Of the own checks, the four-state reset,
 both floorplan checks, flat timing at FF and the level measurement passed,
-but flat timing at SS leaves -0.7 ps of setup on one endpoint in the
-functional and BIST modes (open, below). The scan-input proof, the
-final-netlist scan and BIST runs and the streaming power had not ended when
-this README was written.
+as did the scan-input proof, the final-netlist scan run of all 68 chains,
+the BIST run of all 40 macros and the streaming power (43.16 mW, 65.4% of
+release 1.1's). Flat timing at SS leaves -0.7 ps of setup on one endpoint in
+the functional and BIST modes (open, below), so the build ended with that
+one check failed, after 1 h 17 min.
 
 | Target | Limit or goal | `dpd_chain` 1.4 | `dpd_array` 1.4 |
 |---|---|---|---|
@@ -65,9 +66,10 @@ Closed in release 1.4:
   which the level measurement needed: the tree alone clocked them 43 ps
   earlier than in release 1.0.
 - Both sign-off runs with the release bars in the fresh-clone build.
-- The own checks of the fresh-clone build that had ended: the four-state
-  reset, both floorplans, flat timing at FF in every mode and at SS in the
-  scan modes, and the level measurement at SS and FF.
+- Every own check of the fresh-clone build but flat timing at SS: the
+  four-state reset, both floorplans, flat timing at FF in every mode and at
+  SS in the scan modes, the level measurement at SS and FF, the scan-input
+  proof, the final-netlist scan and BIST runs and the streaming power.
 - The specification, interface and integration notes describe the repaired
   design.
 
@@ -78,8 +80,6 @@ Open in release 1.4:
   395.7 ps), and the path holds 170 ps of the partition's own hold buffers.
   It stands in [signoff/pending](signoff/pending). The sign-off's timing of
   the top, which counts the budgets from the top's registers, passes it.
-- The remaining own checks of the fresh-clone build (above), which had not
-  ended.
 - The hand-off views of release 1.4 are not built. `make handoff` builds
   those of releases 1.0 to 1.2.
 - CI runs the flow through placement, the equivalence proof and early
