@@ -213,7 +213,9 @@ Values 4 and 5 are status only. A write of STATE requests a state as follows.
 =============  ===================================================================
 Current state  Effect of a STATE write of IDLE, ADAPT, LOAD or COMMIT
 =============  ===================================================================
-IDLE, LOAD     The requested state is entered at once.
+IDLE, LOAD     The requested state is entered at once. ADAPT begins with the
+               wait of Adaptation in blocks while the last commit write lies
+               fewer than ``LOOP_DELAY + 16`` cycles back.
 ADAPT          A request for another state moves the chain to DRAIN, and the
                requested state is entered after the last shadow write has landed.
                A commit already begun inside a block runs to bin 63 first. A
@@ -221,9 +223,11 @@ ADAPT          A request for another state moves the chain to DRAIN, and the
                that commit, and the block's updates stay in the shadow until the
                next commit. A request for ADAPT is ignored.
 DRAIN          The request replaces the target. If ADAPT replaces it, the drain
-               ends in a new block of ADAPT_LEN updates.
+               ends in a new block of ADAPT_LEN updates, with the same wait
+               after a recent commit.
 COMMIT         The request is recorded and taken when the commit ends. With no
-               request the chain goes to IDLE.
+               request the chain goes to IDLE. A recorded ADAPT begins with
+               the full wait of ``LOOP_DELAY + 16`` cycles.
 TEST           The write is accepted and ignored. The chain returns to IDLE when
                BIST ends.
 =============  ===================================================================
@@ -281,6 +285,12 @@ therefore made in bounded blocks, each of which closes the loop once.
 4. Wait. The chain waits ``LOOP_DELAY + 16`` cycles, so that every feedback
    sample of the next block was produced by the new tables.
 5. The next block starts at step 1.
+
+A block entered by a STATE write of ADAPT obeys the same rule. When the last
+write of any commit lies fewer than ``LOOP_DELAY + 16`` cycles back, the block
+begins with the rest of that wait, so its first update comes
+``LOOP_DELAY + 16`` cycles after that write. Otherwise the updates start at
+once.
 
 The blocks repeat until you request another state. STATE reads ADAPT
 throughout, bit 9 is set during drain, commit and wait, and BLOCK_COUNT counts

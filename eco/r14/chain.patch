@@ -1,6 +1,6 @@
 diff -ruN base/rtl/chain/dpd_chain.sv h1/rtl/chain/dpd_chain.sv
---- base/rtl/chain/dpd_chain.sv	2026-12-25 20:26:55.804270433 +0000
-+++ h1/rtl/chain/dpd_chain.sv	2026-12-25 21:08:47.541812412 +0000
+--- base/rtl/chain/dpd_chain.sv	2026-12-26 08:52:55.131658267 +0000
++++ h1/rtl/chain/dpd_chain.sv	2026-12-26 08:52:55.155415124 +0000
 @@ -37,6 +37,16 @@
    // The flow stitches the scan chains
    assign scan_out = 8'd0;
@@ -91,8 +91,8 @@ diff -ruN base/rtl/chain/dpd_chain.sv h1/rtl/chain/dpd_chain.sv
        .scan_en      (scan_en),
        .raddr_d      (live_raddr_d[m*6 +: 6]),
 diff -ruN base/rtl/chain/dpd_chain_input.sv h1/rtl/chain/dpd_chain_input.sv
---- base/rtl/chain/dpd_chain_input.sv	2026-12-25 20:26:55.804338470 +0000
-+++ h1/rtl/chain/dpd_chain_input.sv	2026-12-25 20:46:06.376568827 +0000
+--- base/rtl/chain/dpd_chain_input.sv	2026-12-26 08:52:55.131708932 +0000
++++ h1/rtl/chain/dpd_chain_input.sv	2026-12-26 08:52:55.155766463 +0000
 @@ -15,18 +15,20 @@
  
    assign accept = s_axis_tx_tvalid && s_axis_tx_tready;
@@ -118,8 +118,8 @@ diff -ruN base/rtl/chain/dpd_chain_input.sv h1/rtl/chain/dpd_chain_input.sv
  
  endmodule
 diff -ruN base/rtl/chain/dpd_pkg.sv h1/rtl/chain/dpd_pkg.sv
---- base/rtl/chain/dpd_pkg.sv	2026-12-25 20:26:55.804755292 +0000
-+++ h1/rtl/chain/dpd_pkg.sv	2026-12-25 20:44:58.973860813 +0000
+--- base/rtl/chain/dpd_pkg.sv	2026-12-26 08:52:55.132001270 +0000
++++ h1/rtl/chain/dpd_pkg.sv	2026-12-26 08:52:55.155934869 +0000
 @@ -7,6 +7,10 @@
  
    parameter int DPD_NUM_MACROS = 2 * DPD_NUM_TAPS + 1;
@@ -132,8 +132,8 @@ diff -ruN base/rtl/chain/dpd_pkg.sv h1/rtl/chain/dpd_pkg.sv
  
  endpackage
 diff -ruN base/rtl/chain/dpd_register_bank.sv h1/rtl/chain/dpd_register_bank.sv
---- base/rtl/chain/dpd_register_bank.sv	2026-12-25 20:26:55.805102242 +0000
-+++ h1/rtl/chain/dpd_register_bank.sv	2026-12-25 21:14:08.556619707 +0000
+--- base/rtl/chain/dpd_register_bank.sv	2026-12-26 08:52:55.132127607 +0000
++++ h1/rtl/chain/dpd_register_bank.sv	2026-12-26 08:52:55.156126689 +0000
 @@ -122,9 +122,9 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -158,8 +158,8 @@ diff -ruN base/rtl/chain/dpd_register_bank.sv h1/rtl/chain/dpd_register_bank.sv
      end else if (sel_q && !we_q && csr_space) begin
        reg_rdata <= csr_rdata;
 diff -ruN base/rtl/chain/dpd_table_control.sv h1/rtl/chain/dpd_table_control.sv
---- base/rtl/chain/dpd_table_control.sv	2026-12-25 20:26:55.805298761 +0000
-+++ h1/rtl/chain/dpd_table_control.sv	2026-12-25 22:00:47.152438473 +0000
+--- base/rtl/chain/dpd_table_control.sv	2026-12-26 08:52:55.132285363 +0000
++++ h1/rtl/chain/dpd_table_control.sv	2026-12-26 08:53:00.448060193 +0000
 @@ -58,12 +58,10 @@
    logic [NUM_MACROS-1:0] bist_mask_q;
  
@@ -176,7 +176,30 @@ diff -ruN base/rtl/chain/dpd_table_control.sv h1/rtl/chain/dpd_table_control.sv
    end
  
    // Decode requests and events
-@@ -170,7 +168,6 @@
+@@ -125,6 +123,13 @@
+     commit_done_d  = 1'b0;
+     block_done_d   = 1'b0;
+ 
++    // Count the cycles since the last write of the latest commit, in every state
++    // The count starts at LOOP_DELAY + 15 at a commit's last write and stops at zero, so that it is zero from the
++    // LOOP_DELAY + 16th cycle after that write, when every feedback sample was produced by the committed tables.
++    if (wait_q != 9'd0) begin
++      wait_d = wait_q - 9'd1;
++    end
++
+     // Step the adapt block
+     if (state_q == ADAPT || state_q == DRAIN) begin
+       case (phase_q)
+@@ -155,8 +160,6 @@
+           if (wait_q == 9'd0) begin
+             phase_d     = PHASE_UPDATE;
+             remaining_d = adapt_len;
+-          end else begin
+-            wait_d = wait_q - 9'd1;
+           end
+         end
+       endcase
+@@ -170,7 +173,6 @@
            state_d        = TEST;
            target_d       = IDLE;
            test_running_d = 1'b0;
@@ -184,7 +207,15 @@ diff -ruN base/rtl/chain/dpd_table_control.sv h1/rtl/chain/dpd_table_control.sv
          end else begin
            enter = request_valid;
          end
-@@ -205,10 +202,12 @@
+@@ -198,6 +200,7 @@
+           target_d = state_request;
+         end
+         if (commit_last_write) begin
++          wait_d         = loop_delay + 9'd15;
+           tables_valid_d = 1'b1;
+           commit_done_d  = 1'b1;
+           enter          = 1'b1;
+@@ -205,10 +208,12 @@
          end
        end
        default: begin
@@ -197,9 +228,27 @@ diff -ruN base/rtl/chain/dpd_table_control.sv h1/rtl/chain/dpd_table_control.sv
            end
          end else if (bist_finished) begin
            state_d  = IDLE;
+@@ -225,10 +230,16 @@
+           target_d = IDLE;
+         end
+         ADAPT: begin
++          // The first updates wait until the feedback comes from the latest commit's tables, as after a block's own
++          // commit: at once when its last write was LOOP_DELAY + 16 or more cycles ago, else once the count ends.
+           state_d     = ADAPT;
+           target_d    = ADAPT;
+-          phase_d     = PHASE_UPDATE;
+           remaining_d = adapt_len;
++          if (commit_last_write || wait_q != 9'd0) begin
++            phase_d = PHASE_WAIT;
++          end else begin
++            phase_d = PHASE_UPDATE;
++          end
+         end
+         LOAD: begin
+           state_d  = LOAD;
 diff -ruN base/rtl/chain/dpd_update_term.sv h1/rtl/chain/dpd_update_term.sv
---- base/rtl/chain/dpd_update_term.sv	2026-12-25 20:26:55.805367991 +0000
-+++ h1/rtl/chain/dpd_update_term.sv	2026-12-25 22:00:47.153106926 +0000
+--- base/rtl/chain/dpd_update_term.sv	2026-12-26 08:52:55.132331550 +0000
++++ h1/rtl/chain/dpd_update_term.sv	2026-12-26 08:52:55.156601208 +0000
 @@ -29,9 +29,20 @@
    logic signed [31:0] correlation_q;
    logic signed [31:0] scaled_i;
