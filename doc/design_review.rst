@@ -469,11 +469,12 @@ T11 rest on the first layouts, which are still changing.
 Release 1.4
 ===========
 
-Release 1.4 is release 1.2 with five repairs, and the three-tap derivative,
-whose RTL had the same five faults, carries them too. Each failing case below
+Release 1.4 is release 1.2 with six repairs, and the three-tap derivative,
+whose RTL had the same six faults, carries them too. Each failing case below
 is given at the ports of release 1.2 and is mended at its cause. F6 showed in
-the partition's ``resets`` run once the new reset values were in place. Every
-new run named below fails on the release 1.2 RTL and passes on release 1.4. A
+the partition's ``resets`` run once the new reset values were in place, and F7
+in release 1.4's own first RTL. Every new run named below fails on the RTL
+before its repair and passes on release 1.4. A
 zero-delay simulation gives all the ``bist_start`` flip-flops the same value,
 so no bench can show F5, which rests on the crossing entries and the handover
 argument given in its row.
@@ -544,6 +545,17 @@ F6    ``rst_n`` cuts a read at the edge after   Low        ``reg_rdata`` is clea
       ``reg_sel``, and ``reg_rdata`` carried                                                                   with the new reset values
       the read data for one cycle without
       ``reg_ack``, where it must be zero.
+F7    Tables A with a 20% loop gain error are   High       The table control counts ``LOOP_DELAY + 15``        ``dpd_chain``
+      live, tables B with none are loaded, and             cycles from the last write of every commit, and     ``+test=adapt_after_commit``
+      STATE is written COMMIT and then ADAPT,              an ADAPT entered from COMMIT, IDLE, LOAD or DRAIN   (ADAPT recorded in the commit,
+      at LOOP_DELAY 200. Entering ADAPT set                before the count ends starts in the wait phase, as  written at once after it, and
+      the engine straight to its update                    after a block's own commit. The first update then   replacing a drain's target after a
+      phase, so the block adapted tables B                 comes ``LOOP_DELAY + 16`` cycles after that write.  block's commit), with two and
+      with feedback of tables A (tap 0 bin 8                                                                   three taps
+      0x5068 against 0x5000). ADAPT written
+      at once after a commit, or replacing a
+      drain's target after a block's commit,
+      did the same.
 ====  ========================================  =========  ==================================================  ==================================
 
 On release 1.4 the sign-off's bench check passes all its items at both levels

@@ -241,8 +241,19 @@ if {$needed > 0} {
   if {$stage_delay <= 0} {
     stop [format "a stage of %s adds %.1f ps" $buffer $stage_delay]
   }
-  set wanted [expr {max(1, round($needed / $stage_delay))}]
+  set wanted [expr {round($needed / $stage_delay)}]
   puts [format "clock balance: a stage of %s adds %.1f ps, %d stages in front of each root" $buffer $stage_delay $wanted]
+
+  # Hand on the routed database unchanged where one stage would overshoot the target by more than it closes
+  if {$wanted == 0} {
+    puts "clock balance: no stage, since one would leave the top further from the target"
+    file mkdir [file dirname $::env(BALANCE_OUT)]
+    file copy -force $::env(BALANCE_ODB) $::env(BALANCE_OUT)
+    file copy -force [file rootname $::env(BALANCE_ODB)].sdc [file rootname $::env(BALANCE_OUT)].sdc
+    file mtime $::env(BALANCE_OUT) [clock seconds]
+    puts "clock balance: wrote $::env(BALANCE_OUT)"
+    exit 0
+  }
   while {$stages < $wanted} {
     add_stage
     incr stages

@@ -1,13 +1,12 @@
 diff -ruN '--exclude=__pycache__' fbase/flow/dpd_array/config.mk fsrc/flow/dpd_array/config.mk
 --- fbase/flow/dpd_array/config.mk
 +++ fsrc/flow/dpd_array/config.mk
-@@ -44,6 +44,10 @@
+@@ -44,6 +44,9 @@
  export SCAN_CHAINS = 4
  export SCAN_PORT_OFFSET = 64
  
-+# Receive-bus input buffers of four-fold drive in SLVT, after the placement's repair (dpd_array/receive_inputs.tcl)
++# Receive bus from the ports straight into partition 0, with no buffers of the top's (dpd_array/receive_inputs.tcl)
 +export POST_RESIZE_TCL = $(FLOW_DIR)/dpd_array/receive_inputs.tcl
-+export RECEIVE_INPUT_BUFFER = BUFx4_ASAP7_75t_SL
 +
  # Routing layers, with M8 and M9 left to the grid
  export MIN_ROUTING_LAYER = M2
@@ -15,28 +14,38 @@ diff -ruN '--exclude=__pycache__' fbase/flow/dpd_array/config.mk fsrc/flow/dpd_a
 diff -ruN '--exclude=__pycache__' fbase/flow/dpd_array/receive_inputs.tcl fsrc/flow/dpd_array/receive_inputs.tcl
 --- fbase/flow/dpd_array/receive_inputs.tcl
 +++ fsrc/flow/dpd_array/receive_inputs.tcl
-@@ -0,0 +1,21 @@
-+# Receive-bus input buffers, after the placement's repair
+@@ -0,0 +1,31 @@
++# Receive bus from the ports straight into partition 0
 +
-+# Each rx_in port drives partition 0's receive stage through the buffer that the flow put at the port. Inside partition
-+# 0 the path holds the partition's own hold buffers, so the top's share of the budget is kept short by a BUFx4 in SLVT
-+# (RECEIVE_INPUT_BUFFER). Detailed placement legalizes the new sizes.
-+set buffer_master [[ord::get_db] findMaster $::env(RECEIVE_INPUT_BUFFER)]
-+set sized 0
++# Each rx_in port lies 5.2 um straight below partition 0's pin of the same name, and the top's share of the bus's
++# budget is 40 ps. The 257 ports stand 54 nm apart, so the buffers that the flow puts at them cannot sit at their ports,
++# and their wires along the edge took up to 65 ps. The buffers are therefore taken out again after the placement's
++# repair, and the nets are kept from any later buffering, so that each port drives the partition's own input buffer.
++set block [ord::get_db_block]
++set buffers {}
 +foreach port [get_ports rx_in_*] {
-+  set net [[ord::get_db_block] findNet [get_full_name $port]]
-+  foreach term [$net getITerms] {
-+    set inst [$term getInst]
-+    if {[$term getIoType] == "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
-+      $inst swapMaster $buffer_master
-+      incr sized
++  set term [$block findBTerm [get_full_name $port]]
++  foreach load [[$term getNet] getITerms] {
++    set inst [$load getInst]
++    if {[$load getIoType] == "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
++      lappend buffers [get_cells [$inst getName]]
 +    }
 +  }
 +}
-+puts "placement: $sized receive-bus input buffers sized to [$buffer_master getName]"
-+if {$sized != [llength [get_ports rx_in_*]]} {
-+  error "placement: [llength [get_ports rx_in_*]] rx_in ports, $sized buffers sized"
++remove_buffers $buffers
++
++# Keep each net as one wire from its port to the partition's pin
++set straight 0
++foreach port [get_ports rx_in_*] {
++  set net [[$block findBTerm [get_full_name $port]] getNet]
++  set loads [$net getITerms]
++  if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getName] != "u_chain0"} {
++    error "placement: [get_full_name $port] does not drive partition 0's pin alone"
++  }
++  $net setDoNotTouch 1
++  incr straight
 +}
++puts "placement: [llength $buffers] receive-bus port buffers taken out, $straight ports drive partition 0 straight"
 diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain/backend.mk fsrc/flow/dpd_chain/backend.mk
 --- fbase/flow/dpd_chain/backend.mk
 +++ fsrc/flow/dpd_chain/backend.mk
@@ -51,6 +60,21 @@ diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain/backend.mk fsrc/flow/dpd_
  export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
  
  # Repair after the tree, against budgets that count from it
+diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain/pdn.tcl fsrc/flow/dpd_chain/pdn.tcl
+--- fbase/flow/dpd_chain/pdn.tcl
++++ fsrc/flow/dpd_chain/pdn.tcl
+@@ -17,8 +17,10 @@
+ add_pdn_connect -grid core -layers {M5 M6}
+ 
+ # Register files, whose M4 rails meet the M5 straps above them
++# Keep the core straps 0.9 um from the tops of the register files, so that they reach the rail of the first row above
++# the 1.08 um placement halo. With a grid halo of 1.08 um that rail had no via along the row of register files.
+ define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
+-  -halo {1.08 1.08 1.08 1.08}
++  -halo {1.08 1.08 1.08 0.9}
+ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+ add_pdn_connect -grid memories -layers {M4 M5}
+ add_pdn_connect -grid memories -layers {M5 M6}
 diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain/post_floorplan.tcl fsrc/flow/dpd_chain/post_floorplan.tcl
 --- fbase/flow/dpd_chain/post_floorplan.tcl
 +++ fsrc/flow/dpd_chain/post_floorplan.tcl
@@ -70,3 +94,19 @@ diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain/post_floorplan.tcl fsrc/f
 +  }
 +}
 +puts "floorplan: $port_gates port clock gates sized to [$gate_master getName]"
+diff -ruN '--exclude=__pycache__' fbase/flow/eco.tcl fsrc/flow/eco.tcl
+--- fbase/flow/eco.tcl
++++ fsrc/flow/eco.tcl
+@@ -55,10 +55,11 @@
+   }
+ }
+ # Give a buffer back to each input port that repair left driving logic straight, as a scan input can be
++# A port whose net is held from buffering drives a partition's pin straight by design.
+ set unbuffered {}
+ foreach port [$block getBTerms] {
+   set net [$port getNet]
+-  if {$net == "NULL" || [$port getIoType] != "INPUT" || [$net getSigType] != "SIGNAL"} {
++  if {$net == "NULL" || [$port getIoType] != "INPUT" || [$net getSigType] != "SIGNAL" || [$net isDoNotTouch]} {
+     continue
+   }
+   set loads [$net getITerms]

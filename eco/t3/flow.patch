@@ -31,6 +31,22 @@ diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain_t3/backend.mk fsrc/flow/d
  export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
  
  # Repair after the tree, against budgets that count from it
+diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain_t3/pdn.tcl fsrc/flow/dpd_chain_t3/pdn.tcl
+--- fbase/flow/dpd_chain_t3/pdn.tcl
++++ fsrc/flow/dpd_chain_t3/pdn.tcl
+@@ -17,8 +17,11 @@
+ add_pdn_connect -grid core -layers {M5 M6}
+ 
+ # Register files, whose M4 rails meet the M5 straps above them
++# Keep the core straps 0.9 um from the tops of the register files, so that they reach the rail of the first row above
++# the 1.08 um placement halo. With a grid halo of 1.08 um that rail had no via along the row of register files, and a
++# clock buffer on it dropped 3.2 mV on VSS.
+ define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
+-  -halo {1.08 1.08 1.08 1.08}
++  -halo {1.08 1.08 1.08 0.9}
+ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+ add_pdn_connect -grid memories -layers {M4 M5}
+ add_pdn_connect -grid memories -layers {M5 M6}
 diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain_t3/post_floorplan.tcl fsrc/flow/dpd_chain_t3/post_floorplan.tcl
 --- fbase/flow/dpd_chain_t3/post_floorplan.tcl
 +++ fsrc/flow/dpd_chain_t3/post_floorplan.tcl
