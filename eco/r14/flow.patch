@@ -1,12 +1,13 @@
 diff -ruN '--exclude=__pycache__' fbase/flow/dpd_array/config.mk fsrc/flow/dpd_array/config.mk
 --- fbase/flow/dpd_array/config.mk
 +++ fsrc/flow/dpd_array/config.mk
-@@ -44,6 +44,9 @@
+@@ -44,6 +44,10 @@
  export SCAN_CHAINS = 4
  export SCAN_PORT_OFFSET = 64
  
-+# Receive bus from the ports straight into partition 0, with no buffers of the top's (dpd_array/receive_inputs.tcl)
++# Receive-bus input buffers at their ports, after the placement's repair (dpd_array/receive_inputs.tcl)
 +export POST_RESIZE_TCL = $(FLOW_DIR)/dpd_array/receive_inputs.tcl
++export RECEIVE_INPUT_BUFFER = BUFx4_ASAP7_75t_SL
 +
  # Routing layers, with M8 and M9 left to the grid
  export MIN_ROUTING_LAYER = M2
@@ -14,38 +15,94 @@ diff -ruN '--exclude=__pycache__' fbase/flow/dpd_array/config.mk fsrc/flow/dpd_a
 diff -ruN '--exclude=__pycache__' fbase/flow/dpd_array/receive_inputs.tcl fsrc/flow/dpd_array/receive_inputs.tcl
 --- fbase/flow/dpd_array/receive_inputs.tcl
 +++ fsrc/flow/dpd_array/receive_inputs.tcl
-@@ -0,0 +1,31 @@
-+# Receive bus from the ports straight into partition 0
+@@ -0,0 +1,87 @@
++# Receive-bus input buffers at their ports, after the placement's repair
 +
 +# Each rx_in port lies 5.2 um straight below partition 0's pin of the same name, and the top's share of the bus's
-+# budget is 40 ps. The 257 ports stand 54 nm apart, so the buffers that the flow puts at them cannot sit at their ports,
-+# and their wires along the edge took up to 65 ps. The buffers are therefore taken out again after the placement's
-+# repair, and the nets are kept from any later buffering, so that each port drives the partition's own input buffer.
++# budget is 40 ps. The 257 ports stand 54 nm apart, and the flow left their buffers up to 79 um along the edge, where
++# legalization also moved buffers that were put back at their ports. Each buffer is therefore placed at its port, in
++# turn in each row below the partition, so that buffers in one row stand eight or more ports apart, and it is kept
++# there, at its size, from every later step.
 +set block [ord::get_db_block]
-+set buffers {}
++set buffer_master [[ord::get_db] findMaster $::env(RECEIVE_INPUT_BUFFER)]
++set buffer_width [$buffer_master getWidth]
++
++# Ports in order along the edge
++set ports {}
 +foreach port [get_ports rx_in_*] {
 +  set term [$block findBTerm [get_full_name $port]]
++  lappend ports [list [[$term getBBox] xCenter] $term]
++}
++set ports [lsort -integer -index 0 $ports]
++set first_x [lindex $ports 0 0]
++set last_x [lindex $ports end 0]
++
++# Rows between the die's edge and partition 0 that reach 20 um beyond the outer ports, with the fixed cells in them
++set chain_y [lindex [[$block findInst u_chain0] getOrigin] 1]
++set reach [expr {20 * [$block getDbUnitsPerMicron]}]
++set margin {}
++foreach row [$block getRows] {
++  set row_box [$row getBBox]
++  if {[$row_box yMax] <= $chain_y && [$row_box xMin] < $first_x - $reach && [$row_box xMax] > $last_x + $reach} {
++    lappend margin [list [$row_box yMin] $row]
++  }
++}
++set margin [lsort -integer -index 0 $margin]
++set row_count [llength $margin]
++if {$row_count < 8} {
++  error "placement: $row_count rows below partition 0, at least eight wanted"
++}
++set taken [dict create]
++foreach entry $margin {
++  dict set taken [lindex $entry 0] {}
++}
++foreach inst [$block getInsts] {
++  set inst_box [$inst getBBox]
++  if {([$inst isFixed] || [[$inst getMaster] getType] == "CORE_WELLTAP") && [dict exists $taken [$inst_box yMin]]} {
++    dict lappend taken [$inst_box yMin] [list [$inst_box xMin] [$inst_box xMax]]
++  }
++}
++
++# Put each port's buffer at the first free site from its port along its row
++set placed 0
++set worst 0
++foreach entry $ports {
++  lassign $entry port_x term
++  set inst {}
 +  foreach load [[$term getNet] getITerms] {
-+    set inst [$load getInst]
-+    if {[$load getIoType] == "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
-+      lappend buffers [get_cells [$inst getName]]
++    if {[$load getIoType] == "INPUT" && [string match BUF* [[[$load getInst] getMaster] getName]]} {
++      set inst [$load getInst]
 +    }
 +  }
-+}
-+remove_buffers $buffers
-+
-+# Keep each net as one wire from its port to the partition's pin
-+set straight 0
-+foreach port [get_ports rx_in_*] {
-+  set net [[$block findBTerm [get_full_name $port]] getNet]
-+  set loads [$net getITerms]
-+  if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getName] != "u_chain0"} {
-+    error "placement: [get_full_name $port] does not drive partition 0's pin alone"
++  if {$inst == {}} {
++    error "placement: no buffer on [$term getName]"
 +  }
-+  $net setDoNotTouch 1
-+  incr straight
++  lassign [lindex $margin [expr {$placed % $row_count}]] row_y row
++  set site [[$row getSite] getWidth]
++  set row_x [lindex [$row getOrigin] 0]
++  set x [expr {$row_x + round(double($port_x - $buffer_width / 2 - $row_x) / $site) * $site}]
++  set moved 1
++  while {$moved} {
++    set moved 0
++    foreach span [dict get $taken $row_y] {
++      lassign $span left right
++      if {$x < $right && $x + $buffer_width > $left} {
++        set x [expr {$row_x + int(ceil(double($right - $row_x) / $site)) * $site}]
++        set moved 1
++      }
++    }
++  }
++  $inst swapMaster $buffer_master
++  $inst setOrient [$row getOrient]
++  $inst setLocation $x $row_y
++  $inst setPlacementStatus FIRM
++  $inst setDoNotTouch 1
++  dict lappend taken $row_y [list $x [expr {$x + $buffer_width}]]
++  set worst [expr {max($worst, abs($x + $buffer_width / 2 - $port_x))}]
++  incr placed
 +}
-+puts "placement: [llength $buffers] receive-bus port buffers taken out, $straight ports drive partition 0 straight"
++puts [format "placement: %d receive-bus input buffers of %s put at their ports, at most %.3f um along the edge" \
++  $placed [$buffer_master getName] [expr {$worst / double([$block getDbUnitsPerMicron])}]]
 diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain/backend.mk fsrc/flow/dpd_chain/backend.mk
 --- fbase/flow/dpd_chain/backend.mk
 +++ fsrc/flow/dpd_chain/backend.mk
@@ -94,19 +151,3 @@ diff -ruN '--exclude=__pycache__' fbase/flow/dpd_chain/post_floorplan.tcl fsrc/f
 +  }
 +}
 +puts "floorplan: $port_gates port clock gates sized to [$gate_master getName]"
-diff -ruN '--exclude=__pycache__' fbase/flow/eco.tcl fsrc/flow/eco.tcl
---- fbase/flow/eco.tcl
-+++ fsrc/flow/eco.tcl
-@@ -55,10 +55,11 @@
-   }
- }
- # Give a buffer back to each input port that repair left driving logic straight, as a scan input can be
-+# A port whose net is held from buffering drives a partition's pin straight by design.
- set unbuffered {}
- foreach port [$block getBTerms] {
-   set net [$port getNet]
--  if {$net == "NULL" || [$port getIoType] != "INPUT" || [$net getSigType] != "SIGNAL"} {
-+  if {$net == "NULL" || [$port getIoType] != "INPUT" || [$net getSigType] != "SIGNAL" || [$net isDoNotTouch]} {
-     continue
-   }
-   set loads [$net getITerms]
