@@ -45,6 +45,7 @@ include eco/t3/checks.mk
 include eco/r14/r14.mk
 include eco/r14/flow.mk
 include eco/r14/checks.mk
+include eco/r14/handoff.mk
 
 # Synthesize before a layout stamp reads the netlist
 $(BUILD)/stamps/dpd_chain.layout: $(BUILD)/dpd_chain/synth.v
@@ -213,11 +214,13 @@ signoff: $(foreach release,$(RELEASES),layouts-$(release))
 	  $(foreach release,$(call reverse,$(RELEASES)),niced-own-checks-$(release)) \
 	  || { echo "signoff: a level or a check failed"; exit 1; }
 
-# Hand-off views of each release, each in its own folder: build/handoff, build/handoff-eco1 and build/handoff-r12
+# Hand-off views of each release, each in its own folder: build/handoff, build/handoff-eco1, build/handoff-r12 and
+# build/handoff-r14
 # The derivative's views come with its release.
 HANDOFF_RELEASES ?= 1.0 1.1 1.2
 handoff-1.1: handoff-eco1
 handoff-1.2: handoff-r12
+handoff-1.4: handoff-r14
 
 # Hand-off views of every release in turn, each built and read back after make signoff; any failure fails the target
 .PHONY: handoff $(foreach release,$(HANDOFF_RELEASES),handoff-$(release))
