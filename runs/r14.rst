@@ -71,6 +71,18 @@ Faults and repairs
    toggle edge, so one resolved flop decides for every bit. The crossing
    entries of both tops and the comment in the controller say so.
 
+6. **ADAPT entered just after a commit.** Entering ADAPT set the engine
+   straight to its update phase, so the wait of ``LOOP_DELAY + 16`` cycles
+   that follows a block's own commit was skipped whenever the block was
+   entered by a STATE write: ADAPT recorded in a commit, written in IDLE or
+   LOAD soon after one, or replacing the target of a drain that followed a
+   block's commit. The first block after a carrier change then adapted the
+   new tables with the old tables' error. The table control now counts
+   ``LOOP_DELAY + 15`` cycles from the last write of every commit, and an
+   ADAPT entered before the count ends starts in the wait phase. This fault
+   was found in release 1.4's first RTL, after its first layout, and the
+   second layout below carries the repair.
+
 The partition's register bank also drives ``reg_rdata`` to zero while in
 reset. When a core reset cut a read at the edge after ``reg_sel``, the data
 was presented for one cycle without ``reg_ack``. The bench's ``resets`` run
@@ -81,7 +93,8 @@ Tests
 -----
 
 Each new run fails on the release 1.2 RTL with the 1.4 bench and model, and
-passes on release 1.4. The runs that fail on release 1.2 for the new reset
+passes on release 1.4. The run for fault 6 fails on release 1.4's first RTL,
+with two taps and with three. The runs that fail on release 1.2 for the new reset
 values or the rounded model results (``rmw_hazard``, ``state_rules``,
 ``axi_resets``, ``train_switch``, ``every_chain``) are left out of the table.
 
@@ -93,6 +106,7 @@ array ``adapt_reset_values``        1      tone: loop gain error 0.2001 after 2 
 array ``transfer_edges``            2 3 4  ``s_axil_rvalid`` 1 at clk edge 4 of the register-bus reset
 chain ``bist_accepted``             3      no DAC sample for the input accepted at edge 1217
 chain ``reset_ready``               4      ``s_axis_tx_tready`` high at edge 1218, at which the partition samples its reset
+chain ``adapt_after_commit``        6      ADAPT recorded in the commit: tap 0 bin 8 holds 0x5068, expected 0x5000 of tables B
 ==================================  =====  ==========================================================================
 
 Run past its first error on release 1.2, the closed loop at the reset values
@@ -112,6 +126,29 @@ ties, and compares every shadow entry with the model. The mutant then fails
 all eight segments, and the mutant check on the 1.4 sources alone caught 29
 of 30 mutants (19 of 20 control) against 28 before. The derivative's check
 caught 30 of 30.
+
+The run ``adapt_after_commit`` takes the bench's twelfth entry together with
+``adapt_reset_values``, since the sign-off takes at most twelve runs. At
+LOOP_DELAY 200 it commits tables B, which cancel the bench's PA gain of 0.8,
+over tables A, which leave a 20% error, and enters ADAPT in three ways: ADAPT
+recorded during the commit, ADAPT written at once after it, and ADAPT
+replacing the target of the drain of a block whose commit wrote tables B at
+MU_SHIFT 31. After one block every tap's bin 8 must still hold tables B, and
+the block must be counted no sooner than ``LOOP_DELAY + 16 + 64`` cycles
+after the commit ended. All three ways fail on the first RTL (tap 0 0x5068
+and tap 1 0x00180064 with two taps, tap 0 0x5034 with three) and pass on the
+repair, and partial repairs of one way each fail only the other two ways. The
+commit writes bin 8 about 55 cycles before it ends, so the shadow check
+catches a wait that is at least about 75 cycles short, and the block count
+about 20 cycles short. A wait of ``LOOP_DELAY`` in place of
+``LOOP_DELAY + 16`` would pass.
+
+The mutant check of both partitions leaves a third survivor, bit 8 of the
+wait count stuck at 0 on the branch of a block's commit phase before its last
+write (``dpd_table_control.sv`` line 151). The count is zero throughout
+that phase, because a block's updates start only once it is zero and no other
+commit can end before the block's own, so the mutant changes no behaviour
+and no test can catch it.
 
 Layouts
 -------
@@ -352,6 +389,55 @@ hold budget of 0 ps asked for. The sign-off's timing of the top counts the
 budgets from the top's registers and passes the path. With the one-stage
 balance the same endpoint had +3.0 ps, since the reference register was
 another one. The miss stands in ``signoff/pending``.
+
+Second layout
+-------------
+
+The repair of fault 6 changes the partition's RTL, so both levels were laid
+out again, once for all six repairs, and the flat timing miss above was taken
+up in the same layouts. Three changes of the flow came with them.
+
+**Receive bus at the top.** The partition's constraints give the top 40 ps
+of the bus's budget, from the ``clk`` edge at the array's mean arrival to
+partition 0's ``rx_in`` pins, and hold the partition's hold padding behind
+its pins. Each ``rx_in`` port lies 5.2 um straight below the partition's pin
+of the same name, but the 257 ports stand 54 nm apart, and the flow's port
+buffers had been placed along the edge, a median 4.6 um and at most 38 um
+from their ports. The port and buffer took 51 ps on ``rx_in_data[6]``. The
+layouts then tried were:
+
+=====================================================  ===============================================================
+Top's receive-bus buffers                              Result
+=====================================================  ===============================================================
+As the flow placed them (first layout)                 flat -0.7 ps at SS on ``rx_in_data[6]``, 51 ps in the top
+BUFx4 in SLVT after the placement's repair             flat -12.8 ps on 28 endpoints. Legalization and repair moved
+                                                       them a median 11.5 um and at most 79 um, 65 ps in the top
+Put back at their ports before detailed placement      legalization moved them a median 21 um along the edge
+Taken out, each port straight into the partition       flat +21.0 ps, but the sign-off's ``port_buffers`` fails:
+                                                       257 ports meet logic with no buffer
+Placed at their ports in turn in each row below the    flat +20.9 ps at SS, every buffer within 2.3 um of its port
+partition, held there at BUFx4 in SLVT
+=====================================================  ===============================================================
+
+The last form is ``flow/dpd_array/receive_inputs.tcl`` in
+``eco/r14/flow.patch``, a hook after the placement's repair. It sorts the
+ports along the edge, gives the buffers in turn to the rows between the die's
+edge and the partition, so that the buffers of one row stand eight or more
+ports apart, places each at the first free site from its port, and holds it
+there at its size. Every buffer lies within 2.3 um of its port.
+
+**Grid above the register files.** The derivative's partition run failed the
+static drop on VSS (0.458% against 0.4%) at a clock leaf buffer in the first
+row above the register files. The core's M5 straps ended at the edge of that
+row's rail, too short for a via, so the rail had none along the 45 um of
+register files.
+The register files' grid halo at their tops is now 0.9 um in place of
+1.08 um, in both partitions, and the rail has its vias.
+
+**Clock balance.** The stage added a whole stage of 22.7 ps where 6.4 ps was
+wanted, which left the top 16 ps past the target. It now adds the rounded
+number of stages and hands the routed database on unchanged when that number
+is none, as in the second layout (offsets -2.1 to +10.1 ps, 22.5 ps a stage).
 
 Not run or open
 ---------------

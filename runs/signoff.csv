@@ -49,20 +49,20 @@ dpd_array-r12,tx_msps,1228.8
 dpd_array-r12,wire_length_um,184424
 dpd_array-r14,bench_tx_latency_cycles,12
 dpd_array-r14,bench_tx_samples_per_cycle,1
-dpd_array-r14,cell_area_um2,2122.44
+dpd_array-r14,cell_area_um2,2190.78
 dpd_array-r14,core_area_um2,114242
 dpd_array-r14,die_area_um2,114255
 dpd_array-r14,excepted_endpoints,1844
 dpd_array-r14,exceptions,28
-dpd_array-r14,hold_slack_ns,0.01518
+dpd_array-r14,hold_slack_ns,0.003337
 dpd_array-r14,max_delays_ns,0.8138
 dpd_array-r14,period_ns,0.8138
-dpd_array-r14,power_mw,367.035
-dpd_array-r14,setup_slack_ns,0.014876
+dpd_array-r14,power_mw,369.029
+dpd_array-r14,setup_slack_ns,0.034123
 dpd_array-r14,synth_cells,9181
-dpd_array-r14,timed_endpoints,35190
+dpd_array-r14,timed_endpoints,35198
 dpd_array-r14,tx_msps,1228.8
-dpd_array-r14,wire_length_um,176373
+dpd_array-r14,wire_length_um,178082
 dpd_array_t3,bench_tx_latency_cycles,12
 dpd_array_t3,bench_tx_samples_per_cycle,1
 dpd_array_t3,cell_area_um2,2306.92
@@ -123,29 +123,29 @@ dpd_chain-r12,timed_endpoints,39176
 dpd_chain-r12,wire_length_um,165190
 dpd_chain-r14,bench_tx_latency_cycles,12
 dpd_chain-r14,bench_tx_samples_per_cycle,1
-dpd_chain-r14,cell_area_um2,4435.34
+dpd_chain-r14,cell_area_um2,4443.78
 dpd_chain-r14,core_area_um2,10176.4
 dpd_chain-r14,die_area_um2,10660.3
 dpd_chain-r14,excepted_endpoints,0
 dpd_chain-r14,exceptions,8
-dpd_chain-r14,hold_slack_ns,0.009673
+dpd_chain-r14,hold_slack_ns,0.009938
 dpd_chain-r14,period_ns,0.8138
-dpd_chain-r14,power_mw,45.0005
-dpd_chain-r14,setup_slack_ns,0.01585
-dpd_chain-r14,synth_cells,25769
-dpd_chain-r14,timed_endpoints,39196
-dpd_chain-r14,wire_length_um,172515
+dpd_chain-r14,power_mw,45.3099
+dpd_chain-r14,setup_slack_ns,0.024105
+dpd_chain-r14,synth_cells,25361
+dpd_chain-r14,timed_endpoints,39216
+dpd_chain-r14,wire_length_um,174413
 dpd_chain_t3,bench_tx_latency_cycles,12
 dpd_chain_t3,bench_tx_samples_per_cycle,1
-dpd_chain_t3,cell_area_um2,6177.88
+dpd_chain_t3,cell_area_um2,6261.6
 dpd_chain_t3,core_area_um2,13929.5
 dpd_chain_t3,die_area_um2,14485.4
 dpd_chain_t3,excepted_endpoints,0
 dpd_chain_t3,exceptions,8
-dpd_chain_t3,hold_slack_ns,0.006155
+dpd_chain_t3,hold_slack_ns,0.010369
 dpd_chain_t3,period_ns,0.8138
-dpd_chain_t3,power_mw,60.5763
-dpd_chain_t3,setup_slack_ns,0.016434
-dpd_chain_t3,synth_cells,35772
-dpd_chain_t3,timed_endpoints,52200
-dpd_chain_t3,wire_length_um,247490
+dpd_chain_t3,power_mw,60.8538
+dpd_chain_t3,setup_slack_ns,0.017016
+dpd_chain_t3,synth_cells,36381
+dpd_chain_t3,timed_endpoints,52204
+dpd_chain_t3,wire_length_um,243984

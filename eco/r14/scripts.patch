@@ -120,3 +120,12 @@ diff -ruN base/scripts/handoff_tap.py src/scripts/handoff_tap.py
      names = set(re.findall(r"[A-Za-z_]\w*", expression))
      if names - set(values):
          raise Fault("unknown parameters %s in %s" % (sorted(names - set(values)), expression))
+@@ -35,7 +42,7 @@
+ def parameters(text, values, keyword):
+     """Parameters of a package or a module header, in order, each from those before it."""
+     values = dict(values)
+-    for name, expression in re.findall(r"%s\s+int\s+(\w+)\s*=\s*([^,;)]+?)\s*[,;)]" % keyword, text):
++    for name, expression in re.findall(r"%s\s+int\s+(\w+)\s*=\s*((?:[^,;()]|\([^()]*\))+?)\s*[,;)]" % keyword, text):
+         values[name] = evaluate(expression, values)
+     return values
+ 

@@ -13,84 +13,76 @@ path's 256-bit bus passes through every partition from south to north.
 
 ## Release 1.4
 
-Release 1.4 is release 1.2 with five repairs. The adaptation converges with
+Release 1.4 is release 1.2 with six repairs. The adaptation converges with
 the reset values (the update steps are rounded to nearest, and MU_SHIFT and
-ADAPT_LEN reset to 17 and 4), the AXI4-Lite response valids fall with
-`axil_rst_n` even while `axil_aclk` is stopped, the samples accepted before a
-BIST start leave valid, no stream sample is accepted at the edge at which a
-partition enters the core reset, and a `trst_n` in the BIST start handover
-starts the whole mask or none of it. Both levels are new layouts in the
-outline and pins of releases 1.0 to 1.2. The sources are the 1.2 sources with
-the patches in `eco/r14/`, which make applies to a copy in `build/r14/src`,
-and the flow is the releases' flow copied to `build/r14`
-([runs/r14.rst](runs/r14.rst)).
+ADAPT_LEN reset to 17 and 4), a block entered by a STATE write of ADAPT
+waits for feedback of the latest commit's tables, the AXI4-Lite response
+valids fall with `axil_rst_n` even while `axil_aclk` is stopped, the samples
+accepted before a BIST start leave valid, no stream sample is accepted at
+the edge at which a partition enters the core reset, and a `trst_n` in the
+BIST start handover starts the whole mask or none of it. Both levels are new
+layouts in the outline and pins of releases 1.0 to 1.2. The sources are the
+1.2 sources with the patches in `eco/r14/`, which make applies to a copy in
+`build/r14/src`, and the flow is the releases' flow copied to `build/r14`
+with the changes of `eco/r14/flow.patch` ([runs/r14.rst](runs/r14.rst)).
 
-**Release 1.4 is not declared.** A fresh clone of commit 6443d53 ran
-`make signoff-1.4` on 2026-12-26 (runs/r14.rst, Release build). Both sign-off runs gave SIGNOFF PASS with the release bars, the locked
-limits and the record compared. Of the own checks, the four-state reset,
-both floorplan checks, flat timing at FF and the level measurement passed,
-as did the scan-input proof, the final-netlist scan run of all 68 chains,
-the BIST run of all 40 macros and the streaming power (43.16 mW, 65.4% of
-release 1.1's). Flat timing at SS leaves -0.7 ps of setup on one endpoint in
-the functional and BIST modes (open, below), so the build ended with that
-one check failed, after 1 h 17 min.
+**Release 1.4 is not declared.** Its second layout, with all six repairs,
+passed in the working build on 2026-12-26 (runs/r14.rst, Second layout):
+both sign-off runs gave SIGNOFF PASS with `--record`, and flat timing in
+every mode at SS and FF, the level measurement, the floorplans and the
+four-state reset passed. The release build from a fresh clone has not yet
+run on this layout.
 
 | Target | Limit or goal | `dpd_chain` 1.4 | `dpd_array` 1.4 |
 |---|---|---|---|
-| Core clock, setup at SS in every mode | slack >= 10 ps (goal) | +15.9 ps | +14.9 ps (partitions by their views); flat -0.7 ps (one endpoint, open) |
-| Hold at SS and FF in every mode | slack >= 0 | +9.7 ps | +15.2 ps; flat +6.3 ps |
-| Power, sign-off workload | partition at most 57.0 mW (goal) | 45.00 mW (1.2: 45.21) | 367.0 mW (1.2: 368.3) |
-| Static IR drop at peak power | 0.4% partition, 2.0% top | 0.180% | 1.232% |
+| Core clock, setup at SS in every mode | slack >= 10 ps (goal) | +24.1 ps | +34.1 ps (partitions by their views); flat +20.9 ps |
+| Hold at SS and FF in every mode | slack >= 0 | +9.9 ps | +3.3 ps; flat +3.9 ps |
+| Power, sign-off workload | partition at most 57.0 mW (goal) | 45.31 mW (1.2: 45.21) | 369.0 mW (1.2: 368.3) |
+| Static IR drop at peak power | 0.4% partition, 2.0% top | 0.178% | 1.720% |
 | Adaptation at the reset values, tone at \|x\| = 4096, PA gain 0.8 | error below 0.0084 after 100 blocks | 0.2000 to 0.0038 | 0.2000 to 0.0038 |
-| Cells, synthesized and placed | 56,000 / 28,000 ceiling | 25,769 and 29,857 | 9,181 and 15,413 |
-| SLVT share | at most 32% | 11.5% | 12.6% |
-| Clock arrivals, flat (own measurement) | within 40.7 ps | | partitions -14.6 to +15.7 ps from the top at SS and -27.1 to +0.9 ps at FF, skew 33.1 and 27.8 ps from the mean |
+| Cells, synthesized and placed | 56,000 / 28,000 ceiling | 25,361 and 29,864 | 9,181 and 16,151 |
+| SLVT share | at most 32% | 13.3% | 13.8% |
+| Clock arrivals, flat (own measurement) | within 40.7 ps | | partitions -12.2 to +4.1 ps from the top at SS and -10.3 to +4.0 ps at FF, skew 37.3 and 27.7 ps from the mean |
 | Throughput, stream latency | 1 sample per cycle, at most 13 cycles | 1.0, 12 | 1.0 per chain, 12 |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% | 100%, 100% |
-| Line and branch coverage | 90% | 99.6%, 99.1% | 99.6%, 99.0% |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 90.0% | 100%, 100% |
+| Line and branch coverage | 90% | 99.6%, 99.1% | 99.3%, 98.8% |
 | Die area (frozen outline) | 10,661 / 114,256 um2 | 10,660 um2 | 114,255 um2 |
 
-The figures come from that build. The register-file figures rest on the
+The figures come from the working build of the second layout. The register-file figures rest on the
 kit's typical-only view and are estimates.
 
 Closed in release 1.4:
-- The five repairs at their cause, in both release 1.4 and the derivative,
-  each with a bench run that fails on release 1.2 and passes on 1.4, but for
-  the BIST start handover, which a simulation without delays cannot show and
-  which the crossing entries of both tops and the design review carry
-  ([doc/design_review.rst](doc/design_review.rst), Release 1.4).
+- The six repairs at their cause, in both release 1.4 and the derivative,
+  each with a bench run that fails on the RTL before its repair and passes on
+  1.4, but for the BIST start handover, which a simulation without delays
+  cannot show and which the crossing entries of both tops and the design
+  review carry ([doc/design_review.rst](doc/design_review.rst), Release 1.4).
 - `reg_rdata` held at zero while the partition's register bank is in reset,
   which the bench's `resets` run showed once the reset values changed.
-- New layouts of both levels. The top's own registers are clocked at the
-  partitions' mean by a stage on the routed top (`eco/r14/clock_balance.tcl`),
-  which the level measurement needed: the tree alone clocked them 43 ps
-  earlier than in release 1.0.
-- Both sign-off runs with the release bars in the fresh-clone build.
-- Every own check of the fresh-clone build but flat timing at SS: the
-  four-state reset, both floorplans, flat timing at FF in every mode and at
-  SS in the scan modes, the level measurement at SS and FF, the scan-input
-  proof, the final-netlist scan and BIST runs and the streaming power.
+- New layouts of both levels, once for all six repairs. The top's own
+  registers are clocked at the partitions' mean by a stage on the routed top
+  (`eco/r14/clock_balance.tcl`), which adds buffer stages only where they
+  bring the top nearer the mean (none in this layout). The top's
+  receive-bus input buffers stand at their ports (`eco/r14/flow.patch`), so
+  flat timing at SS passes with +20.9 ps where the first layout missed by
+  0.7 ps. The register files' grid halo reaches the first row above them.
 - The specification, interface and integration notes describe the repaired
   design.
 
 Open in release 1.4:
-- Flat timing at SS in the functional and BIST modes: -0.7 ps of setup on
-  `rx_in_data[6]` into the receive stage of partition 0. The budget counts
-  from the array's mean arrival (the reference register's late arrival is
-  395.7 ps), and the path holds 170 ps of the partition's own hold buffers.
-  It stands in [signoff/pending](signoff/pending). The sign-off's timing of
-  the top, which counts the budgets from the top's registers, passes it.
-- The hand-off views of release 1.4 are not built. `make handoff` builds
-  those of releases 1.0 to 1.2.
+- The release build from a fresh clone, and the hand-off views of release
+  1.4 (`make handoff-1.4`), which the working build has built but not yet
+  with the release's own chain map committed.
+- The top's static IR drop rose from 1.232% to 1.720% (limit 2.0%), at the
+  receive-bus buffers below partition 0, which draw their supply along the
+  rails from the spine.
 - CI runs the flow through placement, the equivalence proof and early
   sign-off on the release 1.0 partition and top, not on release 1.4's.
-- The two partition mutants that survive the benches, as in the earlier
-  releases (runs/r14.rst).
-- When ADAPT is entered from DRAIN after a block's commit, or from COMMIT
-  with ADAPT recorded, the new block starts without the wait of
-  `LOOP_DELAY` + 16 cycles, so its first updates can use feedback of the old
-  tables. A directed simulation outside the repository showed it on the 1.2
-  RTL, and release 1.4 does not change it.
+- Three partition mutants survive the benches: the two of the earlier
+  releases, and bit 8 of the table control's wait count on a branch where
+  the count is always zero, which no test can catch (runs/r14.rst, Tests).
+- The run `adapt_after_commit` catches a shortened wait only when it is about
+  20 cycles or more short (runs/r14.rst, Tests).
 - The bin-update engine is not gated, as in release 1.2.
 - The register files have only a typical view and no layout, and the DRC deck
   ran on the windows that the sign-off draws, as for every release.
