@@ -149,9 +149,9 @@ trunk. The array's flip-flops are clocked 318.9 ps after the ``clk`` pin on
 average at SS and 193.9 ps at FF (``runs/measurements.rst``, Results), and
 all of them within 309.5 to 339.8 ps at SS and 181.8 to 205.9 ps at FF
 (``runs/flat_timing.rst``, Clock arrival and trunk balance). In release 1.4
-they are clocked 362.1 ps after the pin on average at SS and 220.0 ps at FF,
-all within 328.9 to 380.4 ps at SS and 192.1 to 236.6 ps at FF
-(``runs/r14.rst``, Release build). The port budgets count from
+they are clocked 345.6 ps after the pin on average at SS and 204.7 ps at FF,
+all within 325.7 to 365.2 ps at SS and 189.5 to 221.8 ps at FF
+(``runs/r14.rst``, Second layout). The port budgets count from
 that mean arrival. You should therefore clock the
 registers that face the array at the same time, one insertion delay of the
 array after its ``clk`` pin, because any offset comes out of the budgets. The

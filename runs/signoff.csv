@@ -65,20 +65,20 @@ dpd_array-r14,tx_msps,1228.8
 dpd_array-r14,wire_length_um,178082
 dpd_array_t3,bench_tx_latency_cycles,12
 dpd_array_t3,bench_tx_samples_per_cycle,1
-dpd_array_t3,cell_area_um2,2306.92
+dpd_array_t3,cell_area_um2,2321.25
 dpd_array_t3,core_area_um2,150292
 dpd_array_t3,die_area_um2,150329
 dpd_array_t3,excepted_endpoints,2484
 dpd_array_t3,exceptions,28
-dpd_array_t3,hold_slack_ns,0.014972
+dpd_array_t3,hold_slack_ns,0.015601
 dpd_array_t3,max_delays_ns,0.8138
 dpd_array_t3,period_ns,0.8138
-dpd_array_t3,power_mw,491.172
-dpd_array_t3,setup_slack_ns,0.028592
+dpd_array_t3,power_mw,493.835
+dpd_array_t3,setup_slack_ns,0.044614
 dpd_array_t3,synth_cells,9769
 dpd_array_t3,timed_endpoints,37310
 dpd_array_t3,tx_msps,1228.8
-dpd_array_t3,wire_length_um,196810
+dpd_array_t3,wire_length_um,197424
 dpd_chain,bench_tx_latency_cycles,12
 dpd_chain,bench_tx_samples_per_cycle,1
 dpd_chain,cell_area_um2,4408

@@ -285,6 +285,57 @@ The partition's run left the slope-rounding mutant of release 1.4 alive (see
 derivative too (30 of 30 in a mutant run of their own). Own checks on these
 layouts: the four-state reset, both floorplans, flat timing in every mode at SS and FF (+8.2 ps setup, +6.2 ps hold, no clock pin without an edge), the level measurements (skew at SS 25.7 ps from the mean, partitions +13.7 to +25.0 ps after the top), the scan-input false-path proof, and the final-netlist scan run and BIST run of all 56 macros passed in the working build. The streaming power check then passed as well: the partition draws 58.29 mW on the streaming workload (42.83 mW in release 1.2, +36.1%) and 60.58 mW on the sign-off workload, and the array 491.2 mW.
 
+Third pass: the ADAPT entry repair and the grid halo
+----------------------------------------------------
+
+Release 1.4's sixth repair, the wait before a block entered by a STATE write
+of ADAPT (``runs/r14.rst``, fault 6), reaches the derivative through
+``eco/r14/chain.patch``, and its run ``adapt_after_commit`` through the 1.4
+bench. The run fails in all three of its ways on the RTL before the repair
+(tap 0 bin 8 0x5034, tap 1 0x000c0032 and tap 2 0x0016002e against tables B)
+and passes on the repair. Both levels were laid out again.
+
+The partition's first run on the new layout failed the static drop on VSS,
+0.458% against 0.4%, at ``clkbuf_leaf_112_clk`` (60.4, 30.2) in the first row
+above the register files. The core's M5 straps ended 1.15 um above the
+register files, at the edge of that row's rail, so the rail had no via along
+the 45 um of shadow memories, and the clock buffer then placed on it dropped
+3.2 mV. The register files' grid halo at their tops is 0.9 um in
+``eco/t3/flow.patch`` (and in release 1.4's partition), the straps reach the
+rail with vias, and the partition was laid out again with the top.
+
+==========================  ==================  ==================
+Figure                      ``dpd_chain_t3``    ``dpd_array_t3``
+==========================  ==================  ==================
+Verdict                     SIGNOFF PASS        SIGNOFF PASS
+Setup at SS, every mode     +17.0 ps            +44.6 ps
+Hold at SS and FF           +10.4 ps            +15.6 ps
+Power, sign-off workload    60.85 mW            493.8 mW
+IR drop, worse rail         0.176%              1.121%
+Cells, synthesized          36,381              9,769
+Cells, placed               42,647              16,651
+Mutants (all, control)      100%, 95.0%         100%, 100%
+Lines, branches             99.6%, 99.6%        99.3%, 98.8%
+==========================  ==================  ==================
+
+Whole runs with ``--record`` in the working build on 2026-12-26. The control
+mutant that survives in the partition is the wait count's bit 8 on the branch
+where the count is always zero, which no test can catch (``runs/r14.rst``,
+Tests). Own checks in the working build on these layouts:
+
+==============================  ==========  ==============================================================
+Check                           Result      Figures
+==============================  ==========  ==============================================================
+Four-state reset (xcheck)       passed
+Floorplan, partition and top    passed
+Flat timing, SS and FF          passed      setup +15.4 ps (func, mbist at SS), hold +10.6 ps at FF
+Scan false paths (proof)        passed
+Final-netlist scan run          passed
+Final-netlist BIST run          passed
+Level measurements              passed      partitions +19.4 to +34.3 ps after the top at SS, +0.5 to +9.3 ps at FF
+Streaming power                 passed      58.55 mW a partition, +36.7% on release 1.2's 42.83 mW
+==============================  ==========  ==============================================================
+
 Not checked
 -----------
 

@@ -14,8 +14,9 @@ $(R14)/handoff/.copied: $(R14_SCRIPTS)/.patched handoff/README.rst eco/r14/hando
 	touch $@
 
 # Views of release 1.4 from its layouts, partition views and sign-off runs, with Liberty models of every mode
+# The manifest names the project's commit, which git finds from the copy only where build/ lies inside the checkout.
 handoff-r14: $(R14)/handoff/.copied $(R14_SRC)/.patched
-	$(MAKE) --no-print-directory -C $(R14) -f $(CURDIR)/eco/r14/handoff_copy.mk handoff-check HANDOFF=$(abspath $(R14_HANDOFF)) \
+	GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(R14) -f $(CURDIR)/eco/r14/handoff_copy.mk handoff-check HANDOFF=$(abspath $(R14_HANDOFF)) \
 	  HANDOFF_CHAIN_LAYOUT=dpd_chain/results/asap7/dpd_chain/eco HANDOFF_ARRAY_LAYOUT=dpd_array/results/asap7/dpd_array/eco \
 	  HANDOFF_CHAIN_VIEWS=dpd_chain/views HANDOFF_CHAIN_MAP=dpd_chain/results/asap7/dpd_chain/base/scan_chains.map \
 	  HANDOFF_ARRAY_MAP=dpd_array/results/asap7/dpd_array/base/scan_chains.map \

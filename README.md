@@ -29,8 +29,8 @@ with the changes of `eco/r14/flow.patch` ([runs/r14.rst](runs/r14.rst)).
 **Release 1.4 is not declared.** Its second layout, with all six repairs,
 passed in the working build on 2026-12-26 (runs/r14.rst, Second layout):
 both sign-off runs gave SIGNOFF PASS with `--record`, and flat timing in
-every mode at SS and FF, the level measurement, the floorplans and the
-four-state reset passed. The release build from a fresh clone has not yet
+the functional, BIST and capture modes at SS and the functional mode at FF,
+the level measurement and the four-state reset passed. The release build from a fresh clone has not yet
 run on this layout.
 
 | Target | Limit or goal | `dpd_chain` 1.4 | `dpd_array` 1.4 |
@@ -41,8 +41,8 @@ run on this layout.
 | Static IR drop at peak power | 0.4% partition, 2.0% top | 0.178% | 1.720% |
 | Adaptation at the reset values, tone at \|x\| = 4096, PA gain 0.8 | error below 0.0084 after 100 blocks | 0.2000 to 0.0038 | 0.2000 to 0.0038 |
 | Cells, synthesized and placed | 56,000 / 28,000 ceiling | 25,361 and 29,864 | 9,181 and 16,151 |
-| SLVT share | at most 32% | 13.3% | 13.8% |
-| Clock arrivals, flat (own measurement) | within 40.7 ps | | partitions -12.2 to +4.1 ps from the top at SS and -10.3 to +4.0 ps at FF, skew 37.3 and 27.7 ps from the mean |
+| SLVT share | at most 32% | 13.3% | 15.3% |
+| Clock arrivals, flat (own measurement) | within 40.7 ps | | partitions +6.2 to +18.4 ps from the top at SS and -14.6 to +4.4 ps at FF, skew 39.4 and 32.4 ps from the mean |
 | Throughput, stream latency | 1 sample per cycle, at most 13 cycles | 1.0, 12 | 1.0 per chain, 12 |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 90.0% | 100%, 100% |
 | Line and branch coverage | 90% | 99.6%, 99.1% | 99.3%, 98.8% |
@@ -104,21 +104,23 @@ was frozen as `eco/t3/design.patch` of commit 6d9a910 over the 1.2 sources,
 and now stands on the 1.4 sources with the same patch. The release itself,
 with the outline as a goal of its locked limits and closure, is not declared.
 
-Both levels were laid out again on the 1.4 sources and gave SIGNOFF PASS in
-whole runs with `--record` in the working build on 2026-12-25 (layouts of
-commit ed35989). Every own check passed on those layouts, the streaming power
-among them with 58.29 mW a partition (runs/t3.rst, Second pass on the
-release 1.4 sources).
+Both levels were laid out again on the 1.4 sources with all six repairs and
+the register files' grid halo of release 1.4, and gave SIGNOFF PASS in whole
+runs with `--record` in the working build on 2026-12-26 (runs/t3.rst, Third
+pass). On these layouts flat timing in every mode at SS and FF, both
+floorplans, the level measurement, the scan-input proof, the final-netlist
+scan and BIST runs and the streaming power check (58.55 mW a partition)
+passed in the working build.
 
 | Target | Limit or goal | `dpd_chain_t3` | `dpd_array_t3` |
 |---|---|---|---|
-| Core clock, setup at SS in every mode | slack >= 0 | +16.4 ps | +28.6 ps (partitions by their views) |
-| Hold at SS and FF in every mode | slack >= 0 | +6.2 ps | +15.0 ps |
-| Static IR drop at peak power | 0.4% partition, 2.0% top | 0.173% | 0.822% |
-| Power, sign-off workload | (no limit) | 60.58 mW | 491.2 mW |
-| Cells, synthesized and placed | 76,000 / 30,000 ceiling | 35,772 and 41,857 (estimate 38,000) | 9,769 and 16,702 (estimate 15,000) |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 100%, 100% |
-| Line and branch coverage | 90% | 99.6%, 99.5% | 99.6%, 99.0% |
+| Core clock, setup at SS in every mode | slack >= 0 | +17.0 ps | +44.6 ps (partitions by their views); flat +15.4 ps |
+| Hold at SS and FF in every mode | slack >= 0 | +10.4 ps | +15.6 ps; flat +10.6 ps |
+| Static IR drop at peak power | 0.4% partition, 2.0% top | 0.176% | 1.121% |
+| Power, sign-off workload | (no limit) | 60.85 mW | 493.8 mW |
+| Cells, synthesized and placed | 76,000 / 30,000 ceiling | 36,381 and 42,647 (estimate 38,000) | 9,769 and 16,651 (estimate 15,000) |
+| Mutants caught (all, control) | 85%, 70% | 100%, 95.0% | 100%, 100% |
+| Line and branch coverage | 90% | 99.6%, 99.6% | 99.3%, 98.8% |
 
 The first full pass on the 1.2 sources, its fresh-clone build of commit
 d687790 and its own checks are recorded in [runs/t3.rst](runs/t3.rst),
@@ -290,10 +292,10 @@ compares the top's DEF with the release byte for byte.
 
 ## Status
 
-**Release 1.4 is not declared** (Release 1.4 above). Its figures come from
-the fresh-clone `make signoff-1.4` of commit 6443d53, in which both sign-off
-runs passed with the release bars and flat timing left one endpoint 0.7 ps
-short of setup.
+**Release 1.4 is not declared** (Release 1.4 above). Its second layout, with
+all six repairs, passed both sign-off runs and its own checks in the working
+build, and the release build of commit 34297eb from a fresh clone is under
+way.
 
 **Release 1.3 is not declared.** Its outlines are frozen, it now stands on the
 release 1.4 sources, and both levels gave SIGNOFF PASS in the working build
