@@ -217,7 +217,7 @@ signoff: $(foreach release,$(RELEASES),layouts-$(release))
 # Hand-off views of each release, each in its own folder: build/handoff, build/handoff-eco1, build/handoff-r12 and
 # build/handoff-r14
 # The derivative's views come with its release.
-HANDOFF_RELEASES ?= 1.0 1.1 1.2
+HANDOFF_RELEASES ?= 1.4
 handoff-1.1: handoff-eco1
 handoff-1.2: handoff-r12
 handoff-1.4: handoff-r14

@@ -63,6 +63,11 @@ Release 1.4, top, first pass   sign-off           15.2      0       18.5     0  
 Release 1.4, top, 6443d53      release            14.9      0       15.2     0         0      2,122       r14.rst
 Derivative on 1.4, partition   sign-off           16.4      0       6.2      0         0      6,178       t3.rst
 Derivative on 1.4, top         sign-off           28.6      0       15.0     0         0      2,307       t3.rst
+Release 1.4, top, no buffers   sign-off, failed   21.8      0       13.0     0         0      2,095       r14.rst
+Release 1.4, second partition  sign-off           24.1      0       9.9      0         0      4,444       r14.rst
+Release 1.4, second top        release            34.1      0       3.3      0         0      2,191       r14.rst
+Derivative, third partition    sign-off           17.0      0       10.4     0         0      6,262       t3.rst
+Derivative, third top          sign-off           44.6      0       15.6     0         0      2,321       t3.rst
 =============================  =================  ========  ======  =======  ========  =====  ==========  =====================
 
 ‡ The top's slack; the partition's is 17.8 ps, and flat timing gives 14.1 ps.

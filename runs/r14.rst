@@ -439,10 +439,72 @@ wanted, which left the top 16 ps past the target. It now adds the rounded
 number of stages and hands the routed database on unchanged when that number
 is none, as in the second layout (offsets -2.1 to +10.1 ps, 22.5 ps a stage).
 
+Release build of the second layout
+----------------------------------
+
+A fresh clone of commit 34297eb with an empty ``build/`` ran
+``make signoff-1.4`` on 2026-12-26 from 12:49, with the working build's last
+sign-off run of the derivative's top and the derivative's own checks beside
+it in its first hour. It took 1 h 30 min. Both sign-off runs gave
+SIGNOFF PASS with ``--release``, with the same figures as the working build:
+
+==========================  =================  =================
+Figure                      ``dpd_chain-r14``  ``dpd_array-r14``
+==========================  =================  =================
+Verdict                     SIGNOFF PASS       SIGNOFF PASS
+Setup at SS, every mode     +24.1 ps           +34.1 ps
+Hold at SS and FF           +9.9 ps            +3.3 ps
+Power, sign-off workload    45.31 mW           369.0 mW
+IR drop, worse rail         0.178%             1.720%
+Cells, synthesized          25,361             9,181
+Cells, placed               29,864             16,151
+==========================  =================  =================
+
+Lines of the reports::
+
+    dpd_chain-r14  PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpd_chain-r14: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    dpd_array-r14  PASS  drc          3 of 3 items passed, 1282 s
+    dpd_array-r14  PASS  levels       1 of 1 items passed, 0 s
+    dpd_array-r14  PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dpd_array-r14: 31 passed; not applicable: lock, antenna, rebuilt
+
+==============================  ==========  ==============================================================
+Check                           Result      Figures
+==============================  ==========  ==============================================================
+Four-state reset (xcheck)       passed
+Floorplan, partition and top    passed
+Flat timing, SS and FF          passed      setup +20.9 ps (func, mbist at SS), hold +27.3 ps at SS and +3.9 ps at FF
+Level measurements              passed      partitions +6.2 to +18.4 ps from the top at SS, -14.6 to +4.4 ps at FF; skew 39.4 and 32.4 ps
+SLVT share                      passed      13.3% partition, 15.3% top
+Scan false paths (proof)        passed
+Final-netlist scan run          passed      all 68 array chains with capture, every bad input caught
+Final-netlist BIST run          passed      40 of 40 macros; the planted faulty macro reported failing
+Streaming power                 passed      43.48 mW, 65.9% of release 1.1's 65.99 mW, goal 70%
+==============================  ==========  ==============================================================
+
+The top's hold slack of +3.3 ps lies from the ``axi_clk`` divider into the
+scan input of ``u_bridge.bridge_busy`` at FF, which flat timing also gives
++3.9 ps. The top's drop of 1.720% lies at the receive-bus buffers below
+partition 0, which draw their supply along the rails from the spine, against
+1.232% in the first layout.
+
+``make handoff-1.4``, started in that clone once both sign-off runs had
+passed, built and read back the views in 12 minutes beside the last own
+checks: the committed chain map and TAP code table matched the layouts, the
+manifest names commit 34297eb with a clean work tree, and the read-back passed
+with 48 sessions within 2 ps and 18 test-mode models within 2 ps of the
+netlist.
+
 Not run or open
 ---------------
 
-- The hand-off views of release 1.4 were not built.
+- The first layout's hand-off views were never built, and the second
+  layout's flat timing was first run, in the working build, in the
+  functional, BIST and capture modes at SS and the functional mode at FF
+  only. The release build ran all eight sessions.
+- The run ``adapt_after_commit`` misses a wait that is less than about 20
+  cycles short (Tests).
 - CI still runs the flow through placement, the equivalence proof and early
   sign-off on release 1.0's partition and top, not on release 1.4's.
 - The derivative's array bench takes 48 s of simulation in all, above the

@@ -26,12 +26,16 @@ layouts in the outline and pins of releases 1.0 to 1.2. The sources are the
 `build/r14/src`, and the flow is the releases' flow copied to `build/r14`
 with the changes of `eco/r14/flow.patch` ([runs/r14.rst](runs/r14.rst)).
 
-**Release 1.4 is not declared.** Its second layout, with all six repairs,
-passed in the working build on 2026-12-26 (runs/r14.rst, Second layout):
-both sign-off runs gave SIGNOFF PASS with `--record`, and flat timing in
-the functional, BIST and capture modes at SS and the functional mode at FF,
-the level measurement and the four-state reset passed. The release build from a fresh clone has not yet
-run on this layout.
+**Release 1.4 is declared: commit 34297eb.** A fresh clone of that commit
+with an empty `build/` ran `make signoff-1.4` on 2026-12-26 in 1 h 30 min,
+with the derivative's last working-build runs beside it in its first hour. Both sign-off runs gave SIGNOFF PASS with the release bars,
+the locked limits and the record compared, and every own check passed: the
+four-state reset, both floorplans, flat timing in every mode at SS and FF,
+the level measurement, the scan-input proof, the final-netlist scan run of
+all 68 chains, the BIST run of all 40 macros and the streaming power.
+`make handoff-1.4`, started once both sign-off runs had passed, built and
+read back its views in 12 minutes ([runs/r14.rst](runs/r14.rst), Release
+build of the second layout).
 
 | Target | Limit or goal | `dpd_chain` 1.4 | `dpd_array` 1.4 |
 |---|---|---|---|
@@ -48,7 +52,8 @@ run on this layout.
 | Line and branch coverage | 90% | 99.6%, 99.1% | 99.3%, 98.8% |
 | Die area (frozen outline) | 10,661 / 114,256 um2 | 10,660 um2 | 114,255 um2 |
 
-The figures come from the working build of the second layout. The register-file figures rest on the
+The figures come from the working build of the second layout, and the
+release build gave the same. The register-file figures rest on the
 kit's typical-only view and are estimates.
 
 Closed in release 1.4:
@@ -68,11 +73,10 @@ Closed in release 1.4:
   0.7 ps. The register files' grid halo reaches the first row above them.
 - The specification, interface and integration notes describe the repaired
   design.
+- The release build of commit 34297eb from a fresh clone, and the hand-off
+  views of release 1.4 (`make handoff-1.4`) with its own chain map.
 
 Open in release 1.4:
-- The release build from a fresh clone, and the hand-off views of release
-  1.4 (`make handoff-1.4`), which the working build has built but not yet
-  with the release's own chain map committed.
 - The top's static IR drop rose from 1.232% to 1.720% (limit 2.0%), at the
   receive-bus buffers below partition 0, which draw their supply along the
   rails from the spine.
@@ -292,10 +296,11 @@ compares the top's DEF with the release byte for byte.
 
 ## Status
 
-**Release 1.4 is not declared** (Release 1.4 above). Its second layout, with
-all six repairs, passed both sign-off runs and its own checks in the working
-build, and the release build of commit 34297eb from a fresh clone is under
-way.
+**Release 1.4 is declared: commit 34297eb.** A fresh clone of that commit
+with an empty `build/` passed `make signoff-1.4` and `make handoff-1.4` on
+2026-12-26 (Release 1.4 above). Commits after 34297eb change only the
+records, this README, the hand-off rule's git lookup and the releases that
+`make handoff` builds by default (1.4).
 
 **Release 1.3 is not declared.** Its outlines are frozen, it now stands on the
 release 1.4 sources, and both levels gave SIGNOFF PASS in the working build
@@ -446,14 +451,17 @@ The checks that the sign-off command does not make are the project's own
 scripts, and each was seen to fail on a bad input.
 
 `make handoff`, run after `make signoff`, builds and reads back the hand-off
-views of every declared release in turn (the derivative's come with its
-release): `make handoff-1.0` those of release 1.0 in
-`build/handoff/`, `make handoff-1.1` (also named `handoff-eco1`) those of
-release 1.1 in `build/handoff-eco1/`, and `make handoff-1.2` (also named
-`handoff-r12`) those of release 1.2 in `build/handoff-r12/`. A failed release
-fails `make handoff` after the others have run. Each holds the GDS, the LEF, Liberty at SS, TT and FF (for release
-1.2 of every mode, with the shift, capture and mbist models read back
-against the project's timing), the
+views of release 1.4 in `build/handoff-r14/` (`make handoff-1.4`, also named
+`handoff-r14`), from its copy in `build/r14` with its own chain map and TAP
+code table (`eco/r14/handoff/`). The derivative's views come with its
+release. After `make signoff RELEASES="1.0 1.1 1.2"`,
+`make handoff HANDOFF_RELEASES="1.0 1.1 1.2"` builds those of the earlier
+releases: `make handoff-1.0` in `build/handoff/`, `make handoff-1.1` (also
+named `handoff-eco1`) in `build/handoff-eco1/` and `make handoff-1.2` (also
+named `handoff-r12`) in `build/handoff-r12/`. A failed release fails
+`make handoff` after the others have run. Each holds the GDS, the LEF,
+Liberty at SS, TT and FF (for releases 1.2 and 1.4 of every mode, with the
+shift, capture and mbist models read back against the project's timing), the
 netlist, the sign-off's SPEF, one self-contained SDC for each mode and
 corner with every budget resolved to a number, the map of all 68 scan chains,
 the TAP code table, the sign-off reports and a manifest with the size, sha256
