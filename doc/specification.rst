@@ -808,7 +808,7 @@ estimates until the scan insertion reports the counts.
 Release 1.4
 ===========
 
-Release 1.4 is release 1.2 with five repairs, and the three-tap derivative
+Release 1.4 is release 1.2 with six repairs, and the three-tap derivative
 carries them too. The ports, pins, clocks, budgets, register map, stream
 latency and outlines are those of release 1.2, and the sections above describe
 release 1.4. The table lists what differs from releases 1.0 to 1.2, with
@@ -853,6 +853,10 @@ low and ``e0`` the first ``clk`` edge after Update-DR of BIST_START.
    * - ``reg_rdata`` when a core reset cuts a read
      - Could carry data for one cycle without ``reg_ack``
      - Zero
+   * - ADAPT entered within ``LOOP_DELAY + 16`` cycles of a commit's last
+       write
+     - Updates start at once
+     - The block begins with the rest of that wait
 
 Three-tap derivative
 ====================

@@ -299,8 +299,10 @@ compares the top's DEF with the release byte for byte.
 **Release 1.4 is declared: commit 34297eb.** A fresh clone of that commit
 with an empty `build/` passed `make signoff-1.4` and `make handoff-1.4` on
 2026-12-26 (Release 1.4 above). Commits after 34297eb change only the
-records, this README, the hand-off rule's git lookup and the releases that
-`make handoff` builds by default (1.4).
+records, this README, the hand-off rule's git lookup, the releases that
+`make handoff` builds by default (1.4) and the specification's Release 1.4
+section, which now gives six repairs and lists the ADAPT entry wait among
+the differences from releases 1.0 to 1.2.
 
 **Release 1.3 is not declared.** Its outlines are frozen, it now stands on the
 release 1.4 sources, and both levels gave SIGNOFF PASS in the working build
